@@ -636,10 +636,19 @@ at least the figure given. "Same bank" means the same slice and bank.
      - ``T_CCD``
 
 No more than four activates of a slice lie in any ``T_FAW`` consecutive
-edges. A read or a write needs its bank open, and addresses the open row. An
-activate or a refresh needs its bank closed. A precharge of a closed bank is
-allowed and leaves it closed. The simulation model reports every command that
-breaks one of these rules as an error.
+edges. A read or a write needs its bank open and carries the open row in
+``cmd_row``. An activate or a refresh needs its bank closed. A precharge of a
+closed bank is allowed, leaves it closed and starts ``T_RP`` again.
+``cmd_row`` is not used by a precharge or a refresh, and ``cmd_col`` only by a
+read or a write. Commands take effect in the order taken, so a read that
+follows a write to the same burst returns the write's data even while that
+data is still on its way (``CL`` is at least ``CWL``). The simulation model
+reports every command that breaks one of these rules as an error.
+
+``rd_data`` holds the last burst while ``rd_valid`` is low, and the slice must
+not use it then. The array needs 20 ps of hold on every input, and its outputs
+may change from 0 ps after the clock edge, although they are valid only 445 ps
+after it.
 
 A burst that was never written reads as {~K, K}, with the 32-bit
 K = {10'b0, burst, bank, row, column}. The bank array keeps its contents
