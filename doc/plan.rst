@@ -1,0 +1,246 @@
+Pigeon-MC specification
+=======================
+
+Pigeon-MC is the bank scheduler and crossbar tile of the accelerator's logic
+die, which sits under hybrid-bonded DRAM. The die carries 16 tiles. Each tile
+serves four accelerator ports on its west edge and the 128 DRAM banks stacked
+above it, organised as eight bank groups of 16 banks. It is built in ASAP7 and
+runs at 900 MHz (1.111 ns).
+
+The design has two levels. ``pmc_slice`` is one bank group: the request
+queues, the bank timing scoreboards, the scheduler, the reorder buffer and the
+registered interface to its hybrid-bond array. It is hardened once and placed
+eight times. ``pmc_tile`` is the top and holds the request and response
+crossbars, the register port and register file, the refresh stagger timer and
+the station of the NoC link that crosses the tile from north to south.
+
+What is seen at the ports and registers is specified in the Interface manual.
+The units are described in the sections Top level, Slice datapath and Slice
+scheduling, the protocol models in Protocol models, and the testbenches in
+Verification.
+
+Data flow
+---------
+
+A request enters a port buffer, crosses the 4-to-8 request crossbar on a
+credit for its port and slice, and is written into that port's 32-deep queue
+in the slice. The slice loads the head of each queue into a window of
+``WINDOW_DEPTH`` entries and picks, every cycle, the oldest ready command over
+the four windows and the refresh controller. Each request is two column bursts
+of 64 bits. Read data returns from the bond array into the reorder buffer,
+which releases each port's responses in order and announces them to the top.
+The 8-to-4 response crossbar grants one slice per port and one port per slice
+in a cycle, and the granted slice reads its reorder buffer and sends the
+response.
+
+A slot, indexed by port and a 5-bit sequence number, holds a request, its write
+data and its reorder-buffer entry from arrival until the response leaves, so
+one pointer pair per port addresses the queue macro, the two write data macros
+and the two reorder-buffer macros. The top's 32 credits per port and slice
+match the 32 slots.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 1.111 ns in ``func``, 10 ns in ``shift``
+     - everything but the register port front end
+   * - ``reg_clk``
+     - 10 ns, asynchronous to ``clk``
+     - register port front end
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns
+and ``scan_en`` is high. Capture uses the ``func`` constraints. Uncertainty is
+33 ps for setup and 8 ps for hold in every mode, with 5% on-chip variation on
+cells and nets and 10% on the SRAM macros, whose timing view is typical only.
+Setup and hold close at SS (0.63 V, 100 C), and hold also at FF.
+
+The only crossings between ``clk`` and ``reg_clk`` are the register port's
+request and acknowledge levels, each through a two-flop synchronizer, and the
+held address, data and read data that are sampled only while the synchronized
+level is up. Each is bounded by a maximum delay of one ``clk`` period.
+
+Scan is full. ASAP7 has no scan flop with an asynchronous reset, so every flop
+has a synchronous reset or none, and both reset inputs are synchronized in
+their own domain. Clock gates use the kit's integrated clock gate behind
+``pmc_clock_gate``. The gate enable is the functional enable OR the
+synchronized reset, so that gated registers see edges during reset, and the
+test enable takes ``scan_en``. Chains never mix clock domains and no chain
+ends on a synchronizer's first stage.
+
+Resets
+------
+
+Each reset is specified alone in the Interface manual, section Resets, with
+its minimum length. The lengths follow from the synchronizers and pipelines
+that each must clear:
+
+* ``rst_n`` passes a two-flop synchronizer and a pipeline of flops to the
+  slices, and every register it clears is synchronous, so a reset that is
+  sampled low at two successive edges reaches every register. Eight cycles
+  leave margin for the synchronizer's uncertainty of one cycle at either end.
+* ``reg_rst_n`` must clear the ``reg_clk`` front end through its own
+  synchronizer (two ``reg_clk`` edges) and the ``clk`` half of the handshake
+  through a second synchronizer in ``clk`` (two ``clk`` edges), and the
+  front end's acknowledge synchronizer must have flushed the cleared
+  acknowledge (two more ``reg_clk`` edges). Four ``reg_clk`` cycles cover
+  this.
+
+The DRAM keeps its contents through a core reset, but its bank state and
+timers are unknown, so each slice leaves reset through the initialization
+sequence of the Interface manual. Every spacing in it is at least the largest
+count any timing field can hold (``T_RFC`` up to 511, ``T_RP`` up to 63), so
+it is safe for any array. Because a core reset also returns the timing
+registers to their defaults, the ports stay closed after it until software
+has written ``CTRL.PORT_EN``, and 512 cycles more, so that the programmed
+timings are in force before the first activate.
+
+DRAM timing set
+---------------
+
+The reset values of the timing registers are the timing set of the
+specification, in cycles of 1.111 ns: ``T_RCD`` 14, ``T_RP`` 14, ``T_RAS`` 30,
+``T_RC`` 44, ``T_RRD`` 4, ``T_FAW`` 16, ``T_CCD`` 1, ``CL`` 14, ``CWL`` 4,
+``T_WR`` 14, ``T_RTP`` 4, ``T_RFC`` 144 and ``T_REFI`` 3510. The throughput
+runs use them.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+A slice takes one command a cycle on one command bus. On row hits the ceiling
+is one burst a cycle. Four ports sending one request a cycle over eight slices
+offer 4 x 2 / 8 = 1.0 burst per cycle to each slice, so the target of 0.9
+bursts per cycle needs 90% of both the port rate and the column bus. On random
+rows each request needs an activate, two column commands and a precharge. With
+``T_RRD`` = 4 and four activates in ``T_FAW`` = 16, a slice activates at most
+once in four cycles, which gives the ceiling of 0.5 bursts per cycle, and the
+command bus gives the same figure. The target of 0.45 needs 90% of both.
+
+A port that offered only the head of its buffer would reach about 0.82
+requests per cycle with random slices (four heads aimed at eight slices meet
+3.31 different slices on average), so each port buffer offers several
+requests to different slices at once and keeps request order within a slice.
+The Top level section gives its depth and measured rate.
+
+Queues and credits
+~~~~~~~~~~~~~~~~~~
+
+The reservation of a response queue entry lasts from the grant to the move
+into the port output register: grant register, slice input, reorder-buffer
+read, slice output, arrival, port output and release, 7 cycles. A queue of 8
+entries per port therefore never stops a port that is granted every cycle.
+Each station added on the grant or response path adds one entry, and every
+slice link carries the same stations, so that the fixed grant-to-arrival
+latency never brings two responses to one port in one cycle.
+
+The request queue of each port in each slice is 32 deep, and the top holds 32
+credits per port and slice. A credit returns when the response reaches the
+top's arrival register, so the credit loop grows with every station on the
+link while the queue depth stays at 32.
+
+Latency
+~~~~~~~
+
+A request reaches the queue macro of any slice at edge 3 after acceptance
+(port buffer, crossbar register, slice input register), against a bound of 6.
+A reorder-buffer read reaches the port pins at edge 3 after the read (slice
+output, arrival, port output), against a bound of 6. The three spare cycles in
+each direction leave room for one station on the longest link.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget
+     - what remains inside
+   * - ``acc*`` ports, west edge
+     - 450 ps input and output delay
+     - 628 ps for the port flop and its wire after uncertainty
+   * - ``pass_in``, ``pass_out``
+     - 555 ps each
+     - the station flop in the middle channel, 523 ps for each half of the
+       crossing
+   * - slice link, at the slice
+     - 555 ps input and output delay
+     - the slice's own input and output flops, 523 ps each side
+   * - slice link, at the top
+     - the remaining half period
+     - the strip's wires and the crossbar registers
+   * - bond array
+     - 445 ps setup and 445 ps clock to output
+     - about 630 ps for each registered path after uncertainty
+
+The slice budgets are set in the slice's sign-off configuration and may be
+rebudgeted once the tile's wires are measured.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The static drop is within 3% per rail at SS and is shared as 2% for the top
+grid and 1% inside the slice, since the drops of the levels add. The analysis
+takes 1.5 mW for each 128x64 macro and 0.6 mW for each 32x46 macro, 8.4 mW of
+SRAM per slice. SLVT cells are at most 25% of the cells at each level and
+flat, and LVT is the default Vt.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.5 times as tall as wide. With the slice a x b, a
+west strip s and channels c, the tile is s + 2a + c wide and 4b + 3c tall. The
+slice core follows from 52% utilization of cells, taps and macros. The plan's
+estimate of 3,200 um2 of cells, 1,532 um2 of SRAM and about 300 um2 of bond
+array gives 9,700 um2 of slice core. With s = 50 um and c = 12 um, 4b + 36 =
+1.5 (62 + 2a) and a x b = 9,700 um2 give a = 104.6 um and b = 92.7 um, so a
+tile of about 272 x 408 um. The outline is fixed at RTL freeze from the
+measured slice area.
+
+* A west strip of about 50 um holds the top logic in port order. The crossbar
+  arbiter and register of each slice sit at that slice's row. About 1,300
+  wires cross the middle row boundary (four 162-bit request buses, four merged
+  137-bit response buses and the control), on M3, M5 and M7 in the strip at no
+  more than 70% of the tracks, with M7 over the west column for the rest. The
+  Integration notes give the track count per layer at each row boundary.
+* The slices stand east of the strip in two columns of four rows, with pins on
+  their west edge and the clock pin at its middle (R0, or MX by row), and
+  channels of at most 12 um. The links of the west column enter straight from
+  the strip, and those of the east column cross the west column on M6 and drop
+  in the middle channel.
+* ``pass_in`` and ``pass_out`` lie over the east column on M7. The 520 station
+  flops sit in the channel between rows 2 and 3, under their bits.
+* In a slice, the link pins and the queue macros are to the west, the bond
+  array is at the east edge, the reorder-buffer and write data macros lie
+  toward the bond array, and the scheduler and scoreboards are in the middle.
+  The macros block M1 to M4 and the slice has no horizontal layer above M4, so
+  no vertical line through the slice meets more than about 34 um of macro.
+  Macros keep R0 or MY with their pins facing the core, and each pin side
+  keeps room for about five hold buffers.
+
+Slices route on M1 to M5 and present M1 to M5 obstructions only. The top
+routes on M1 to M7, with M6 and M7 for the long buses. M8 and M9 carry power
+only.
+
+The slice grid is M1 and M2 rails with M5 straps, which are the slice's power
+pins. The top grid is M8 and M9 straps fed at a regular array of feed points
+on M9, with M6 and M7 only as via stacks onto the slice straps and the top's
+own rows. There is one supply pair, ``VDD`` and ``VSS``.
+
+Sizing parameter
+----------------
+
+``WINDOW_DEPTH`` (2 to 6) moves the size of the slice most. It is set at the
+first synthesis to the value that comes nearest 22,000 cells per slice. The
+top is planned at about 18,000 cells including the station, and may
+synthesize nearer 24,000 because its named registers alone come to about
+9,000 flops. The run records give the counts and the choice.
