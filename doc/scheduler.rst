@@ -1,0 +1,480 @@
+Slice scheduling
+================
+
+Each slice issues at most one command a cycle to its bond array. The command is
+chosen from the head windows of the four request queues, the refresh controller
+and the banks whose open row is no longer wanted. A window holds the oldest
+``WINDOW_DEPTH`` requests of its port that have not yet issued their last
+burst, so the choice covers 4 x ``WINDOW_DEPTH`` requests. ``WINDOW_DEPTH`` is
+6.
+
+Choosing a command, issuing it and updating the bank timers all happen in the
+cycle of the decision. The readiness of every window entry is held in a
+register. In the cycle of each decision, that register is loaded with the
+entry's readiness for the next cycle, and the command that issues in the
+decision cycle is already counted in it. Column commands can therefore issue on
+consecutive cycles. The command leaves the scheduler on ``issue_*`` and is
+registered by the bond interface. The array takes it two edges after the end of
+the decision cycle, so every spacing below holds equally between decisions and
+at the array.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - contents
+   * - ``pmc_req_queue`` (one per port)
+     - the 32-deep queue macro, its read pointer and fill count, the window
+       entries (bank, row, column, write flag, sequence number and stamp,
+       behind one clock gate each) and their valid bits
+   * - ``pmc_scoreboard``
+     - the timers and open rows of the 16 banks and the timers shared by all
+       banks
+   * - ``pmc_scheduler``
+     - the readiness state of each window entry, the age matrix, the window
+       loads, the choice of the command and the corrections
+   * - ``pmc_refresh_ctl``
+     - the initialization sequence, the refreshes owed and the choice of the
+       bank to refresh
+
+Window loads
+------------
+
+A request is written into its queue macro at the edge after ``push_valid``. The
+queues load their windows from the macros in request order, and one entry is
+loaded per slice per cycle. A port asks for a load when its macro holds a
+request and its window has a free slot, or two free slots while a load of its
+own is already in flight. The requesting ports take turns. The macro is read at
+the end of the cycle in which a load is granted, and the entry is written into
+the lowest free slot of the window at the end of the following cycle. A
+request pushed in cycle k can therefore be chosen in cycle k + 3 at the
+earliest. The fill count rises at the edge that writes the macro, so a read
+never addresses the word written at the same edge.
+
+When an entry is loaded, the age matrix receives one bit for each pair that
+the entry forms with the other window entries. Entries of the same port are
+ordered by load, because the queue is read in order. Across ports, the 16-bit
+arrival stamps decide. Entry a is older than entry b when the stamp of b minus
+the stamp of a, taken modulo 2^16, lies between 1 and 2^15 - 1. An assertion
+checks in every cycle that each resident stamp is fewer than 2^15 arrivals
+older than ``newest_stamp``.
+
+Readiness
+---------
+
+Every entry holds the registers below, besides its fields in the queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - meaning
+   * - ``ready``
+     - the entry's next command may issue in this cycle
+   * - ``open``
+     - the entry's bank is open
+   * - ``hit``
+     - the entry's bank is open with the entry's row
+   * - ``burst``
+     - burst 0 has issued and burst 1 is next
+   * - ``waits``
+     - one bit for each window slot of the same port that holds an older entry
+       with the same bank, row and column
+   * - ``count``
+     - cycles spent as a miss (open, not a hit), 0 to 63
+
+The next command of an entry follows from its state. A hit needs a read or a
+write of its next burst, a miss needs a precharge, and an entry whose bank is
+closed needs an activate. The entry is ready when no ``waits`` bit is set and
+its command meets every rule below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - ready when
+   * - hit
+     - the bank's column timer is zero, ``T_CCD`` has passed since the last
+       column command of the slice, no older window entry of the bank is
+       starving, and no overdue refresh holds the bank
+   * - miss
+     - the bank's three precharge timers are zero, and no older window entry of
+       the bank is a hit or is waiting for an activate
+   * - closed
+     - the bank's activate timer is zero, ``T_RRD`` has passed since the last
+       activate of the slice, and fewer than four activates lie in the last
+       ``T_FAW`` cycles
+
+A bank is opened and closed only by the command that the entries or the
+refresh controller issue, so the ``open`` and ``hit`` bits always agree with
+the scoreboard.
+
+The register loaded at the end of a cycle holds the readiness for the next
+cycle. It is formed from the timers' values at the end of the cycle and
+corrected for the command issued in the cycle:
+
+* an activate of the entry's bank sets ``open``, sets ``hit`` when the rows
+  match, and starts the column and ``T_RAS`` timers;
+* a precharge or a refresh of the entry's bank clears ``open`` and ``hit`` and
+  starts the activate timer;
+* a read or a write of the entry's bank starts its read or write precharge
+  timer;
+* any column command starts the ``T_CCD`` spacing and any activate the
+  ``T_RRD`` spacing and a slot of the four-activate window;
+* the last burst of an entry clears its valid bit and the ``waits`` bits that
+  other entries of its port hold for it;
+* the first burst of an entry sets its ``burst`` bit.
+
+The correction reads the load value of each started timer directly, so a
+command that allows the next one a cycle later (``T_RCD`` of 1, for example) is
+followed at once. It is exact but for one case: with ``T_RTP`` of 1, a miss
+becomes ready one cycle later than the rules allow after a read of its bank.
+
+Load bypass
+~~~~~~~~~~~
+
+An entry loaded in the cycle of a decision takes its state from the scoreboard
+(the bank's open bit, open row and timers) and passes it through the same
+correction. It is therefore correct after an activate, a precharge or a refresh
+of its bank in the load cycle. Its ``waits`` bits leave out an older entry of
+the same address that issues its last burst in the load cycle. Its ``count``
+starts at 0 and its ``burst`` bit is clear.
+
+Choice of the command
+---------------------
+
+The candidates are taken in this order, and the first that has a ready command
+issues it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - candidate
+     - within the group
+   * - 1
+     - the initialization sequence
+     - one command a cycle, issued without any readiness check
+   * - 2
+     - the refresh controller
+     - its chosen bank only
+   * - 3
+     - window entries that need an activate
+     - oldest first
+   * - 4
+     - window entries that need a column command or a precharge
+     - oldest first
+   * - 5
+     - open banks with no window entry, once their precharge timers allow
+     - lowest bank number first
+
+Activates come before the other entry commands because an activate delayed by
+a cycle loses a slot of the four-activate window for good, while a column
+command or a precharge only moves by a cycle. On random rows the slice is
+limited by both the activate rate and the command bus, and oldest first alone
+leaves about 0.015 bursts a cycle unused (see Measured throughput).
+
+A precharge of a bank that no window entry uses is the close-page part of the
+policy. It lets the next request to that bank activate without waiting for a
+precharge first. The bank use that it reads is registered and includes the
+entry loaded in the same cycle. An entry that has issued its last burst still
+counts as a user for one more cycle. An entry loaded in the cycle of such a
+precharge sees the bank closed through the load bypass.
+
+A miss never precharges a row that an older window entry still needs. Without
+this rule, with ``T_CCD`` above 1, a younger miss precharges the bank in the
+cycle between the two bursts of an older hit, and each activate then carries
+one column command instead of two.
+
+Each entry leaves its window in the cycle in which its burst 1 issues.
+
+Starvation limit and wait bound
+-------------------------------
+
+An entry that stays a miss for 63 cycles is starving. Its count stops at 63
+and returns to 0 while its bank is closed. From the cycle after the count
+reaches 63, no window entry that is younger than a starving entry of the same
+bank is ready for a column command. The younger hits then drain, the starving
+entry precharges the bank, and as the oldest entry of the bank it activates
+first. The count restarts at every closure, so two rows that compete for one
+bank each keep the bank for at least 63 cycles of column commands. A shorter
+limit makes the bank change rows more often. With 15 cycles, the hammer case
+below falls from 0.67 to 0.13 bursts a cycle.
+
+The bound follows from the oldest window entry of the slice. No command of
+another entry is ranked above it except the refresh controller's commands, an
+activate that is ready in the same cycle (at most one in ``T_RRD`` cycles) and
+an idle precharge that it does not need. With the default timings, the oldest
+entry issues its last burst at most B cycles after it becomes the oldest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - load, when the entry has just arrived
+     - 5
+   * - miss: the limit, one registered cycle, write recovery (``CWL`` + 1 +
+       ``T_WR``) after the last younger column command, and two commands
+       ranked above it
+     - 63 + 1 + 19 + 3 = 86
+   * - closed: ``T_RP``, a four-activate window and one command ranked above
+       it
+     - 14 + 16 + 1 = 31
+   * - hit: ``T_RCD`` and both bursts
+     - 14 + 4 = 18
+   * - commands of the refresh controller for other banks
+     - 4
+   * - B without a refresh of its bank
+     - 144
+   * - a refresh of its bank: precharge wait (``T_RAS``), ``T_RP``,
+       ``T_RFC``, a four-activate window, ``T_RCD``, both bursts and two
+       commands ranked above them
+     - 30 + 14 + 144 + 16 + 14 + 4 + 2 = 224
+
+Each bank is refreshed once in a round of 16 refreshes (3,504 cycles), and its
+second refresh can fall while the same entry waits only at a round boundary.
+A request finds at most 127 other requests outstanding at its arrival (32
+slots per port), and each of them must leave before it as the oldest at most
+once. The request therefore issues its last burst within
+D = (128 x (144 + 224) + 224) / (1 - 224 / 3,504), about 50,600 cycles, of its
+arrival. A request takes two column commands, so at most 128 + D / 2, about
+25,400, requests arrive meanwhile. This is below 2^15, which keeps the age
+matrix correct. The figures hold for the default timings. For other timings,
+the same sums apply with the programmed values.
+
+A narrower case is a request to a bank whose open row older requests keep
+busy, as in the hammer test (three ports hitting one row, a fourth port
+needing another row of that bank). The request waits for the older requests of
+the bank (at most 96 from three ports, two bursts each), then for the
+precharge, the activate and ``T_RCD``. Its first burst issues within
+192 + 19 + 3 + 14 + 17 + 14 + 5 + 4 = 268 cycles of its push without a
+refresh of the bank, and within 492 cycles with one.
+
+Refresh
+-------
+
+A tick of ``pmc_slice_in`` adds one owed refresh once ``init_done`` is high.
+Ticks before ``init_done`` are dropped. Each issued refresh takes one off the
+count and marks its bank in the current round. When all 16 banks are marked,
+a new round begins. The bank to refresh is chosen from the banks not yet marked
+in the round. A new round passes over the bank refreshed last until it is the
+only one left, so an overdue refresh never waits for the ``T_RFC`` of the
+refresh before it.
+
+* While one refresh is owed, it is issued only to an idle bank, meaning a
+  closed bank with its activate timer at zero and no window entry. Among idle
+  banks, the lowest bank number goes first. Otherwise the refresh waits.
+* A refresh is overdue once a second one is owed. Its bank is fixed then (the
+  lowest idle bank, or else the lowest bank of the round) and kept until the
+  refresh issues. From the next cycle on, no window entry of that bank is ready
+  for a column command. The controller precharges the bank once its precharge
+  timers allow, and refreshes it once it is closed with its activate timer at
+  zero, ahead of every window entry. An activate by a window entry needs the
+  same timer, so the refresh always comes first.
+
+An overdue refresh issues within
+F = max(``T_RFC``, max(``T_RAS``, ``CWL`` + 1 + ``T_WR``) + ``T_RP``) + 3
+cycles, 147 with the default timings. A refresh therefore issues within T + F
+of its tick (366 cycles, T = floor(``T_REFI`` / 16) = 219), and never more than
+two refreshes are owed. This meets the two tick intervals of the Interface
+manual, section Refresh, whenever F is less than T. Programmed timings with F
+of T or more leave refresh behind and are outside that bound.
+
+Initialization
+--------------
+
+The refresh controller runs the sequence of the Interface manual, section
+Resets. Cycles count from the first cycle after the slice's internal reset
+(the flop behind ``rst_n``) falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - commands
+   * - 0 to 511
+     - none
+   * - 512 to 527
+     - precharge of banks 0 to 15, one a cycle
+   * - 528 to 591
+     - none
+   * - 592 to 607
+     - refresh of banks 0 to 15, one a cycle
+   * - 608 to 1119
+     - none, then ``init_active`` falls at the end of cycle 1119
+   * - 1120
+     - ``init_done`` high at the slice output from the next edge
+
+``init_active`` tells the bond interface to drop returning read data. The
+windows are empty throughout, because the top sends no request before every
+slice has raised ``init_done``. The scoreboard leaves reset with every bank
+closed and every timer at zero. The initialization precharges and refreshes
+then start the timers as any other command would.
+
+Timers
+------
+
+A timer is loaded with its spacing minus one when its command issues, counts
+down to zero and gates the next command at zero. The spacing is taken from the
+timing registers at that moment, so a later register write leaves a running
+timer alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - timer
+     - per
+     - started by
+     - spacing
+   * - activate
+     - bank
+     - precharge, refresh
+     - max(``T_RP``, ``T_RC`` - ``T_RAS``), ``T_RFC``
+   * - column
+     - bank
+     - activate
+     - ``T_RCD``
+   * - activate to precharge
+     - bank
+     - activate
+     - ``T_RAS``
+   * - read to precharge
+     - bank
+     - read
+     - ``T_RTP``
+   * - write to precharge
+     - bank
+     - write
+     - ``CWL`` + 1 + ``T_WR``
+   * - activate to activate
+     - slice
+     - activate
+     - ``T_RRD``
+   * - four-activate window
+     - slice, four timers in turn
+     - activate
+     - ``T_FAW``
+   * - column to column
+     - slice
+     - read, write
+     - ``T_CCD``
+
+Activate to activate of one bank has no timer of its own. A precharge comes at
+least ``T_RAS`` after the activate, and the next activate at least
+``T_RC`` - ``T_RAS`` after the precharge. The slice applies ``T_RRD`` between
+any two activates, of the same bank too. Both rules give no command earlier
+than the Interface manual, section Bond array, allows. When ``T_RC`` -
+``T_RAS`` exceeds ``T_RP``, an activate after a late precharge comes later than
+needed. The default timings make both spacings 14.
+
+Ordering and the write done rule
+--------------------------------
+
+Requests of one port to the same bank, row and column issue in arrival order.
+The younger entry waits until the older one has issued its burst 1, and its own
+burst 0 follows in a later cycle. The bond array returns, to a read taken after
+a write of the same burst, the data of that write, so read after write, write
+after read and write after write of one port all take effect in order. Requests
+of different ports to one address are not ordered by the scheduler.
+
+An entry leaves the window when its burst 1 issues, but its slot (port and
+sequence number) stays taken until its response leaves the slice. A write is
+announced on ``done`` only after its burst 1 data has been read from ``wd1``,
+so a later request in the same slot never overwrites write data that the array
+has not yet taken. A read is announced once both bursts are in the reorder
+buffer. The scheduler takes no part in either rule. It only keeps the window
+and the queue in slot order, so that the sequence numbers of a port issue and
+retire in turn.
+
+Measured throughput
+-------------------
+
+Throughput is the number of column commands at the bond array per cycle,
+counted over a window after the queues have filled, with the default timings
+and all credits in use. The slice testbench measures 4,000 cycles after 800 of
+warm-up. The design bench, a directed and random slice bench kept outside the
+repository with the same bond array model checking every timing, grants every
+announced response at once, measures 27,000 cycles after 3,000 and gives the
+range over two seeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - traffic
+     - slice testbench
+     - design bench
+   * - four ports, row hits
+     - 0.988
+     - 0.948 to 0.956
+   * - four ports, buffers aligned on 64 KB boundaries
+     - 0.920
+     - 0.948
+   * - four ports, random rows, reads
+     -
+     - 0.478 to 0.485
+   * - four ports, random rows, 40% writes
+     - 0.468
+     - 0.466 to 0.467
+   * - four ports, one row hammered by three ports
+     -
+     - 0.666
+   * - one port alone, row hits
+     -
+     - 0.848 to 0.860
+   * - one port alone, aligned buffer
+     -
+     - 0.831
+   * - one port alone, random rows
+     -
+     - 0.303 to 0.306
+
+The row-hit traffic of the design bench streams each port through consecutive
+word addresses of the slice from a random base, so that the ports sometimes
+meet in one bank. The testbench's row hits keep each port in banks of its own.
+
+The window depth is set by the random rows with writes. With 40% writes the
+random-row figure is 0.419 at a depth of 4 (slice testbench), 0.449 to 0.455
+at 5 and 0.466 to 0.470 at 6 (design bench). With oldest first across all
+commands, it is 0.435 at 5 and 0.449 to 0.450 at 6.
+
+Verification figures
+--------------------
+
+Cycles count decisions. A request sampled by the link input register at edge s
+is pushed in the cycle that follows, and a command decided in cycle d reaches
+the array at edge d + 2. A figure from the push to a decision therefore reads
+3 more at the array, counted from the sampling edge, and a refresh owed from a
+tick sampled at edge s is decided from the cycle after edge s + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - window depth
+     - 6 entries per port, 24 in the slice
+   * - loads
+     - one per slice per cycle, ports in turn, first choice three cycles after
+       the push
+   * - starvation limit
+     - 63 cycles as a miss, younger column commands of the bank blocked from
+       the next cycle
+   * - oldest entry to its last burst, default timings
+     - 144 cycles, 368 with a refresh of its bank
+   * - push to last burst, default timings
+     - about 50,600 cycles, with at most about 25,400 arrivals meanwhile
+   * - hammered bank, push to first burst
+     - 268 cycles, 492 with a refresh of the bank
+   * - overdue refresh, owed to issued
+     - F = 147 cycles with the default timings
+   * - refresh after its tick
+     - at most T + F = 366 cycles with the default timings
+   * - owed refreshes
+     - at most 2 while F is less than T
+   * - stamp assertion
+     - every resident stamp fewer than 2^15 arrivals older than
+       ``newest_stamp``
