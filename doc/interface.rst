@@ -390,7 +390,10 @@ Refresh
 Every bank of every slice is refreshed once in every ``T_REFI`` cycles. Slice k
 receives a refresh tick every T = floor(``T_REFI`` / 16) cycles, at the phase
 floor(k * T / 8) of the top's tick counter, and issues one per-bank refresh for
-each tick. The refresh of a bank is postponed by at most two tick intervals.
+each tick. A refresh issues within T + F cycles of its tick, where F is the
+largest of ``T_RFC`` and max(``T_RAS``, ``CWL`` + 1 + ``T_WR``) + ``T_RP``,
+plus 3 (366 cycles at the reset values). While F is less than T, no refresh is
+postponed by more than two tick intervals.
 
 Resets
 ------
