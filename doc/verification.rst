@@ -1,0 +1,352 @@
+Verification
+============
+
+The tile testbench (``pmc_tile_tb``) drives one ``pmc_tile`` at its ports and
+checks every response against a reference model written from the Interface
+manual. It is built by Verilator with ``--binary --timing`` and runs once for
+each entry of its plusargs list, with ``+period_ns=1.111`` added last. The
+slices, their SRAM macros and their bond arrays are simulated inside the tile,
+and the macro models report through the bench package ``pmc_bench_pkg``, so
+the bench sees queue macro writes, reorder-buffer reads and bond array
+commands without reaching into the design.
+
+Testbench
+---------
+
+``clk`` runs at the period given by ``+period_ns`` and ``reg_clk`` at 10 ns,
+offset by 0.3 ns so that the two clocks seldom share an edge. The bench drives
+every input half a cycle before the edge that samples it and reads every
+output half a cycle after the edge that launched it. ``scan_en`` and
+``scan_in`` are held at zero.
+
+Each accelerator port has its own request driver and response driver. The
+request driver takes requests from a per-port script, which a traffic
+generator refills, and may drop ``accN_req_valid`` at random (the gap rate)
+and drive random address, tag and data while it is low. A request is taken as
+transferred at the edge where the driven ``accN_req_valid`` and the sampled
+``accN_req_ready`` are both high, and is entered into the model with that
+edge. The response driver raises ``accN_rsp_ready`` at random with a set
+probability, and every response transferred is checked by the model before
+the requests of the same edge are entered.
+
+The tag of a request is its slice in bits 2:0 and a count of the port's
+requests to that slice in bits 7:3, so that a response names the slice queue
+it must come from.
+
+The register host follows the four-phase handshake of the Interface manual. It
+holds address, write flag and data until ``reg_ack`` rises, lowers
+``reg_req`` and waits for ``reg_ack`` to fall. A reset of the host, which the
+bench applies together with ``reg_rst_n``, drops ``reg_req`` at once.
+
+``pass_in`` takes a new random 520-bit word at every cycle.
+
+Timing values for the bond arrays
+---------------------------------
+
+The bond array model checks every command against the timing values held in
+``pmc_bench_pkg``. The bench keeps them equal to what the timing registers
+hold. When it programs the registers, it first sets the package to the
+shorter of the old and new value of every spacing, writes the four registers,
+and sets the new values 64 cycles after the last acknowledgement, because a
+refresh may still be under way with the old values. ``CL`` and ``CWL`` take
+their new values at once, since no read or write is in flight while the
+registers change. Eight cycles after ``rst_n`` falls, when the timing
+registers have returned to their defaults, the package returns to the
+defaults as well. The one exception is the array of the core reset run that
+needs ``T_RP`` = 18, whose values stay in the package through the reset.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - responses
+     - every response matches the oldest request of its port at one slice,
+       by tag, with read data that the model allows and zero data for a write
+   * - one response per request
+     - no request is left without a response when the run ends, and no
+       response is left over
+   * - one response per port and cycle
+     - every transfer is matched to exactly one request, so a response that
+       is presented again after its transfer edge is caught as unexpected
+   * - response hold
+     - ``accN_rsp_valid``, tag and data do not change while
+       ``accN_rsp_ready`` is low
+   * - closed ports
+     - ``accN_req_ready`` is low from the fourth edge after ``rst_n`` falls,
+       through initialization, while ``PORT_EN`` is 0, and until 512 cycles
+       after the ``PORT_EN`` write (counted from the later of its request and
+       the end of initialization)
+   * - responses in reset
+     - ``accN_rsp_valid`` is low from the fourth edge after ``rst_n`` falls
+       until the ports are open again
+   * - pass-through
+     - ``pass_out`` after every edge equals ``pass_in`` sampled at that edge
+   * - register handshake
+     - ``reg_ack`` rises only on a request, is low from the third
+       ``reg_clk`` edge of ``reg_rst_n``, and ``reg_rdata`` is zero while
+       ``reg_ack`` is low and steady while it is high
+   * - initialization
+     - after each core reset every bond array sees 16 precharges of distinct
+       banks in consecutive cycles, no sooner than 512 cycles after the
+       reset, then 64 cycles or more without a command, 16 refreshes of
+       distinct banks in consecutive cycles, and 512 cycles without a command
+   * - refresh
+     - no bank goes longer than 33 ticks and 64 cycles between refreshes, and
+       each bond array issues one refresh per tick (floor(``T_REFI`` / 16)
+       cycles) within 4 fewer and 3 more over a run
+   * - DRAM timing
+     - the bond array model raises ``$error`` on any command that breaks a
+       spacing rule, the bank state or the data timing of the Interface
+       manual, and the SRAM models on a read and write of one address at one
+       edge
+
+A run passes when its last line is ``BENCH PASS``. Every failed check prints a
+line starting with ``BENCH FAIL``, with the cycle, and the run carries on
+until 40 checks have failed, so that one run reports the faults it meets. A watchdog ends every run after a
+fixed number of cycles, and a time limit of 5 ms ends it if the clock stops.
+
+The Interface manual does not say how soon a reset takes effect at the ports,
+so the bench allows the depth of the synchronizers and the registers behind
+them. Outputs sampled after the fourth ``clk`` edge that sees ``rst_n`` low
+must show closed ports and no response, and outputs sampled after the third
+``reg_clk`` edge that sees ``reg_rst_n`` low must show ``reg_ack`` low.
+Requests transferred before that are lost with the reset like the others.
+
+Runs
+----
+
+Every run starts with both resets low for 60 ns, releases them together, and
+waits for initialization by reading ``STATUS``, which the tile holds until
+every slice has finished. Throughput is counted from responses, as two bursts
+for each completed request, per slice, over a window that starts after the
+traffic has settled. The figure is the lowest of the eight slices, which the
+noise of a short window pulls down, so the random and uniform runs, whose
+figures lie closest to their targets, measure over 6,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - drives
+     - checks beyond the common ones
+   * - ``+test=workload``
+     - four ports without gaps, each streaming through its own four banks of
+       every slice (row hits, 65% reads), over two rows so that later passes
+       read back earlier writes
+     - the row-hit figure and the response rate of each port; the window
+       gives the activity for power
+   * - ``+test=random``
+     - four ports without gaps to random addresses, 60% reads, with 15% of
+       the requests to an address the port wrote recently
+     - the random-row figure and the response rate of each port
+   * - ``+test=latency``
+     - one write and one read at a time from every port to every slice
+     - queue macro write against the accept edge, ``accN_rsp_valid`` against
+       the reorder-buffer read, and the delay of ``pass_out``, each the worst
+       case
+   * - ``+test=core_reset``
+     - ``rst_n`` alone for 8 cycles: once in random traffic with the array
+       that needs ``T_RP`` = 18 and ``T_RFC`` = 300, then five times around
+       single requests, where port 0 reads and port 1 writes a closed bank of
+       slice k one cycle after slice k-1, so that each reset falls at eight
+       successive offsets and the five resets cover offsets 1 to 40 from the
+       accept edge (the activates, column commands and data of both)
+     - register defaults after the reset, no response for a request accepted
+       before it, reads and writes of the same banks from the first cycle
+       that the ports allow, unknown data for an address whose write was in
+       flight until it is written again, a ``PORT_EN`` write held through
+       initialization; no DRAM timing broken after reprogramming
+   * - ``+test=register_reset``
+     - ``reg_rst_n`` alone for 4 ``reg_clk`` cycles at every third ``clk``
+       cycle of a register read, and of a register write of ``TIMING0`` at
+       every second cycle of its first 12 and every 20th after; a request
+       raised while ``reg_rst_n`` is low
+     - read data after restarting, no acknowledge in reset; the written
+       register holds the old or the new value, and traffic after each write
+       shows the same copy in every slice (see below)
+   * - ``+test=both_resets``
+     - random timing registers and random traffic, then both resets together
+       at every 18th ``clk`` cycle (every second ``reg_clk`` cycle) of a
+       register read or write, and staggered, ``rst_n`` 12 cycles ahead and
+       ``reg_rst_n`` 30 cycles ahead
+     - register defaults, ``STATUS`` read in the first ``reg_clk`` cycle after
+       the resets and held through initialization, traffic afterwards
+   * - ``+test=registers``
+     - a register write raised while ``rst_n`` is low; every register read
+       and written with ones and zeros; unmapped addresses; random legal
+       timings with ``T_REFI`` = 512; ``PORT_EN`` set, cleared and set again
+     - reset values, masks of unused bits, ``ID``, read-only ``STATUS`` and
+       ``ID``, unmapped addresses read zero and change nothing, ``PORT_OPEN``
+       and ready no sooner than 512 cycles after ``PORT_EN`` and within 300
+       cycles of that, ports closed at the acknowledgement of a clear
+   * - ``+test=back_pressure``
+     - port 0 to slice 0 with ``acc0_rsp_ready`` low while the other ports
+       run random traffic; then random ready on every port; then port 0 to
+       every slice with its responses held
+     - port 0 stops with between 32 and 56 requests outstanding, accepts
+       nothing more while held, the other ports go on, nothing is lost or
+       reordered after release
+   * - ``+test=order``
+     - each port on its own six addresses, with and without gaps and back
+       pressure; back-to-back write, read, write, write, read, read, write,
+       read on one address per port; all ports on one set of twelve
+       addresses; 96 back-to-back writes of port 0 to slice 0 with ``CL`` and
+       ``CWL`` at 31, read back
+     - read data against the ordering rules
+   * - ``+test=aligned``
+     - four ports streaming reads from word address p x 2^12
+     - the aligned-buffer figure
+   * - ``+test=one_port``
+     - port 0 alone to slice 0, on row hits over all 16 banks and then on
+       random rows
+     - both one-port figures, without a target
+   * - ``+test=uniform``
+     - four ports without gaps, each request to a slice drawn uniformly, row
+       hits within the port's banks of that slice
+     - the uniform figure must reach 0.9 bursts per cycle
+
+Slice copies of a register write
+--------------------------------
+
+Each slice keeps its own copy of the timing registers, and the top's copy is
+the only one that can be read. The register reset run therefore writes
+``TIMING0`` with two values in turn and reads back which one the top holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - ``T_RCD``
+     - ``T_RP``
+     - ``T_RAS``
+     - ``T_RRD``
+   * - first (the defaults)
+     - 14
+     - 14
+     - 30
+     - 4
+   * - second
+     - 20
+     - 10
+     - 40
+     - 4
+
+The bond arrays are then given the top's value and random traffic runs on
+every slice. A slice that kept the other value breaks a spacing: with the
+second value in the top, its activate to column spacing is short of 20, and
+with the first, its precharge to activate spacing is short of 14. The bond
+model sees only spacings that are too short, so the bench also requires that
+every bond array shows an activate to column spacing below 20 when the top
+holds the first value, and a precharge to activate spacing below 14 when it
+holds the second. ``T_RAS`` rises with ``T_RP`` so that ``T_RC`` - ``T_RAS``
+stays below ``T_RP``, because a slice may wait that long after a precharge
+before the next activate of the bank, and ``T_RP`` would then not show.
+
+Figures
+-------
+
+Each figure is printed by one run, as a line ``FIGURE name value``. The
+locked targets are those of the tile's sign-off limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - definition
+     - target
+   * - ``row_hit_bursts_per_cycle``
+     - workload
+     - lowest slice, 3,000 cycles after 600 of warm-up
+     - at least 0.9
+   * - ``row_hit_portN_responses_per_cycle``
+     - workload
+     - responses of port N per cycle over the same window
+     -
+   * - ``steady_start_ns``, ``steady_end_ns``
+     - workload
+     - the measurement window, for the power analysis
+     -
+   * - ``random_bursts_per_cycle``
+     - random
+     - lowest slice, 6,000 cycles after 600 of warm-up
+     - at least 0.45
+   * - ``random_portN_responses_per_cycle``
+     - random
+     - responses of port N per cycle over the same window
+     -
+   * - ``request_latency_cycles``
+     - latency
+     - worst edge of the queue macro write after the accept edge
+     - at most 6
+   * - ``response_latency_cycles``
+     - latency
+     - worst edge of ``accN_rsp_valid`` after the reorder-buffer read
+     - at most 6
+   * - ``pass_latency_cycles``
+     - latency
+     - the one delay at which ``pass_out`` matched ``pass_in`` in every cycle
+       (0 if none did)
+     - exactly 1
+   * - ``aligned_bursts_per_cycle``
+     - aligned
+     - lowest slice, 2,500 cycles after 500 of warm-up
+     -
+   * - ``one_port_row_hit_bursts_per_cycle``, ``one_port_random_bursts_per_cycle``
+     - one_port
+     - slice 0, 2,000 cycles after 400 of warm-up each
+     -
+   * - ``uniform_row_hit_bursts_per_cycle``
+     - uniform
+     - lowest slice, 6,000 cycles after 600 of warm-up
+     - at least 0.9, checked by the bench
+   * - ``cycles``
+     - every run
+     - ``clk`` cycles simulated
+     -
+
+Reference model
+---------------
+
+The model (package ``pmc_ref_model``, class ``tile_model``) keeps, for each
+port and slice, the requests in flight in the order of their accept edges,
+and for each address the writes that a later read may still see. A response
+must match the oldest request of its port at some slice by tag. A write's
+response must carry zero data. A read's data must be one of the values that
+the Ordering section of the Interface manual allows, found as follows.
+
+A write W precedes a read R, and R must see W or a later value, when W is
+from R's port and was accepted before R, or when W's response was transferred
+at an edge before R was accepted. A write W precedes another write V by the
+same two rules. R may return the data of any write to its address, except
+a write of R's own port accepted after R and a write that precedes another
+write which itself precedes R. The content before the first write counts as a write that precedes
+every other. A write accepted at the edge of R's response cannot be seen,
+because the model checks responses before it takes the requests of the same
+edge.
+
+A never-written address holds {~K1, K1, ~K0, K0}, where Kb is {10'b0, b,
+bank, row, column} for burst b, as the bond array keeps it. A write is
+dropped from the history once it precedes a completed write that also
+precedes every read of that address still in flight.
+
+The model applies a core reset at the edge where the ports must be closed.
+Every request in flight is dropped. An address with a write in flight holds
+unknown data, which any read may return, until a write that precedes the
+read replaces it. Completed writes keep their data.
+
+Not checked
+-----------
+
+* The bound on a request's wait in the slice, which the Interface manual does
+  not state, is covered only by the watchdogs and the drain limit of 4,000
+  cycles at the end of every run.
+* The refresh tick phase of each slice (floor(k x T / 8)) is not observed,
+  since ticks do not leave the tile. Only the refresh rate and the gap per
+  bank are checked.
+* Whether ``PORT_EN`` written again as 1 while it is already 1 restarts the
+  512-cycle delay is not exercised.
