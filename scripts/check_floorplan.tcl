@@ -259,17 +259,11 @@ check pins {
 }
 
 # no vertical line meets more macro than the M4 plan allows
-# A macro against the core's east edge is left out, because no east-west track has to cross it.
 set column_limit 34.0
-set east_edge_gap 2.0
 check columns {
   set edges {}
   foreach inst $macros {
     set box [$inst getBBox]
-    if {[$core xMax] - [$box xMax] <= $east_edge_gap * $dbu} {
-      puts "note columns: [$inst getName] stands at the east edge and is left out"
-      continue
-    }
     lappend edges [$box xMin] [$box xMax]
   }
   set worst 0
@@ -280,7 +274,6 @@ check columns {
     set spans {}
     foreach inst $macros {
       set box [$inst getBBox]
-      if {[$core xMax] - [$box xMax] <= $east_edge_gap * $dbu} continue
       if {[$box xMin] < $x && [$box xMax] > $x} {
         lappend spans [list [$box yMin] [$box yMax]]
       }

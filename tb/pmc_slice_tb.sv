@@ -1,0 +1,2160 @@
+`timescale 1ns / 1ps
+
+module pmc_slice_tb;
+
+  localparam int cmd_activate = 0;
+  localparam int cmd_precharge = 1;
+  localparam int cmd_read = 2;
+  localparam int cmd_write = 3;
+  localparam int cmd_refresh = 4;
+
+  localparam bit [4:0] reg_timing0 = 5'h02;
+  localparam bit [4:0] reg_timing1 = 5'h03;
+  localparam bit [4:0] reg_timing2 = 5'h04;
+  localparam bit [4:0] reg_refresh = 5'h05;
+
+  localparam int slots_per_port = 32;
+
+  // the bench stands for the top's registers: a credit returned with a
+  // response seen after edge R is spent by the crossbar register at R + 2 at
+  // the earliest, and a done seen after edge D is granted from D + 2, because
+  // the top takes both into its arrival register first
+  localparam int credit_delay = 2;
+  localparam int grant_delay = 2;
+
+  // edges from the first low sample of rst_n until the outputs must be quiet
+  localparam int reset_reach = 2;
+  localparam int reset_cycles = 8;
+
+  localparam int init_quiet = 512;
+  localparam int init_gap = 64;
+  localparam int init_tail = 512;
+  localparam int init_limit = 1300;
+
+  // the schedule of Slice scheduling, section Initialization, in edges from
+  // the first edge that samples rst_n high
+  localparam int init_precharge_edge = 514;
+  localparam int init_refresh_edge = 594;
+  localparam int init_done_edge_expected = 1121;
+
+  // Slice scheduling, section Starvation limit and wait bound, at the array
+  // from the sample edge (default timings)
+  localparam int oldest_bound = 146;
+  localparam int oldest_bound_refresh = 370;
+  localparam int hammer_bound = 271;
+  localparam int hammer_bound_refresh = 495;
+
+  // a refresh of the bank up to this many cycles before the wait begins still
+  // holds it (the refresh row of the bound's table)
+  localparam int refresh_reach = 224;
+
+  localparam int default_tick = 219;
+
+  typedef struct {
+    int rcd;
+    int rp;
+    int ras;
+    int rrd;
+    int rc;
+    int faw;
+    int ccd;
+    int rtp;
+    int cl;
+    int cwl;
+    int wr;
+    int rfc;
+  } timing_t;
+
+  typedef struct {
+    bit [3:0] bank;
+    bit [11:0] row;
+    bit [4:0] col;
+    bit write;
+    bit [127:0] data;
+    longint at;
+  } stimulus_t;
+
+  typedef struct {
+    longint at;
+    int code;
+    int bank;
+    int row;
+    int col;
+  } command_t;
+
+  typedef enum int {
+    gen_idle,
+    gen_random,
+    gen_row_hit,
+    gen_random_rows,
+    gen_aligned,
+    gen_hammer,
+    gen_bank_stream,
+    gen_own_set
+  } gen_t;
+
+  class request_c;
+    int port;
+    longint number;
+    bit [7:0] tag;
+    bit write;
+    bit [3:0] bank;
+    bit [11:0] row;
+    bit [4:0] col;
+    bit [127:0] wdata;
+    bit [127:0] expected;
+    bit known;
+    int seq;
+    int stamp;
+    longint sampled;
+    longint burst_at [2];
+    int wd_reads [2];
+    longint wd1_at;
+    longint done_at;
+
+    function new();
+      burst_at[0] = -1;
+      burst_at[1] = -1;
+      wd_reads[0] = 0;
+      wd_reads[1] = 0;
+      wd1_at = -1;
+      done_at = -1;
+    endfunction
+
+    function string describe();
+      return $sformatf("port %0d request %0d (%s bank %0d row %0d column %0d, tag %02h, slot %0d, sampled at %0d)",
+                       port, number, write ? "write" : "read", bank, row, col, tag, seq, sampled);
+    endfunction
+  endclass
+
+  // clock
+  real period_ns = 1.111;
+  logic clk = 1'b0;
+  longint cycle = 0;
+  realtime edge_time = 0;
+
+  initial begin
+    real high;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(period_ns - high) clk = 1'b1;
+      #(high) clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    edge_time = $realtime;
+  end
+
+  // slice ports
+  logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [3:0] scan_in = '0;
+  wire [3:0] scan_out;
+  logic req_valid = 1'b0;
+  logic [1:0] req_port = '0;
+  logic [3:0] req_bank = '0;
+  logic [11:0] req_row = '0;
+  logic [4:0] req_col = '0;
+  logic [7:0] req_tag = '0;
+  logic req_write = 1'b0;
+  logic [127:0] req_wdata = '0;
+  logic cfg_valid = 1'b0;
+  logic ref_tick = 1'b0;
+  logic grant_valid = 1'b0;
+  logic [1:0] grant_port = '0;
+  wire rsp_valid;
+  wire [1:0] rsp_port;
+  wire [7:0] rsp_tag;
+  wire [127:0] rsp_data;
+  wire [3:0] done;
+  wire init_done;
+
+  pmc_slice dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .req_valid(req_valid),
+    .req_port(req_port),
+    .req_bank(req_bank),
+    .req_row(req_row),
+    .req_col(req_col),
+    .req_tag(req_tag),
+    .req_write(req_write),
+    .req_wdata(req_wdata),
+    .cfg_valid(cfg_valid),
+    .ref_tick(ref_tick),
+    .grant_valid(grant_valid),
+    .grant_port(grant_port),
+    .rsp_valid(rsp_valid),
+    .rsp_port(rsp_port),
+    .rsp_tag(rsp_tag),
+    .rsp_data(rsp_data),
+    .done(done),
+    .init_done(init_done)
+  );
+
+  // run state
+  string run_names [9] = '{"timings", "load_bypass", "hammer", "refresh", "write_stream", "init", "order", "throughput", "cfg"};
+  string test_name = "";
+  int errors = 0;
+  int printed_errors = 0;
+  longint watchdog_cycles = 40000;
+  event stepped;
+
+  // reset and initialization
+  bit in_reset = 1'b1;
+  bit initializing = 1'b0;
+  bit running = 1'b0;
+  longint reset_fall = 1;
+  longint reset_rise = -1;
+  longint init_done_edge = -1;
+  int init_state = 0;
+  int init_count = 0;
+  bit [15:0] init_banks = '0;
+  longint init_last = 0;
+  longint init_release_to_precharge = -1;
+  longint init_release_to_done = -1;
+
+  // timing
+  timing_t timing_now;
+  longint timing_written = 0;
+
+  // traffic
+  gen_t generator [4];
+  stimulus_t script [4][$];
+  int read_percent [4];
+  longint generated [4];
+  int request_gap_percent = 0;
+  bit requests_enabled = 1'b1;
+  int last_port = 3;
+  int hammer_bank = 3;
+  int hammer_row = 100;
+  int stream_bank [4];
+  int stream_row [4];
+  bit [20:0] own_set [4][$];
+
+  // per port bookkeeping since the last reset
+  request_c inflight [4][$];
+  request_c queue_expect [4][$];
+  request_c slot_owner [128];
+  int credits [4];
+  longint credit_return [4][$];
+  longint sent_count [4];
+  longint done_count [4];
+  longint responded_count [4];
+  longint grant_ready [4][$];
+  int stamp_next = 0;
+  longint first_sample = -1;
+  longint tag_count [4];
+  longint responses_total [4];
+
+  // grants
+  int grant_percent = 100;
+  bit grants_enabled = 1'b1;
+  int last_grant_port = 3;
+  int grant_due_port [$];
+  longint grant_due_edge [$];
+  longint rob_read_edge [2][128];
+
+  // register writes waiting for the link
+  bit [4:0] cfg_address_queue [$];
+  bit [31:0] cfg_data_queue [$];
+
+  // oldest request
+  request_c oldest = null;
+  longint oldest_since = 0;
+  bit oldest_measured = 1'b0;
+  longint oldest_worst = -1;
+
+  // refresh ticks
+  int tick_period = 0;
+  longint next_tick = 0;
+  int manual_ticks = 0;
+  longint ticks_since_release [$];
+  longint counted_ticks [$];
+  int ambiguous_ticks = 0;
+  longint dropped_ticks = 0;
+  longint refresh_count = 0;
+  int refresh_checked = 0;
+  bit [15:0] round_banks = '0;
+  bit [15:0] busy_banks = '0;
+  bit check_idle_first = 1'b0;
+  longint refresh_worst_delay = -1;
+  int refresh_f = 147;
+  longint last_refresh [16];
+  longint refresh_edges [$];
+  int refresh_bank_log [$];
+
+  // memory model, keyed by {bank, row, column}
+  bit [127:0] memory [int unsigned];
+  bit unknown_data [int unsigned];
+
+  // bond array commands
+  command_t commands [$];
+  bit log_commands = 1'b0;
+  longint column_total = 0;
+  longint window_start = -1;
+  longint window_end = -1;
+  longint window_columns = 0;
+  longint window_responses [4];
+  longint window_occupancy = 0;
+
+  // errors and the end of a run
+
+  function automatic void fail(string message);
+    errors++;
+    if (printed_errors < 60) begin
+      printed_errors++;
+      $display("BENCH FAIL cycle %0d %s: %s", cycle, test_name, message);
+    end
+  endfunction
+
+  function automatic void finish_bench();
+    int total;
+    total = errors + pmc_bench_pkg::bond_errors + pmc_bench_pkg::ram_errors;
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors (%0d bench, %0d bond array, %0d macro)", total, errors,
+               pmc_bench_pkg::bond_errors, pmc_bench_pkg::ram_errors);
+    $finish;
+  endfunction
+
+  function automatic bit contains(string text, string part);
+    if (part.len() > text.len())
+      return 0;
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit [127:0] random_word();
+    return {$urandom(), $urandom(), $urandom(), $urandom()};
+  endfunction
+
+  function automatic int max_of(int a, int b);
+    return a > b ? a : b;
+  endfunction
+
+  function automatic int min_of(int a, int b);
+    return a < b ? a : b;
+  endfunction
+
+  function automatic int unsigned key_of(bit [3:0] bank, bit [11:0] row, bit [4:0] col);
+    return {11'b0, bank, row, col};
+  endfunction
+
+  function automatic bit [127:0] never_written(bit [3:0] bank, bit [11:0] row, bit [4:0] col);
+    bit [31:0] k0;
+    bit [31:0] k1;
+    k0 = {10'b0, 1'b0, bank, row, col};
+    k1 = {10'b0, 1'b1, bank, row, col};
+    return {~k1, k1, ~k0, k0};
+  endfunction
+
+  function automatic stimulus_t word_request(bit [23:0] address, bit write);
+    stimulus_t s;
+    s.bank = address[11:8] ^ address[15:12] ^ address[19:16] ^ address[23:20];
+    s.row = address[23:12];
+    s.col = address[7:3];
+    s.write = write;
+    s.data = random_word();
+    s.at = 0;
+    return s;
+  endfunction
+
+  function automatic stimulus_t make_stimulus(int bank, int row, int col, bit write, longint at = 0);
+    stimulus_t s;
+    s.bank = bank[3:0];
+    s.row = row[11:0];
+    s.col = col[4:0];
+    s.write = write;
+    s.data = random_word();
+    s.at = at;
+    return s;
+  endfunction
+
+  // timing registers and the values that the bond array checks
+
+  function automatic timing_t default_timing();
+    timing_t t;
+    t.rcd = 14;
+    t.rp = 14;
+    t.ras = 30;
+    t.rrd = 4;
+    t.rc = 44;
+    t.faw = 16;
+    t.ccd = 1;
+    t.rtp = 4;
+    t.cl = 14;
+    t.cwl = 4;
+    t.wr = 14;
+    t.rfc = 144;
+    return t;
+  endfunction
+
+  function automatic bit [31:0] timing_word(timing_t t, bit [4:0] address);
+    case (address)
+      reg_timing0: return {4'b0, 4'(t.rrd), 1'b0, 7'(t.ras), 2'b0, 6'(t.rp), 2'b0, 6'(t.rcd)};
+      reg_timing1: return {4'b0, 4'(t.rtp), 5'b0, 3'(t.ccd), 2'b0, 6'(t.faw), 8'(t.rc)};
+      reg_timing2: return {10'b0, 6'(t.wr), 3'b0, 5'(t.cwl), 3'b0, 5'(t.cl)};
+      reg_refresh: return {2'b0, 14'(3510), 7'b0, 9'(t.rfc)};
+      default: return 32'b0;
+    endcase
+  endfunction
+
+  function automatic void set_bond_timing(timing_t t);
+    pmc_bench_pkg::t_rcd = t.rcd;
+    pmc_bench_pkg::t_rp = t.rp;
+    pmc_bench_pkg::t_ras = t.ras;
+    pmc_bench_pkg::t_rrd = t.rrd;
+    pmc_bench_pkg::t_rc = t.rc;
+    pmc_bench_pkg::t_faw = t.faw;
+    pmc_bench_pkg::t_ccd = t.ccd;
+    pmc_bench_pkg::t_rtp = t.rtp;
+    pmc_bench_pkg::cl = t.cl;
+    pmc_bench_pkg::cwl = t.cwl;
+    pmc_bench_pkg::t_wr = t.wr;
+    pmc_bench_pkg::t_rfc = t.rfc;
+  endfunction
+
+  function automatic timing_t shorter_timing(timing_t a, timing_t b);
+    timing_t t;
+    t = b;
+    t.rcd = min_of(a.rcd, b.rcd);
+    t.rp = min_of(a.rp, b.rp);
+    t.ras = min_of(a.ras, b.ras);
+    t.rrd = min_of(a.rrd, b.rrd);
+    t.rc = min_of(a.rc, b.rc);
+    t.faw = min_of(a.faw, b.faw);
+    t.ccd = min_of(a.ccd, b.ccd);
+    t.rtp = min_of(a.rtp, b.rtp);
+    t.wr = min_of(a.wr, b.wr);
+    t.rfc = min_of(a.rfc, b.rfc);
+    return t;
+  endfunction
+
+  // longest spacing that a command issued under t can still impose
+  function automatic int longest_spacing(timing_t t);
+    int longest;
+    longest = max_of(t.rfc, t.rc);
+    longest = max_of(longest, t.ras);
+    longest = max_of(longest, t.cwl + 1 + t.wr);
+    longest = max_of(longest, t.faw);
+    longest = max_of(longest, t.cl);
+    return longest + 16;
+  endfunction
+
+  function automatic string timing_text(timing_t t);
+    return $sformatf("T_RCD %0d T_RP %0d T_RAS %0d T_RRD %0d T_RC %0d T_FAW %0d T_CCD %0d T_RTP %0d CL %0d CWL %0d T_WR %0d T_RFC %0d",
+                     t.rcd, t.rp, t.ras, t.rrd, t.rc, t.faw, t.ccd, t.rtp, t.cl, t.cwl, t.wr, t.rfc);
+  endfunction
+
+  function automatic int pick(int low, int high);
+    int roll;
+    roll = $urandom_range(9);
+    if (roll < 2)
+      return low;
+    if (roll < 4)
+      return high;
+    return $urandom_range(high, low);
+  endfunction
+
+  function automatic timing_t random_timing();
+    timing_t t;
+    t.rcd = pick(1, 63);
+    t.rp = pick(1, 63);
+    t.ras = pick(1, 127);
+    t.rrd = pick(1, 15);
+    t.rc = pick(1, 255);
+    t.faw = pick(1, 63);
+    t.ccd = pick(1, 7);
+    t.rtp = pick(1, 15);
+    t.cl = pick(2, 31);
+    t.cwl = pick(2, t.cl);
+    t.wr = pick(1, 63);
+    t.rfc = pick(1, 511);
+    return t;
+  endfunction
+
+  // edges and hook logs
+
+  function automatic longint edge_of(realtime at);
+    return cycle - longint'((edge_time - at) / period_ns);
+  endfunction
+
+  // the edges just after rst_n falls still carry work from before the reset
+  function automatic bit in_reset_shadow(longint at);
+    return at >= reset_fall && at <= reset_fall + reset_reach + 1;
+  endfunction
+
+  function automatic request_c find_column_owner(int bank, int row, int col, int burst);
+    request_c best;
+    best = null;
+    for (int p = 0; p < 4; p++)
+      foreach (inflight[p][i])
+        if (inflight[p][i].bank == bank && inflight[p][i].row == row && inflight[p][i].col == col
+            && inflight[p][i].burst_at[burst] < 0) begin
+          if (best == null)
+            best = inflight[p][i];
+          else if (inflight[p][i].sampled < best.sampled)
+            best = inflight[p][i];
+        end
+    return best;
+  endfunction
+
+  function automatic void take_column(longint at, int code, int bank, int row, int col6);
+    request_c owner;
+    int col;
+    int burst;
+    col = col6 / 2;
+    burst = col6 % 2;
+    column_total++;
+    if (window_start >= 0 && at >= window_start && at < window_end)
+      window_columns++;
+    owner = find_column_owner(bank, row, col, burst);
+    if (owner == null) begin
+      fail($sformatf("%s command at edge %0d to bank %0d row %0d column %0d burst %0d matches no request in flight",
+                     code == cmd_read ? "read" : "write", at, bank, row, col, burst));
+      return;
+    end
+    if (owner.write != (code == cmd_write))
+      fail($sformatf("%s command at edge %0d for %s", code == cmd_read ? "read" : "write", at, owner.describe()));
+    if (at <= owner.sampled + 1)
+      fail($sformatf("column command at edge %0d before %s reached its queue", at, owner.describe()));
+    owner.burst_at[burst] = at;
+  endfunction
+
+  // F of the Interface manual, section Refresh
+  function automatic int refresh_allowance(timing_t t);
+    return max_of(t.rfc, max_of(t.ras, t.cwl + 1 + t.wr) + t.rp) + 3;
+  endfunction
+
+  // a refresh owed by a tick sampled at edge s is decided from the cycle after
+  // s + 1 and reaches the array two edges after its decision, so the bound of
+  // T + F reads T + F + 3 at the array; timings with F of T or more are
+  // outside the bound
+  function automatic void owed_refresh_check();
+    longint limit;
+    if (!running || tick_period <= 0 || refresh_f >= tick_period)
+      return;
+    limit = longint'(tick_period) + refresh_f + 3;
+    while (refresh_checked < counted_ticks.size() && counted_ticks[refresh_checked] + limit <= cycle) begin
+      if (refresh_count < refresh_checked + 1)
+        fail($sformatf("refresh owed by the tick sampled at edge %0d not issued after %0d cycles (%0d issued for %0d ticks)",
+                       counted_ticks[refresh_checked], cycle - counted_ticks[refresh_checked], refresh_count, refresh_checked + 1));
+      refresh_checked++;
+    end
+  endfunction
+
+  function automatic void take_refresh(longint at, int bank);
+    longint delay;
+    refresh_count++;
+    refresh_edges.push_back(at);
+    refresh_bank_log.push_back(bank);
+    if (refresh_count > longint'(counted_ticks.size() + ambiguous_ticks))
+      fail($sformatf("refresh of bank %0d at edge %0d is number %0d after init_done, for %0d ticks (%0d dropped before init_done)",
+                     bank, at, refresh_count, counted_ticks.size(), dropped_ticks));
+    else if (refresh_count <= counted_ticks.size()) begin
+      delay = at - counted_ticks[refresh_count - 1];
+      if (delay > refresh_worst_delay)
+        refresh_worst_delay = delay;
+    end
+    if ((refresh_count - 1) % 16 == 0)
+      round_banks = '0;
+    if (round_banks[bank])
+      fail($sformatf("bank %0d refreshed twice in round %0d (edge %0d)", bank, (refresh_count - 1) / 16, at));
+    if (check_idle_first && busy_banks[bank])
+      for (int b = 0; b < 16; b++)
+        if (!busy_banks[b] && !round_banks[b] && b != bank) begin
+          fail($sformatf("busy bank %0d refreshed at edge %0d while idle bank %0d is still owed in round %0d",
+                         bank, at, b, (refresh_count - 1) / 16));
+          break;
+        end
+    round_banks[bank] = 1'b1;
+    last_refresh[bank] = at;
+  endfunction
+
+  function automatic void take_init_command(longint at, int code, int bank);
+    case (init_state)
+      0: begin
+        if (code != cmd_precharge)
+          fail($sformatf("command %0d to bank %0d at edge %0d before the initialization precharges", code, bank, at));
+        else if (at < reset_rise + init_quiet)
+          fail($sformatf("first initialization precharge %0d edges after reset, at least %0d required", at - reset_rise, init_quiet));
+        else if (at != reset_rise + init_precharge_edge)
+          fail($sformatf("first initialization precharge %0d edges after reset, scheduled at %0d", at - reset_rise, init_precharge_edge));
+        if (code == cmd_precharge && bank != 0)
+          fail($sformatf("first initialization precharge to bank %0d", bank));
+        init_release_to_precharge = at - reset_rise;
+        init_state = 1;
+        init_count = 1;
+        init_banks = 16'(1) << bank;
+        init_last = at;
+      end
+      1: begin
+        if (code != cmd_precharge || at != init_last + 1 || init_banks[bank])
+          fail($sformatf("initialization precharge %0d broken by command %0d to bank %0d at edge %0d", init_count, code, bank, at));
+        else if (bank != init_count)
+          fail($sformatf("initialization precharge %0d to bank %0d", init_count, bank));
+        init_banks[bank] = 1'b1;
+        init_count++;
+        init_last = at;
+        if (init_count == 16)
+          init_state = 2;
+      end
+      2: begin
+        if (code != cmd_refresh || at < init_last + init_gap + 1)
+          fail($sformatf("command %0d at edge %0d, %0d edges after the last initialization precharge", code, at, at - init_last));
+        else if (at != reset_rise + init_refresh_edge || bank != 0)
+          fail($sformatf("first initialization refresh to bank %0d %0d edges after reset, scheduled for bank 0 at %0d",
+                         bank, at - reset_rise, init_refresh_edge));
+        init_state = 3;
+        init_count = 1;
+        init_banks = 16'(1) << bank;
+        init_last = at;
+      end
+      3: begin
+        if (code != cmd_refresh || at != init_last + 1 || init_banks[bank])
+          fail($sformatf("initialization refresh %0d broken by command %0d to bank %0d at edge %0d", init_count, code, bank, at));
+        else if (bank != init_count)
+          fail($sformatf("initialization refresh %0d to bank %0d", init_count, bank));
+        init_banks[bank] = 1'b1;
+        init_count++;
+        init_last = at;
+        if (init_count == 16)
+          init_state = 4;
+      end
+      default:
+        fail($sformatf("command %0d to bank %0d at edge %0d after the initialization refreshes and before init_done", code, bank, at));
+    endcase
+  endfunction
+
+  function automatic void take_command(longint at, int code, int bank, int row, int col6);
+    command_t entry;
+    if (log_commands) begin
+      entry.at = at;
+      entry.code = code;
+      entry.bank = bank;
+      entry.row = row;
+      entry.col = col6;
+      commands.push_back(entry);
+    end
+
+    if (in_reset_shadow(at))
+      return;
+    if (in_reset) begin
+      fail($sformatf("command %0d at edge %0d while rst_n is low", code, at));
+      return;
+    end
+    if (initializing) begin
+      take_init_command(at, code, bank);
+      return;
+    end
+
+    if (at <= init_last + init_tail)
+      fail($sformatf("command %0d at edge %0d, %0d edges after the last initialization refresh", code, at, at - init_last));
+    case (code)
+      cmd_read, cmd_write: take_column(at, code, bank, row, col6);
+      cmd_refresh: take_refresh(at, bank);
+      default: ;
+    endcase
+  endfunction
+
+  function automatic int port_of_path(string path, string stem);
+    for (int p = 0; p < 4; p++)
+      if (contains(path, $sformatf("%s%0d", stem, p)))
+        return p;
+    return -1;
+  endfunction
+
+  function automatic void take_queue_write(longint at, int port, int address, logic [63:0] word);
+    request_c r;
+    if (in_reset_shadow(at) || in_reset)
+      return;
+    if (queue_expect[port].size() == 0) begin
+      fail($sformatf("queue %0d written at edge %0d (address %0d) with no request sent", port, at, address));
+      return;
+    end
+    r = queue_expect[port].pop_front();
+    if (at != r.sampled + 1)
+      fail($sformatf("queue %0d written at edge %0d for %s, expected at edge %0d", port, at, r.describe(), r.sampled + 1));
+    if (address != r.seq)
+      fail($sformatf("queue %0d written at address %0d for %s", port, address, r.describe()));
+    if (word[3:0] !== r.bank || word[15:4] !== r.row || word[20:16] !== r.col || word[28:21] !== r.tag || word[29] !== r.write)
+      fail($sformatf("queue %0d entry %012h does not hold %s", port, word[45:0], r.describe()));
+    if (word[45:30] !== 16'(r.stamp))
+      fail($sformatf("queue %0d entry of %s has stamp %0d, expected %0d", port, r.describe(), word[45:30], r.stamp));
+  endfunction
+
+  function automatic void take_ram_read(longint at, string path, int address, logic [63:0] data);
+    request_c r;
+    int burst;
+    if (in_reset_shadow(at) || in_reset)
+      return;
+    if (contains(path, "u_rob0") || contains(path, "u_rob1")) begin
+      burst = contains(path, "u_rob1") ? 1 : 0;
+      rob_read_edge[burst][address] = at;
+      return;
+    end
+    if (!contains(path, "u_wd0") && !contains(path, "u_wd1"))
+      return;
+    burst = contains(path, "u_wd1") ? 1 : 0;
+    r = slot_owner[address];
+    if (r == null) begin
+      fail($sformatf("wd%0d read at edge %0d of slot %0d, which holds no request", burst, at, address));
+      return;
+    end
+    if (!r.write) begin
+      fail($sformatf("wd%0d read at edge %0d of slot %0d, which holds %s", burst, at, address, r.describe()));
+      return;
+    end
+    r.wd_reads[burst]++;
+    if (r.wd_reads[burst] > 1)
+      fail($sformatf("wd%0d read %0d times for %s", burst, r.wd_reads[burst], r.describe()));
+    if (r.burst_at[burst] < 0)
+      fail($sformatf("wd%0d read at edge %0d before the write command of burst %0d of %s", burst, at, burst, r.describe()));
+    if (data !== (burst == 1 ? r.wdata[127:64] : r.wdata[63:0]))
+      fail($sformatf("wd%0d read at edge %0d gives %016h for %s, written %016h", burst, at, data, r.describe(),
+                     burst == 1 ? r.wdata[127:64] : r.wdata[63:0]));
+    if (burst == 1)
+      r.wd1_at = at;
+  endfunction
+
+  function automatic void drain_hooks();
+    pmc_bench_pkg::bond_event_t bond;
+    pmc_bench_pkg::ram_event_t ram;
+    int port;
+    while (pmc_bench_pkg::bond_commands.size() > 0) begin
+      bond = pmc_bench_pkg::bond_commands.pop_front();
+      take_command(edge_of(bond.at), bond.code, bond.bank, bond.row, bond.col);
+    end
+    while (pmc_bench_pkg::queue_writes.size() > 0) begin
+      ram = pmc_bench_pkg::queue_writes.pop_front();
+      port = port_of_path(ram.path, "u_queue");
+      if (port < 0)
+        fail($sformatf("queue write from unknown macro %s", ram.path));
+      else
+        take_queue_write(edge_of(ram.at), port, ram.address, ram.data);
+    end
+    while (pmc_bench_pkg::ram_reads.size() > 0) begin
+      ram = pmc_bench_pkg::ram_reads.pop_front();
+      take_ram_read(edge_of(ram.at), ram.path, ram.address, ram.data);
+    end
+  endfunction
+
+  // the oldest request that has not issued its last burst must issue it within
+  // the bound of Slice scheduling, counted from the later of its sample edge
+  // and the last burst of the request that was oldest before
+  function automatic bit timing_is_default();
+    timing_t d;
+    d = default_timing();
+    return timing_now == d && pmc_bench_pkg::t_rp == d.rp && pmc_bench_pkg::t_rfc == d.rfc;
+  endfunction
+
+  function automatic request_c find_oldest();
+    request_c best;
+    best = null;
+    for (int p = 0; p < 4; p++)
+      foreach (inflight[p][i])
+        if (inflight[p][i].burst_at[1] < 0) begin
+          if (best == null)
+            best = inflight[p][i];
+          else if (inflight[p][i].sampled < best.sampled)
+            best = inflight[p][i];
+          break;
+        end
+    return best;
+  endfunction
+
+  function automatic void track_oldest();
+    longint waited;
+    int limit;
+    if (!running) begin
+      oldest = null;
+      return;
+    end
+    if (oldest != null) begin
+      if (oldest.burst_at[1] >= 0) begin
+        waited = oldest.burst_at[1] - oldest_since;
+        limit = last_refresh[oldest.bank] > oldest_since - refresh_reach ? oldest_bound_refresh : oldest_bound;
+        if (oldest_measured) begin
+          if (waited > oldest_worst)
+            oldest_worst = waited;
+          if (waited > limit)
+            fail($sformatf("%s waited %0d cycles as the oldest request for its last burst, bound %0d", oldest.describe(), waited, limit));
+        end
+        oldest = null;
+      end
+      else if (oldest_measured && cycle - oldest_since == oldest_bound_refresh + 1)
+        fail($sformatf("%s has waited %0d cycles as the oldest request without its last burst", oldest.describe(), cycle - oldest_since));
+    end
+    if (oldest == null) begin
+      oldest = find_oldest();
+      if (oldest != null) begin
+        oldest_since = oldest.sampled > cycle ? oldest.sampled : cycle;
+        oldest_measured = timing_is_default();
+      end
+    end
+  endfunction
+
+  // outputs
+
+  function automatic void take_init_done();
+    longint first_counted;
+    initializing = 1'b0;
+    running = 1'b1;
+    init_done_edge = cycle;
+    init_release_to_done = cycle - reset_rise;
+    if (init_state != 4)
+      fail($sformatf("init_done at edge %0d before the initialization sequence ended (step %0d, %0d commands)", cycle, init_state, init_count));
+    else if (cycle < init_last + init_tail)
+      fail($sformatf("init_done at edge %0d, %0d edges after the last initialization refresh", cycle, cycle - init_last));
+    else if (cycle != reset_rise + init_done_edge_expected)
+      fail($sformatf("init_done %0d edges after reset, scheduled at %0d", cycle - reset_rise, init_done_edge_expected));
+    if (cycle - reset_rise > init_limit)
+      fail($sformatf("init_done %0d edges after reset", cycle - reset_rise));
+
+    // ticks sampled up to three edges before init_done may count or not
+    counted_ticks.delete();
+    ambiguous_ticks = 0;
+    dropped_ticks = 0;
+    foreach (ticks_since_release[i])
+      if (ticks_since_release[i] <= cycle - 4)
+        dropped_ticks++;
+      else
+        ambiguous_ticks++;
+    refresh_count = 0;
+    refresh_checked = 0;
+    round_banks = '0;
+    for (int b = 0; b < 16; b++)
+      last_refresh[b] = init_last;
+  endfunction
+
+  function automatic bit outputs_quiet_required();
+    if (in_reset)
+      return cycle >= reset_fall + reset_reach;
+    return initializing;
+  endfunction
+
+  function automatic void check_data(request_c r, bit [127:0] data);
+    if (r.write) begin
+      if (data !== '0)
+        fail($sformatf("write response with data %032h for %s", data, r.describe()));
+    end
+    else if (r.known && data !== r.expected)
+      fail($sformatf("read data %032h for %s, expected %032h", data, r.describe(), r.expected));
+  endfunction
+
+  function automatic void take_response();
+    bit due;
+    int p;
+    request_c r;
+    longint granted;
+    due = grant_due_edge.size() > 0 && grant_due_edge[0] == cycle;
+    if (!due) begin
+      if (rsp_valid !== 1'b0)
+        fail($sformatf("rsp_valid for port %0d tag %02h without a grant sampled two edges before", rsp_port, rsp_tag));
+      return;
+    end
+    p = grant_due_port.pop_front();
+    granted = grant_due_edge.pop_front() - 2;
+    if (rsp_valid !== 1'b1) begin
+      fail($sformatf("no response at edge %0d for the grant of port %0d sampled at edge %0d", cycle, p, granted));
+      return;
+    end
+    if (rsp_port !== 2'(p))
+      fail($sformatf("response for port %0d answers a grant of port %0d", rsp_port, p));
+    if (inflight[p].size() == 0) begin
+      fail($sformatf("response for port %0d with nothing in flight", p));
+      return;
+    end
+    r = inflight[p].pop_front();
+    responded_count[p]++;
+    responses_total[p]++;
+    if (window_start >= 0 && cycle >= window_start && cycle < window_end)
+      window_responses[p]++;
+    if (rsp_tag !== r.tag)
+      fail($sformatf("response tag %02h, expected %s", rsp_tag, r.describe()));
+    check_data(r, rsp_data);
+    if (!r.write && (rob_read_edge[0][p * 32 + r.seq] != granted + 1 || rob_read_edge[1][p * 32 + r.seq] != granted + 1))
+      fail($sformatf("reorder buffer of %s read at edges %0d and %0d, expected %0d", r.describe(),
+                     rob_read_edge[0][p * 32 + r.seq], rob_read_edge[1][p * 32 + r.seq], granted + 1));
+    if (slot_owner[p * 32 + r.seq] == r)
+      slot_owner[p * 32 + r.seq] = null;
+    credit_return[p].push_back(cycle + credit_delay);
+  endfunction
+
+  function automatic void take_done(int p);
+    request_c r;
+    longint index;
+    index = done_count[p] - responded_count[p];
+    if (index >= inflight[p].size()) begin
+      fail($sformatf("done[%0d] at edge %0d with no request waiting for it", p, cycle));
+      return;
+    end
+    r = inflight[p][index];
+    done_count[p]++;
+    r.done_at = cycle;
+    if (r.write) begin
+      if (r.burst_at[0] < 0 || r.burst_at[1] < 0)
+        fail($sformatf("done for %s before both write commands", r.describe()));
+      else if (r.wd1_at < 0 || r.wd1_at >= cycle)
+        fail($sformatf("done for %s at edge %0d before its burst 1 data was read from wd1 (read at %0d)", r.describe(), cycle, r.wd1_at));
+    end
+    else if (r.burst_at[0] < 0 || r.burst_at[1] < 0)
+      fail($sformatf("done for %s before both read commands", r.describe()));
+    else if (cycle < max_of(int'(r.burst_at[0]), int'(r.burst_at[1])) + timing_now.cl)
+      fail($sformatf("done for %s at edge %0d, before its data returned", r.describe(), cycle));
+    grant_ready[p].push_back(cycle + grant_delay);
+  endfunction
+
+  function automatic void check_outputs();
+    if (in_reset && cycle >= reset_fall + reset_reach && init_done !== 1'b0)
+      fail("init_done high while rst_n is low");
+    if (initializing && init_done === 1'b1)
+      take_init_done();
+    else if (running && init_done !== 1'b1)
+      fail("init_done fell without a reset");
+
+    if (outputs_quiet_required()) begin
+      if (done !== 4'b0)
+        fail($sformatf("done %b in reset or initialization", done));
+      if (rsp_valid !== 1'b0)
+        fail("rsp_valid in reset or initialization");
+      return;
+    end
+    if (!running)
+      return;
+
+    for (int p = 0; p < 4; p++)
+      if (done[p] === 1'b1)
+        take_done(p);
+    take_response();
+  endfunction
+
+  // traffic
+
+  function automatic stimulus_t generate_request(int p);
+    stimulus_t s;
+    longint i;
+    int pick_index;
+    i = generated[p];
+    generated[p]++;
+    s.write = $urandom_range(99) >= read_percent[p];
+    s.data = random_word();
+    s.at = 0;
+    case (generator[p])
+      gen_random: begin
+        s.bank = 4'($urandom_range(15));
+        s.row = 12'($urandom_range(3));
+        s.col = {3'($urandom_range(7)), 2'(p)};
+      end
+      gen_row_hit: begin
+        s.bank = 4'(4 * p + int'((i / 32) % 4));
+        s.row = 12'(16 + p);
+        s.col = 5'(i % 32);
+      end
+      gen_random_rows: begin
+        s.bank = 4'($urandom_range(15));
+        s.row = 12'($urandom_range(4095));
+        s.col = {3'($urandom_range(7)), 2'(p)};
+      end
+      gen_aligned: begin
+        s = word_request(24'(longint'(p) * 4096 + 8 * (i % 512)), 1'b0);
+      end
+      gen_hammer: begin
+        s.bank = 4'(hammer_bank);
+        s.row = 12'(hammer_row);
+        s.col = {3'(i % 8), 2'(p)};
+      end
+      gen_bank_stream: begin
+        s.bank = 4'(stream_bank[p]);
+        s.row = 12'(stream_row[p]);
+        s.col = 5'(i % 32);
+      end
+      gen_own_set: begin
+        pick_index = $urandom_range(own_set[p].size() - 1);
+        s.bank = own_set[p][pick_index][20:17];
+        s.row = own_set[p][pick_index][16:5];
+        s.col = own_set[p][pick_index][4:0];
+      end
+      default: begin
+        s.bank = '0;
+        s.row = '0;
+        s.col = '0;
+      end
+    endcase
+    return s;
+  endfunction
+
+  function automatic void send_request(int p, stimulus_t s);
+    request_c r;
+    int unsigned key;
+    r = new();
+    r.port = p;
+    r.number = sent_count[p];
+    r.seq = int'(sent_count[p] % slots_per_port);
+    r.tag = 8'(tag_count[p]);
+    r.write = s.write;
+    r.bank = s.bank;
+    r.row = s.row;
+    r.col = s.col;
+    r.sampled = cycle + 1;
+    r.stamp = stamp_next;
+    if (first_sample < 0)
+      first_sample = r.sampled;
+    key = key_of(s.bank, s.row, s.col);
+    if (s.write) begin
+      r.wdata = s.data;
+      memory[key] = s.data;
+      if (unknown_data.exists(key))
+        unknown_data.delete(key);
+    end
+    else begin
+      r.wdata = '0;
+      r.known = !unknown_data.exists(key);
+      if (memory.exists(key))
+        r.expected = memory[key];
+      else
+        r.expected = never_written(s.bank, s.row, s.col);
+    end
+    if (slot_owner[p * 32 + r.seq] != null)
+      fail($sformatf("bench sends into slot %0d of port %0d, still held by %s", r.seq, p, slot_owner[p * 32 + r.seq].describe()));
+    slot_owner[p * 32 + r.seq] = r;
+    inflight[p].push_back(r);
+    queue_expect[p].push_back(r);
+    credits[p]--;
+    sent_count[p]++;
+    tag_count[p]++;
+    stamp_next = (stamp_next + 1) % 65536;
+
+    req_valid = 1'b1;
+    req_port = 2'(p);
+    req_bank = s.bank;
+    req_row = s.row;
+    req_col = s.col;
+    req_tag = r.tag;
+    req_write = s.write;
+    req_wdata = s.write ? s.data : random_word();
+  endfunction
+
+  function automatic void drive_idle_fields();
+    req_valid = 1'b0;
+    req_port = 2'($urandom());
+    req_bank = 4'($urandom());
+    req_row = 12'($urandom());
+    req_col = 5'($urandom());
+    req_tag = 8'($urandom());
+    req_write = 1'($urandom());
+    req_wdata = random_word();
+    cfg_valid = 1'b0;
+    ref_tick = 1'b0;
+    grant_valid = 1'b0;
+    grant_port = 2'($urandom());
+  endfunction
+
+  function automatic void drive();
+    int p;
+    bit sent;
+    drive_idle_fields();
+    for (int q = 0; q < 4; q++)
+      while (credit_return[q].size() > 0 && credit_return[q][0] <= cycle) begin
+        void'(credit_return[q].pop_front());
+        credits[q]++;
+      end
+    if (in_reset)
+      return;
+
+    // refresh ticks run through initialization, where the slice drops them
+    if ((tick_period > 0 && cycle >= next_tick) || manual_ticks > 0) begin
+      if (tick_period > 0 && cycle >= next_tick)
+        next_tick += tick_period;
+      else
+        manual_ticks--;
+      ref_tick = 1'b1;
+      if (initializing)
+        ticks_since_release.push_back(cycle + 1);
+      else
+        counted_ticks.push_back(cycle + 1);
+    end
+    if (!running)
+      return;
+
+    // one grant a cycle, for a response announced and not yet granted
+    if (grants_enabled && $urandom_range(99) < grant_percent)
+      for (int k = 1; k <= 4; k++) begin
+        p = (last_grant_port + k) % 4;
+        if (grant_ready[p].size() > 0 && grant_ready[p][0] <= cycle) begin
+          void'(grant_ready[p].pop_front());
+          grant_valid = 1'b1;
+          grant_port = 2'(p);
+          grant_due_port.push_back(p);
+          grant_due_edge.push_back(cycle + 3);
+          last_grant_port = p;
+          break;
+        end
+      end
+
+    // a register write takes the request fields
+    if (cfg_address_queue.size() > 0) begin
+      cfg_valid = 1'b1;
+      req_col = cfg_address_queue.pop_front();
+      req_wdata[31:0] = cfg_data_queue.pop_front();
+      return;
+    end
+
+    if (!requests_enabled)
+      return;
+    for (int q = 0; q < 4; q++)
+      if (generator[q] != gen_idle && script[q].size() < 2)
+        script[q].push_back(generate_request(q));
+    if (request_gap_percent > 0 && $urandom_range(99) < request_gap_percent)
+      return;
+    sent = 1'b0;
+    for (int k = 1; k <= 4 && !sent; k++) begin
+      p = (last_port + k) % 4;
+      if (script[p].size() > 0 && script[p][0].at <= cycle && credits[p] > 0) begin
+        send_request(p, script[p].pop_front());
+        last_port = p;
+        sent = 1'b1;
+      end
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: the run is still going after %0d cycles", watchdog_cycles));
+      finish_bench();
+    end
+    drain_hooks();
+    check_outputs();
+    track_oldest();
+    owed_refresh_check();
+    if (window_start >= 0 && cycle >= window_start && cycle < window_end)
+      for (int p = 0; p < 4; p++)
+        window_occupancy += inflight[p].size();
+    drive();
+    -> stepped;
+  end
+
+  // sequencing
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(stepped);
+  endtask
+
+  task automatic wait_until(longint target);
+    while (cycle < target)
+      @(stepped);
+  endtask
+
+  function automatic int outstanding();
+    int total;
+    total = 0;
+    for (int p = 0; p < 4; p++)
+      total += inflight[p].size() + script[p].size();
+    return total + cfg_address_queue.size();
+  endfunction
+
+  function automatic void stop_traffic();
+    for (int p = 0; p < 4; p++)
+      generator[p] = gen_idle;
+  endfunction
+
+  function automatic void set_traffic(gen_t mode, int reads);
+    for (int p = 0; p < 4; p++) begin
+      generator[p] = mode;
+      read_percent[p] = reads;
+    end
+  endfunction
+
+  task automatic drain(int limit = 3000);
+    longint deadline;
+    stop_traffic();
+    deadline = cycle + limit;
+    while (cycle < deadline && outstanding() > 0)
+      @(stepped);
+    if (outstanding() > 0) begin
+      fail($sformatf("%0d requests still without a response %0d cycles after the traffic stopped", outstanding(), limit));
+      for (int p = 0; p < 4; p++)
+        if (inflight[p].size() > 0)
+          fail($sformatf("oldest stuck: %s, done %0d, bursts at %0d and %0d", inflight[p][0].describe(),
+                         inflight[p][0].done_at, inflight[p][0].burst_at[0], inflight[p][0].burst_at[1]));
+      for (int p = 0; p < 4; p++) begin
+        inflight[p].delete();
+        script[p].delete();
+      end
+    end
+  endtask
+
+  function automatic void push(int p, int bank, int row, int col, bit write, longint at = 0);
+    script[p].push_back(make_stimulus(bank, row, col, write, at));
+  endfunction
+
+  function automatic void clear_port_state();
+    for (int p = 0; p < 4; p++) begin
+      foreach (inflight[p][i])
+        if (inflight[p][i].write)
+          unknown_data[key_of(inflight[p][i].bank, inflight[p][i].row, inflight[p][i].col)] = 1'b1;
+      inflight[p].delete();
+      queue_expect[p].delete();
+      credit_return[p].delete();
+      grant_ready[p].delete();
+      credits[p] = slots_per_port;
+      sent_count[p] = 0;
+      done_count[p] = 0;
+      responded_count[p] = 0;
+    end
+    for (int s = 0; s < 128; s++) begin
+      slot_owner[s] = null;
+      rob_read_edge[0][s] = -1;
+      rob_read_edge[1][s] = -1;
+    end
+    grant_due_port.delete();
+    grant_due_edge.delete();
+    oldest = null;
+    first_sample = -1;
+    cfg_address_queue.delete();
+    cfg_data_queue.delete();
+    stamp_next = 0;
+  endfunction
+
+  task automatic assert_reset();
+    rst_n = 1'b0;
+    reset_fall = cycle + 1;
+    in_reset = 1'b1;
+    running = 1'b0;
+    initializing = 1'b0;
+    clear_port_state();
+  endtask
+
+  task automatic release_reset();
+    rst_n = 1'b1;
+    reset_rise = cycle + 1;
+    in_reset = 1'b0;
+    initializing = 1'b1;
+    init_state = 0;
+    init_count = 0;
+    ticks_since_release.delete();
+    counted_ticks.delete();
+  endtask
+
+  task automatic wait_init();
+    longint deadline;
+    deadline = cycle + init_limit + 50;
+    while (!running && cycle < deadline)
+      @(stepped);
+    if (!running) begin
+      fail($sformatf("init_done not seen %0d cycles after reset (initialization step %0d)", init_limit + 50, init_state));
+      finish_bench();
+    end
+  endtask
+
+  // rst_n low for length edges; the slice copies of the timing registers
+  // return to their defaults, and the package follows once the commands of
+  // before the reset have left
+  task automatic reset_slice(int length = reset_cycles, bit wait_for_init = 1'b1);
+    assert_reset();
+    wait_cycles(4);
+    timing_now = default_timing();
+    set_bond_timing(timing_now);
+    refresh_f = refresh_allowance(timing_now);
+    wait_cycles(length - 4);
+    release_reset();
+    if (wait_for_init)
+      wait_init();
+  endtask
+
+  task automatic start_up();
+    for (int p = 0; p < 4; p++) begin
+      generator[p] = gen_idle;
+      read_percent[p] = 50;
+      generated[p] = 0;
+      tag_count[p] = 0;
+      responses_total[p] = 0;
+      window_responses[p] = 0;
+      stream_bank[p] = p;
+      stream_row[p] = 40 + p;
+    end
+    clear_port_state();
+    timing_now = default_timing();
+    set_bond_timing(timing_now);
+    reset_fall = 1;
+    wait_cycles(4);
+    pmc_bench_pkg::reset_done = 1'b1;
+    wait_cycles(reset_cycles);
+    release_reset();
+    wait_init();
+  endtask
+
+  // timing registers change only with no request in flight; the array is held
+  // to the shorter of old and new spacing until every command issued under the
+  // old values has run out, and no request is sent meanwhile
+  task automatic program_timing(timing_t t);
+    int hold;
+    drain();
+    hold = longest_spacing(timing_now);
+    cfg_address_queue.push_back(reg_timing0);
+    cfg_data_queue.push_back(timing_word(t, reg_timing0) | {4'($urandom()), 4'b0, 1'($urandom()), 7'b0, 2'($urandom()), 6'b0, 2'($urandom()), 6'b0});
+    cfg_address_queue.push_back(reg_timing1);
+    cfg_data_queue.push_back(timing_word(t, reg_timing1) | {4'($urandom()), 4'b0, 5'($urandom()), 3'b0, 2'($urandom()), 14'b0});
+    cfg_address_queue.push_back(reg_timing2);
+    cfg_data_queue.push_back(timing_word(t, reg_timing2) | {10'($urandom()), 6'b0, 3'($urandom()), 5'b0, 3'($urandom()), 5'b0});
+    cfg_address_queue.push_back(reg_refresh);
+    cfg_data_queue.push_back(timing_word(t, reg_refresh) | {2'($urandom()), 14'($urandom()), 7'($urandom()), 9'b0});
+    while (cfg_address_queue.size() > 0)
+      @(stepped);
+    timing_written = cycle;
+    refresh_f = max_of(refresh_allowance(timing_now), refresh_allowance(t));
+    set_bond_timing(shorter_timing(timing_now, t));
+    pmc_bench_pkg::cl = t.cl;
+    pmc_bench_pkg::cwl = t.cwl;
+    hold = max_of(hold, longest_spacing(t));
+    timing_now = t;
+    wait_cycles(hold);
+    set_bond_timing(t);
+    refresh_f = refresh_allowance(t);
+  endtask
+
+  // command log queries
+
+  function automatic longint find_command(int code, int bank, longint from, int row = -1);
+    foreach (commands[i])
+      if (commands[i].at >= from && commands[i].code == code && commands[i].bank == bank && (row < 0 || commands[i].row == row))
+        return commands[i].at;
+    return -1;
+  endfunction
+
+  function automatic longint find_last_column(int bank, longint from, longint until_edge);
+    longint last;
+    last = -1;
+    foreach (commands[i])
+      if (commands[i].at >= from && commands[i].at < until_edge && commands[i].bank == bank
+          && (commands[i].code == cmd_read || commands[i].code == cmd_write))
+        last = commands[i].at;
+    return last;
+  endfunction
+
+  // smallest spacing from a command of code first to the next command of code
+  // second, same bank or other bank as asked
+  function automatic longint smallest_gap(int first, int second, int same_bank);
+    longint best;
+    best = -1;
+    foreach (commands[i]) begin
+      if (commands[i].code != first)
+        continue;
+      for (int j = i + 1; j < commands.size(); j++) begin
+        if (commands[j].code != second)
+          continue;
+        if (same_bank == 1 && commands[j].bank != commands[i].bank)
+          continue;
+        if (same_bank == 0 && commands[j].bank == commands[i].bank)
+          continue;
+        if (best < 0 || commands[j].at - commands[i].at < best)
+          best = commands[j].at - commands[i].at;
+        break;
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic longint smallest_activate_window();
+    longint activates [$];
+    longint best;
+    best = -1;
+    foreach (commands[i])
+      if (commands[i].code == cmd_activate)
+        activates.push_back(commands[i].at);
+    for (int i = 0; i + 4 < activates.size(); i++)
+      if (best < 0 || activates[i + 4] - activates[i] < best)
+        best = activates[i + 4] - activates[i];
+    return best;
+  endfunction
+
+  task automatic settle(int cycles_idle = 120);
+    drain();
+    wait_cycles(cycles_idle);
+  endtask
+
+  // every request answered once, and nothing announced or granted left over
+  function automatic void final_checks();
+    for (int p = 0; p < 4; p++) begin
+      if (running && done_count[p] != responded_count[p])
+        fail($sformatf("port %0d: %0d done pulses for %0d responses", p, done_count[p], responded_count[p]));
+      if (running && sent_count[p] != responded_count[p])
+        fail($sformatf("port %0d: %0d requests sent since reset, %0d answered", p, sent_count[p], responded_count[p]));
+      if (credits[p] + credit_return[p].size() != slots_per_port)
+        fail($sformatf("port %0d holds %0d credits at the end", p, credits[p] + credit_return[p].size()));
+    end
+    if (grant_due_edge.size() > 0)
+      fail($sformatf("%0d grants without a response at the end", grant_due_edge.size()));
+  endfunction
+
+  // runs
+
+  // random traffic under random legal timing sets
+  task automatic run_timings();
+    timing_t sets [3];
+    timing_t last;
+    sets[0].rcd = 63;
+    sets[0].rp = 63;
+    sets[0].ras = 127;
+    sets[0].rrd = 15;
+    sets[0].rc = 255;
+    sets[0].faw = 63;
+    sets[0].ccd = 7;
+    sets[0].rtp = 15;
+    sets[0].cl = 31;
+    sets[0].cwl = 31;
+    sets[0].wr = 63;
+    sets[0].rfc = 511;
+    sets[1] = random_timing();
+    sets[1].cl = 31;
+    sets[1].cwl = 2;
+    sets[2].rcd = 1;
+    sets[2].rp = 1;
+    sets[2].ras = 1;
+    sets[2].rrd = 1;
+    sets[2].rc = 1;
+    sets[2].faw = 1;
+    sets[2].ccd = 1;
+    sets[2].rtp = 1;
+    sets[2].cl = 2;
+    sets[2].cwl = 2;
+    sets[2].wr = 1;
+    sets[2].rfc = 480;
+    tick_period = default_tick;
+    next_tick = cycle + 10;
+    for (int s = 0; s < 3; s++) begin
+      program_timing(sets[s]);
+      $display("timing set %0d, written at edge %0d: %s", s, timing_written, timing_text(timing_now));
+      set_traffic(gen_random, 55);
+      request_gap_percent = s == 0 ? 0 : 30;
+      grant_percent = 70;
+      wait_cycles(s == 0 ? 2500 : 1500);
+      drain(s == 0 ? 12000 : 4000);
+    end
+    request_gap_percent = 0;
+    grant_percent = 100;
+    for (int p = 0; p < 4; p++)
+      if (responses_total[p] < 50)
+        fail($sformatf("port %0d received only %0d responses", p, responses_total[p]));
+
+    // the write latency raised a few cycles after a write's response, which the
+    // register rules allow because no request is outstanding then
+    push(0, 3, 5, 0, 1'b1);
+    drain();
+    last = sets[2];
+    last.cwl = 31;
+    last.cl = 31;
+    program_timing(last);
+    $display("timing set 3: %s, written just after a write response", timing_text(timing_now));
+    push(0, 3, 5, 0, 1'b0);
+    drain();
+  endtask
+
+  // window loads in the cycle of an activate, a precharge and a last burst
+  longint calibrated [3];
+
+  // send one request alone and note the edges of its activate, last column
+  // command and the idle precharge after it, relative to its sample edge
+  task automatic calibrate(int p, int bank, int row, int col, bit write);
+    longint start;
+    longint sampled;
+    commands.delete();
+    log_commands = 1'b1;
+    start = cycle + 2;
+    push(p, bank, row, col, write, start);
+    sampled = start + 1;
+    settle(timing_now.ras + timing_now.rtp + timing_now.wr + timing_now.cwl + 80);
+    calibrated[0] = find_command(cmd_activate, bank, sampled) - sampled;
+    calibrated[1] = find_last_column(bank, sampled, cycle + 1) - sampled;
+    calibrated[2] = find_command(cmd_precharge, bank, sampled) - sampled;
+    if (calibrated[0] < 0 || calibrated[1] < 0 || calibrated[2] < 0)
+      fail($sformatf("single request to bank %0d: activate %0d, last column %0d, precharge %0d after sampling",
+                     bank, calibrated[0], calibrated[1], calibrated[2]));
+  endtask
+
+  // first at its sample edge, second sampled offset edges later
+  task automatic bypass_pair(int first_port, stimulus_t first, int second_port, stimulus_t second, int offset);
+    longint start;
+    start = cycle + 2;
+    first.at = start;
+    second.at = start + offset;
+    script[first_port].push_back(first);
+    script[second_port].push_back(second);
+    settle(60);
+  endtask
+
+  task automatic bypass_sweep(string what, int first_port, stimulus_t first, int second_port, stimulus_t second, int event_index);
+    longint target;
+    int low;
+    int high;
+    calibrate(first_port, first.bank, first.row, first.col, first.write);
+    target = calibrated[event_index];
+    low = max_of(1, int'(target) - 12);
+    high = int'(target) + 1;
+    $display("load bypass %s: event %0d edges after the first request, second request sampled %0d to %0d edges after it",
+             what, target, low, high);
+    for (int offset = low; offset <= high; offset++)
+      bypass_pair(first_port, first, second_port, second, offset);
+  endtask
+
+  // a full window, so that the next entry of the port is loaded in the cycle
+  // in which an entry leaves with its last burst
+  task automatic full_window_chain(int bank, int row_a, int row_b, int length);
+    int col;
+    int row;
+    bit write;
+    longint start;
+    start = cycle + 2;
+    for (int i = 0; i < length; i++) begin
+      col = $urandom_range(2);
+      row = $urandom_range(3) == 0 ? row_b : row_a;
+      write = $urandom_range(1);
+      push(0, bank, row, col, write, start);
+      if ($urandom_range(1) == 1)
+        push(1, bank, $urandom_range(1) == 0 ? row_a : row_b, 4 + $urandom_range(1), $urandom_range(1), start);
+    end
+    settle(200);
+  endtask
+
+  task automatic bypass_cases();
+    // activate: the loaded entry must see the bank opening
+    bypass_sweep("activate, same row", 0, make_stimulus(1, 10, 0, 0), 1, make_stimulus(1, 10, 1, 0), 0);
+    bypass_sweep("activate, other row", 0, make_stimulus(1, 10, 0, 0), 1, make_stimulus(1, 11, 1, 1), 0);
+    bypass_sweep("activate, same port", 0, make_stimulus(1, 10, 0, 1), 0, make_stimulus(1, 10, 2, 0), 0);
+    // precharge: the loaded entry must see the bank closing
+    bypass_sweep("precharge, read", 0, make_stimulus(2, 20, 0, 0), 1, make_stimulus(2, 20, 1, 0), 2);
+    bypass_sweep("precharge, write", 0, make_stimulus(2, 20, 0, 1), 1, make_stimulus(2, 20, 1, 1), 2);
+    // last burst: the loaded entry must see the recovery that it starts
+    bypass_sweep("last read burst, other row", 0, make_stimulus(3, 30, 0, 0), 1, make_stimulus(3, 31, 1, 0), 1);
+    bypass_sweep("last write burst, other row", 0, make_stimulus(3, 30, 0, 1), 1, make_stimulus(3, 31, 1, 1), 1);
+    // last burst of an older entry to the same address of the same port
+    bypass_sweep("same address, read after write", 0, make_stimulus(4, 40, 2, 1), 0, make_stimulus(4, 40, 2, 0), 1);
+    bypass_sweep("same address, write after read", 0, make_stimulus(4, 40, 2, 0), 0, make_stimulus(4, 40, 2, 1), 1);
+    bypass_sweep("same address, write after write", 0, make_stimulus(4, 40, 2, 1), 0, make_stimulus(4, 40, 2, 1), 1);
+    bypass_sweep("same address, read after read", 0, make_stimulus(4, 41, 3, 0), 0, make_stimulus(4, 41, 3, 0), 1);
+    for (int i = 0; i < 10; i++)
+      full_window_chain(5 + i % 3, 50, 51, 12);
+  endtask
+
+  task automatic run_load_bypass();
+    timing_t quick;
+    tick_period = 0;
+    bypass_cases();
+    // short T_RAS leaves the precharge to the read and write recovery, so that
+    // a load that misses the last burst breaks T_RTP or the write recovery
+    quick = default_timing();
+    quick.ras = 6;
+    quick.rc = 20;
+    quick.rtp = 12;
+    quick.wr = 20;
+    quick.ccd = 2;
+    program_timing(quick);
+    bypass_cases();
+  endtask
+
+  // one row kept open by three ports while port 0 needs another row
+  longint hammer_worst = -1;
+
+  task automatic hammer_trial(int write_percent, int lead);
+    longint start;
+    request_c victim;
+    longint reached;
+    int bound;
+    hammer_bank = 3;
+    hammer_row = 100 + write_percent;
+    for (int p = 1; p < 4; p++) begin
+      generator[p] = gen_hammer;
+      read_percent[p] = 100 - write_percent;
+    end
+    wait_cycles(lead);
+    commands.delete();
+    log_commands = 1'b1;
+    start = cycle + 2;
+    push(0, hammer_bank, 200, 0, 1'b0, start);
+    while (script[0].size() > 0)
+      @(stepped);
+    victim = inflight[0][$];
+    while (victim.burst_at[0] < 0 && cycle < start + 4000)
+      @(stepped);
+    if (victim.burst_at[0] < 0) begin
+      fail("port 0 request to the hammered bank never issued");
+      drain();
+      return;
+    end
+    reached = victim.burst_at[0] - victim.sampled;
+    bound = last_refresh[hammer_bank] > victim.sampled - refresh_reach ? hammer_bound_refresh : hammer_bound;
+    $display("hammer with %0d%% writes: port 0 waited %0d cycles from its sample edge to its first burst, bound %0d",
+             write_percent, reached, bound);
+    if (reached > hammer_worst)
+      hammer_worst = reached;
+    if (reached > bound)
+      fail($sformatf("port 0 waited %0d cycles for a row of a hammered bank, bound %0d", reached, bound));
+    drain();
+    log_commands = 1'b0;
+  endtask
+
+  task automatic run_hammer();
+    tick_period = 0;
+    hammer_trial(0, 300);
+    hammer_trial(0, 317);
+    hammer_trial(30, 300);
+    hammer_trial(100, 300);
+    tick_period = default_tick;
+    next_tick = cycle + 5;
+    hammer_trial(0, 500);
+    hammer_trial(30, 431);
+    $display("FIGURE slice_hammer_wait_cycles %0d", hammer_worst);
+  endtask
+
+  // refresh on the top's ticks
+  task automatic run_refresh();
+    longint phase_start;
+    tick_period = default_tick;
+    next_tick = cycle + 7;
+    // idle for a round and a quarter
+    wait_cycles(20 * default_tick);
+    if (refresh_count < 17)
+      fail($sformatf("only %0d refreshes for %0d ticks while idle", refresh_count, counted_ticks.size()));
+    // row hits that keep banks 1 to 3 open, port 0 idle
+    for (int p = 1; p < 4; p++) begin
+      stream_bank[p] = p;
+      stream_row[p] = 60 + p;
+      generator[p] = gen_bank_stream;
+      read_percent[p] = 70;
+    end
+    busy_banks = 16'b0000_0000_0000_1110;
+    wait_cycles(2 * default_tick);
+    phase_start = refresh_count;
+    check_idle_first = 1'b1;
+    wait_cycles(44 * default_tick);
+    check_idle_first = 1'b0;
+    if (refresh_count - phase_start < 42)
+      fail($sformatf("only %0d refreshes in 44 tick intervals under load", refresh_count - phase_start));
+    drain();
+    for (int round = 0; 16 * round + 15 < refresh_bank_log.size(); round++) begin
+      string order;
+      order = "";
+      for (int i = 0; i < 16; i++)
+        order = {order, $sformatf(" %0d", refresh_bank_log[16 * round + i])};
+      $display("refresh round %0d from edge %0d, banks%s", round, refresh_edges[16 * round], order);
+    end
+    $display("FIGURE slice_refresh_worst_delay_cycles %0d", refresh_worst_delay);
+  endtask
+
+  // back-to-back writes over every slot of port 0 with CWL at 31
+  task automatic run_write_stream();
+    timing_t slow;
+    slow = default_timing();
+    slow.cl = 31;
+    slow.cwl = 31;
+    tick_period = default_tick;
+    next_tick = cycle + 20;
+    program_timing(slow);
+    for (int pass = 0; pass < 3; pass++)
+      for (int i = 0; i < 32; i++)
+        push(0, i % 16, 300 + pass % 2, (i / 16) + 2 * (pass / 2), 1'b1);
+    drain(6000);
+    for (int pass = 0; pass < 3; pass++)
+      for (int i = 0; i < 32; i++)
+        push(0, i % 16, 300 + pass % 2, (i / 16) + 2 * (pass / 2), 1'b0);
+    drain(6000);
+    // every slot again, while port 1 reads back port 0's data meanwhile
+    for (int i = 0; i < 64; i++) begin
+      push(0, i % 16, 310, 8 + i / 16, 1'b1);
+      if (i >= 8)
+        push(1, (i - 8) % 16, 310, 8 + (i - 8) / 16, 1'b0);
+    end
+    drain(8000);
+    for (int i = 0; i < 64; i++)
+      push(2, i % 16, 310, 8 + i / 16, 1'b0);
+    drain(8000);
+  endtask
+
+  // reset in mid-traffic and around single commands, then initialization
+  task automatic first_access_after_init(int bank, int row, int col);
+    push(0, bank, row, col, 1'b0);
+    push(1, bank, row + 1, col, 1'b0);
+  endtask
+
+  task automatic check_first_access();
+    wait_cycles(2);
+    if (first_sample != init_done_edge + 1)
+      fail($sformatf("first request after init_done at edge %0d sampled at edge %0d", init_done_edge, first_sample));
+  endtask
+
+  task automatic reset_around(string what, int p, stimulus_t s, int code, int burst_offset, int low, int high);
+    longint event_offset;
+    longint start;
+    commands.delete();
+    log_commands = 1'b1;
+    start = cycle + 2;
+    s.at = start;
+    script[p].push_back(s);
+    settle(200);
+    event_offset = find_command(code, s.bank, start + 1) - (start + 1);
+    if (event_offset < 0) begin
+      fail($sformatf("reset %s: no command %0d seen", what, code));
+      return;
+    end
+    event_offset += burst_offset;
+    for (int k = low; k <= high; k++) begin
+      start = cycle + 2;
+      s.at = start;
+      if (s.write)
+        s.data = random_word();
+      script[p].push_back(s);
+      // the reset is first sampled k edges after the event edge
+      wait_until(start + 1 + event_offset + k - 1);
+      assert_reset();
+      for (int q = 0; q < 4; q++)
+        script[q].delete();
+      first_access_after_init(s.bank, s.row, s.col);
+      wait_cycles(4);
+      timing_now = default_timing();
+      set_bond_timing(timing_now);
+      refresh_f = refresh_allowance(timing_now);
+      wait_cycles(reset_cycles - 4);
+      release_reset();
+      wait_init();
+      check_first_access();
+      settle(150);
+      if (s.write) begin
+        s.at = 0;
+        s.data = random_word();
+        script[p].push_back(s);
+        s.write = 1'b0;
+        script[p].push_back(s);
+        s.write = 1'b1;
+        settle(100);
+      end
+    end
+    $display("reset around %s: %0d resets from %0d to %0d edges around it", what, high - low + 1, low, high);
+  endtask
+
+  task automatic run_init();
+    timing_t other;
+    $display("initialization: first precharge %0d edges after reset, init_done %0d edges after reset",
+             init_release_to_precharge, init_release_to_done);
+    $display("FIGURE slice_init_cycles %0d", init_release_to_done);
+
+    // mid-traffic with ticks, which the slice drops until init_done
+    tick_period = default_tick;
+    next_tick = cycle + 3;
+    for (int round = 0; round < 3; round++) begin
+      set_traffic(gen_random, 50);
+      request_gap_percent = 20;
+      grant_percent = 60;
+      wait_cycles(700 + $urandom_range(300));
+      stop_traffic();
+      request_gap_percent = 0;
+      for (int p = 0; p < 4; p++)
+        script[p].delete();
+      reset_slice(reset_cycles, 1'b0);
+      first_access_after_init(1, 2, 5);
+      wait_init();
+      check_first_access();
+      if (dropped_ticks == 0)
+        fail("no tick fell into initialization");
+      $display("mid-traffic reset %0d: %0d ticks dropped before init_done, %0d ambiguous", round, dropped_ticks, ambiguous_ticks);
+      settle(100);
+    end
+    request_gap_percent = 0;
+    grant_percent = 100;
+
+    // programmed timings return to their defaults
+    other = default_timing();
+    other.rcd = 24;
+    program_timing(other);
+    commands.delete();
+    log_commands = 1'b1;
+    push(0, 7, 70, 0, 1'b0);
+    settle(100);
+    if (smallest_gap(cmd_activate, cmd_read, 1) != 24)
+      fail($sformatf("activate to read %0d with T_RCD 24", smallest_gap(cmd_activate, cmd_read, 1)));
+    reset_slice();
+    commands.delete();
+    push(0, 7, 71, 0, 1'b0);
+    settle(100);
+    if (smallest_gap(cmd_activate, cmd_read, 1) != 14)
+      fail($sformatf("activate to read %0d after reset, default T_RCD 14", smallest_gap(cmd_activate, cmd_read, 1)));
+
+    // single commands, with ticks off so that every trial repeats
+    tick_period = 0;
+    reset_around("activate", 2, make_stimulus(5, 7, 3, 0), cmd_activate, 0, -3, 2);
+    reset_around("read", 2, make_stimulus(5, 9, 3, 0), cmd_read, 0, -2, 2);
+    reset_around("read data", 2, make_stimulus(5, 9, 3, 0), cmd_read, timing_now.cl, -1, 2);
+    reset_around("write", 3, make_stimulus(6, 8, 4, 1), cmd_write, 0, -2, 2);
+    reset_around("write data", 3, make_stimulus(6, 8, 4, 1), cmd_write, timing_now.cwl, -1, 2);
+  endtask
+
+  // order of same-address requests and of responses
+  task automatic run_order();
+    bit pattern [8] = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0};
+    tick_period = default_tick;
+    next_tick = cycle + 11;
+    // back to back on one address per port, all in one bank and row
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 8; i++)
+        for (int p = 0; p < 4; p++)
+          push(p, 9, 90 + round % 2, p, pattern[i]);
+      grant_percent = round < 2 ? 100 : 30;
+      settle(50);
+    end
+    // responses held back, then released
+    grants_enabled = 1'b0;
+    for (int i = 0; i < 24; i++)
+      for (int p = 0; p < 4; p++)
+        push(p, 10 + p, 100, i % 4, i % 3 == 0);
+    wait_cycles(600);
+    grants_enabled = 1'b1;
+    settle(50);
+    // own small address sets with gaps and random grants
+    for (int p = 0; p < 4; p++) begin
+      own_set[p].delete();
+      for (int a = 0; a < 6; a++)
+        own_set[p].push_back({4'($urandom_range(15)), 12'($urandom_range(1)), 3'(a), 2'(p)});
+    end
+    set_traffic(gen_own_set, 50);
+    for (int gap = 0; gap < 3; gap++) begin
+      request_gap_percent = 40 * gap;
+      grant_percent = 100 - 30 * gap;
+      wait_cycles(1200);
+    end
+    drain();
+    request_gap_percent = 0;
+    grant_percent = 100;
+  endtask
+
+  // sustained throughput with four ports
+  function automatic void open_window(int length);
+    window_start = cycle + 1;
+    window_end = window_start + length;
+    window_columns = 0;
+    window_occupancy = 0;
+    for (int p = 0; p < 4; p++)
+      window_responses[p] = 0;
+  endfunction
+
+  function automatic real window_rate();
+    return real'(window_columns) / real'(window_end - window_start);
+  endfunction
+
+  task automatic measure(string figure, gen_t mode, int reads, int warm, int length, real target);
+    real rate;
+    set_traffic(mode, reads);
+    wait_cycles(warm);
+    open_window(length);
+    wait_until(window_end);
+    rate = window_rate();
+    $display("FIGURE %s %0.3f", figure, rate);
+    for (int p = 0; p < 4; p++)
+      $display("%s: port %0d %0.3f responses per cycle", figure, p, real'(window_responses[p]) / real'(length));
+    $display("%s: %0.1f requests in flight on average", figure, real'(window_occupancy) / real'(length));
+    if (target > 0.0 && rate < target)
+      fail($sformatf("%s %0.3f below %0.2f", figure, rate, target));
+    window_start = -1;
+    drain();
+  endtask
+
+  task automatic run_throughput();
+    tick_period = default_tick;
+    next_tick = cycle + 13;
+    measure("slice_row_hit_bursts_per_cycle", gen_row_hit, 65, 800, 4000, 0.9);
+    measure("slice_random_bursts_per_cycle", gen_random_rows, 60, 800, 4000, 0.45);
+    measure("slice_aligned_bursts_per_cycle", gen_aligned, 100, 600, 2000, 0.0);
+  endtask
+
+  // every timing register seen in the command spacing
+  task automatic spacing_case(string what, timing_t t, longint observed, longint expected);
+    if (observed != expected)
+      fail($sformatf("%s: spacing %0d, expected %0d (%s)", what, observed, expected, timing_text(t)));
+    else
+      $display("cfg %s: spacing %0d", what, observed);
+  endtask
+
+  task automatic row_change(int bank, bit first_write);
+    commands.delete();
+    log_commands = 1'b1;
+    push(0, bank, 20, 0, first_write);
+    push(0, bank, 21, 1, 1'b0);
+    settle(40);
+  endtask
+
+  task automatic run_cfg();
+    timing_t t;
+    longint read_time [2];
+    longint write_time [2];
+    request_c read_probe;
+    request_c write_probe;
+    tick_period = 0;
+    commands.delete();
+    log_commands = 1'b1;
+
+    t = default_timing();
+    t.rcd = 25;
+    program_timing(t);
+    commands.delete();
+    push(0, 1, 5, 0, 1'b0);
+    settle(40);
+    spacing_case("T_RCD, activate to read", t, smallest_gap(cmd_activate, cmd_read, 1), 25);
+
+    t = default_timing();
+    t.rp = 30;
+    program_timing(t);
+    row_change(2, 1'b0);
+    spacing_case("T_RP, precharge to activate", t, smallest_gap(cmd_precharge, cmd_activate, 1), 30);
+
+    t = default_timing();
+    t.ras = 60;
+    t.rc = 80;
+    program_timing(t);
+    row_change(3, 1'b0);
+    spacing_case("T_RAS, activate to precharge", t, smallest_gap(cmd_activate, cmd_precharge, 1), 60);
+
+    t = default_timing();
+    t.rc = 100;
+    program_timing(t);
+    row_change(4, 1'b0);
+    spacing_case("T_RC, activate to activate", t, smallest_gap(cmd_activate, cmd_activate, 1), 100);
+
+    t = default_timing();
+    t.rrd = 9;
+    t.faw = 20;
+    program_timing(t);
+    commands.delete();
+    for (int b = 0; b < 8; b++)
+      push(b % 4, b, 7, b, 1'b0);
+    settle(40);
+    spacing_case("T_RRD, activate to activate of another bank", t, smallest_gap(cmd_activate, cmd_activate, 0), 9);
+
+    t = default_timing();
+    t.rrd = 2;
+    t.faw = 50;
+    program_timing(t);
+    commands.delete();
+    for (int b = 0; b < 10; b++)
+      push(b % 4, b, 8, b, 1'b0);
+    settle(40);
+    spacing_case("T_FAW, five activates", t, smallest_activate_window(), 50);
+
+    t = default_timing();
+    t.ccd = 5;
+    program_timing(t);
+    commands.delete();
+    for (int i = 0; i < 8; i++)
+      push(i % 4, 6, 9, i, i % 2);
+    settle(40);
+    spacing_case("T_CCD, column to column", t, smallest_gap(cmd_read, cmd_read, 2) < smallest_gap(cmd_write, cmd_write, 2) ?
+                 smallest_gap(cmd_read, cmd_read, 2) : smallest_gap(cmd_write, cmd_write, 2), 5);
+
+    t = default_timing();
+    t.ras = 1;
+    t.rtp = 15;
+    program_timing(t);
+    row_change(7, 1'b0);
+    spacing_case("T_RTP, read to precharge", t, smallest_gap(cmd_read, cmd_precharge, 1), 15);
+
+    t = default_timing();
+    t.ras = 1;
+    t.cwl = 6;
+    t.wr = 20;
+    program_timing(t);
+    row_change(8, 1'b1);
+    spacing_case("T_WR, write to precharge", t, smallest_gap(cmd_write, cmd_precharge, 1), 6 + 1 + 20);
+
+    // CL and CWL: the same write and read announced later by the difference
+    for (int step = 0; step < 2; step++) begin
+      t = default_timing();
+      t.cl = step == 0 ? 10 : 27;
+      t.cwl = step == 0 ? 3 : 19;
+      program_timing(t);
+      push(1, 9, 40, 1, 1'b1);
+      wait_cycles(2);
+      write_probe = inflight[1].size() > 0 ? inflight[1][$] : null;
+      settle(80);
+      push(1, 9, 40, 1, 1'b0);
+      wait_cycles(2);
+      read_probe = inflight[1].size() > 0 ? inflight[1][$] : null;
+      settle(80);
+      write_time[step] = -1;
+      read_time[step] = -1;
+      if (write_probe != null)
+        write_time[step] = write_probe.done_at - write_probe.burst_at[1];
+      if (read_probe != null)
+        read_time[step] = read_probe.done_at - read_probe.burst_at[1];
+    end
+    spacing_case("CL, last read burst to done", t, read_time[1] - read_time[0], 27 - 10);
+    spacing_case("CWL, last write burst to done", t, write_time[1] - write_time[0], 19 - 3);
+
+    t = default_timing();
+    t.rfc = 300;
+    program_timing(t);
+    commands.delete();
+    manual_ticks = 1;
+    begin
+      longint deadline;
+      longint refresh_at;
+      int refreshed_bank;
+      deadline = cycle + 500;
+      refresh_at = -1;
+      while (refresh_at < 0 && cycle < deadline) begin
+        @(stepped);
+        foreach (commands[i])
+          if (commands[i].code == cmd_refresh) begin
+            refresh_at = commands[i].at;
+            refreshed_bank = commands[i].bank;
+          end
+      end
+      if (refresh_at < 0)
+        fail("no refresh for a tick");
+      else begin
+        push(2, refreshed_bank, 11, 0, 1'b0);
+        settle(40);
+        spacing_case("T_RFC, refresh to activate", t,
+                     find_command(cmd_activate, refreshed_bank, refresh_at) - refresh_at, 300);
+      end
+    end
+
+    // writes to other addresses change nothing
+    t = default_timing();
+    program_timing(t);
+    for (int a = 0; a < 32; a++)
+      if (a < 2 || a > 5) begin
+        cfg_address_queue.push_back(5'(a));
+        cfg_data_queue.push_back(32'h0101_0101);
+      end
+    while (cfg_address_queue.size() > 0)
+      @(stepped);
+    wait_cycles(4);
+    commands.delete();
+    push(0, 12, 5, 0, 1'b0);
+    push(0, 13, 5, 0, 1'b0);
+    settle(40);
+    spacing_case("unlisted register addresses, activate to read", t, smallest_gap(cmd_activate, cmd_read, 1), 14);
+    spacing_case("unlisted register addresses, activate to activate", t, smallest_gap(cmd_activate, cmd_activate, 0), 4);
+  endtask
+
+  // each run has its own process, which keeps the simulator's code for every
+  // run apart and its build short
+  event started;
+
+  task automatic end_run();
+    drain();
+    final_checks();
+    $display("longest wait as the oldest request, default timings: %0d cycles", oldest_worst);
+    if (test_name == "throughput")
+      $display("FIGURE slice_oldest_wait_cycles %0d", oldest_worst);
+    finish_bench();
+  endtask
+
+  initial begin
+    bit known;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "timings";
+    known = 1'b0;
+    foreach (run_names[i])
+      if (run_names[i] == test_name)
+        known = 1'b1;
+    if (!known) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_bench();
+    end
+    for (int b = 0; b < 16; b++)
+      last_refresh[b] = 0;
+    start_up();
+    -> started;
+  end
+
+  initial begin
+    @(started);
+    if (test_name == "timings") begin
+      watchdog_cycles = 30000;
+      run_timings();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(started);
+    if (test_name == "load_bypass") begin
+      watchdog_cycles = 60000;
+      run_load_bypass();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(started);
+    if (test_name == "hammer") begin
+      watchdog_cycles = 30000;
+      run_hammer();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(started);
+    if (test_name == "refresh") begin
+      watchdog_cycles = 30000;
+      run_refresh();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(started);
+    if (test_name == "write_stream") begin
+      watchdog_cycles = 30000;
+      run_write_stream();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(started);
+    if (test_name == "init") begin
+      watchdog_cycles = 60000;
+      run_init();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(started);
+    if (test_name == "order") begin
+      watchdog_cycles = 30000;
+      run_order();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(started);
+    if (test_name == "throughput") begin
+      watchdog_cycles = 30000;
+      run_throughput();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(started);
+    if (test_name == "cfg") begin
+      watchdog_cycles = 30000;
+      run_cfg();
+      end_run();
+    end
+  end
+
+endmodule
