@@ -25,14 +25,14 @@ replaced by the tile's global route once it is placed.
      - stations
      - path and layers
    * - port request bus, one per port
-     - 162
+     - 158
      - none
      - from the port buffer at its port's rows along the whole strip, M5 and
        M3, tapped by the crossbar register of each slice at its row
    * - merged response bus, one per port
      - 137
      - none
-     - from the arrival register of each row to the port, M5 and M7
+     - from the eight slice links to the port's arrival register, M5 and M7
    * - slice link, west column
      - 310
      - none
@@ -76,7 +76,7 @@ Track use at each row boundary in the strip:
      - 0.048
      - 1,041
      - 728
-     - 648 (four request buses)
+     - 632 (four request buses)
    * - M7
      - 0.064
      - 781

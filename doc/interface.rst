@@ -219,10 +219,10 @@ Latency
 
 Without contention:
 
-* A request accepted at edge 0 is held in the port buffer after edge 0, in the
-  crossbar register after edge 1 and in the slice input register after edge 2,
-  and the queue macro of its port samples its write enable at edge 3. The bound
-  is 6 edges.
+* A request accepted at edge 0 is held in the port buffer after edge 0, is
+  granted by the request allocator at edge 1, is in the crossbar register after
+  edge 2 and in the slice input register after edge 3, and the queue macro of
+  its port samples its write enable at edge 4. The bound is 6 edges.
 * A reorder-buffer read enable sampled at edge t gives the slice output
   register at t+1, the top's arrival register at t+2 and the port output
   register (``accN_rsp_valid`` high) at t+3. The bound is 6.
@@ -378,7 +378,10 @@ applies to commands issued after it. Timing registers must be written only
 while ``PORT_EN`` is 0 and no request is outstanding.
 
 ``PORT_OPEN`` is 1 when ``PORT_EN`` is 1, every slice has finished
-initialization and 512 cycles have passed since ``PORT_EN`` was written to 1.
+initialization and 512 cycles have passed since ``PORT_EN`` was written to 1
+while it was 0. A write of 1 while ``PORT_EN`` is already 1 does not restart
+the count. Only writes to addresses 0x02 to 0x05 are broadcast to the
+slices.
 ``accN_req_ready`` can be high only while ``PORT_OPEN`` is 1. The delay lets any
 refresh issued under the previous timing values finish before the first
 activate, whatever values have been programmed since. Clearing ``PORT_EN``
@@ -422,13 +425,18 @@ Both resets are asynchronous at the pins, active low, and synchronized in their
 own domains, so either clock must run while its reset is low. Either may be
 asserted alone, in any cycle, or both together in any order.
 
-While ``rst_n`` is low and until the ports are opened again,
-``accN_req_ready`` and ``accN_rsp_valid`` are low. A request accepted before
+From the fourth ``clk`` edge after ``rst_n`` falls and until the ports are
+opened again, ``accN_req_ready`` and ``accN_rsp_valid`` are low. The three edges
+before are the reset synchronizer and the first register of the reset
+pipeline. A request accepted before
 the reset gets no response. A register access in progress is held and
 completes once initialization ends. A write acknowledged before the reset is
 lost with the other registers.
 
-While ``reg_rst_n`` is low, ``reg_ack`` is low and ``reg_req`` is ignored. An
+From the third ``reg_clk`` edge after ``reg_rst_n`` falls and while it stays
+low, ``reg_ack`` is low and ``reg_req`` is ignored. Because the handshake's
+``clk`` half is reset through a synchronizer in ``clk``, ``clk`` must run
+while ``reg_rst_n`` is low. An
 access in progress is abandoned: a read returns nothing, and a write has either
 been performed completely, in the top and every slice, or not at all. The
 host restarts it after the reset.
@@ -544,9 +552,9 @@ goes straight to a flop and every output comes straight from a flop.
      - initialization has finished
 
 The top sends a request only while it holds a credit for that port and slice.
-Each port has 32 credits in each slice; a credit is spent when the request
-enters the crossbar register and returned when the response reaches the top's
-arrival register. A slot (port, sequence number) holds the request, its write
+Each port has 32 credits in each slice. A credit is spent when the request
+enters the crossbar register and returned one edge after the response enters
+the top's arrival register. A slot (port, sequence number) holds the request, its write
 data and its reorder-buffer entry from arrival until its response leaves.
 
 ``done[p]`` pulses once for each response of port p, in the order of arrival

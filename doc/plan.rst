@@ -150,11 +150,13 @@ link while the queue depth stays at 32.
 Latency
 ~~~~~~~
 
-A request reaches the queue macro of any slice at edge 3 after acceptance
-(port buffer, crossbar register, slice input register), against a bound of 6.
+A request reaches the queue macro of any slice at edge 4 after acceptance
+(port buffer, request grant, crossbar register, slice input register), against
+a bound of 6. The registered grant keeps the request allocator and the long
+bus of the strip in separate cycles.
 A reorder-buffer read reaches the port pins at edge 3 after the read (slice
-output, arrival, port output), against a bound of 6. The three spare cycles in
-each direction leave room for one station on the longest link.
+output, arrival, port output), against a bound of 6. The spare cycles in each
+direction leave room for one station on every link.
 
 Timing budgets
 ~~~~~~~~~~~~~~
