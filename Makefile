@@ -1,0 +1,158 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+THREADS := 6
+export FLOW_HOME THREADS
+
+OPENROAD := openroad -no_init -no_splash -exit
+SLICE := build/pmc_slice
+TILE := build/pmc_tile
+SLICE_DESIGN := designs/pmc_slice.json
+TILE_DESIGN := designs/pmc_tile.json
+
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))' 2>/dev/null)
+design_period_ps = $(shell python3 -c 'import json; print(round(1000 * json.load(open("$(1)"))["clocks"][0]["period_ns"]))' 2>/dev/null)
+
+# A stage is redone when the content of its inputs changes, never their dates: each stage
+# depends on a stamp that holds the hash of its inputs and is rewritten only when that hash moves.
+define stamp
+	@mkdir -p $(@D)/logs
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# run a flow step and keep its log
+define run
+	@echo "$(2)"
+	@$(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+endef
+
+.PHONY: all slice tile slice-views ci model clean-slice clean-tile FORCE
+all: slice tile
+
+# kit and project views
+NLDM := $(PLATFORM)/lib/NLDM
+REGFILE_LEFS := $(PLATFORM)/lef/fakeregfile_32x46.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+REGFILE_LIBS := $(NLDM)/fakeregfile_32x46.lib $(NLDM)/fakeregfile_128x64.lib
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+
+# pmc_slice
+SLICE_RTL = $(call design_files,$(SLICE_DESIGN))
+SLICE_LEFS := $(REGFILE_LEFS) views/pmc_bond_array.lef
+SLICE_LIBS_SS := $(REGFILE_LIBS) views/pmc_bond_array_ss.lib
+SLICE_LIBS_TT := $(REGFILE_LIBS) views/pmc_bond_array_tt.lib
+SLICE_LIBS_FF := $(REGFILE_LIBS) views/pmc_bond_array_ff.lib
+SLICE_ENV = LEVEL=pmc_slice TOP=pmc_slice OUT=$(SLICE) VT_LIST="LVT RVT" \
+	MACRO_LEFS="$(SLICE_LEFS)" MACRO_LIBS_SS="$(SLICE_LIBS_SS)" \
+	MACRO_LIBS_TT="$(SLICE_LIBS_TT)" MACRO_LIBS_FF="$(SLICE_LIBS_FF)" \
+	PLACE_SDC=constraints/pmc_slice_func.sdc REPORT_SDC=constraints/pmc_slice_func.sdc \
+	VIEWS_SDC=constraints/pmc_slice_func.sdc
+
+slice: $(SLICE)/reports/3_place.txt slice-views
+slice-views: $(SLICE)/pmc_slice.lef $(SLICE)/pmc_slice_ss.lib $(SLICE)/pmc_slice_tt.lib $(SLICE)/pmc_slice_ff.lib
+
+$(SLICE)/1_synth.stamp: FORCE
+	$(call stamp,$(SLICE_DESIGN) $(SLICE_RTL) flow/synth.tcl $(SLICE_LIBS_SS),$(SLICE_RTL) $(SLICE_ENV))
+$(SLICE)/1_synth.v: $(SLICE)/1_synth.stamp
+	$(call run,$(SLICE_ENV) RTL_FILES="$(SLICE_RTL)" BLACKBOXES="pmc_bond_array" \
+		MACRO_LIBS="$(SLICE_LIBS_SS)" PERIOD_PS=$(call design_period_ps,$(SLICE_DESIGN)) \
+		yosys -c flow/synth.tcl,$(SLICE)/logs/1_synth.log)
+
+$(SLICE)/2_floorplan.stamp: $(SLICE)/1_synth.v FORCE
+	$(call stamp,$< flow/setup.tcl flow/floorplan_slice.tcl flow/scan.tcl $(SLICE_LEFS) $(SLICE_LIBS_SS),$(SLICE_ENV))
+$(SLICE)/2_floorplan.odb: $(SLICE)/2_floorplan.stamp
+	$(call run,$(SLICE_ENV) CORNER=SS $(OPENROAD) flow/floorplan_slice.tcl,$(SLICE)/logs/2_floorplan.log)
+
+$(SLICE)/2_taps.stamp: $(SLICE)/2_floorplan.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/taps.tcl,$(SLICE_ENV))
+$(SLICE)/2_taps.odb: $(SLICE)/2_taps.stamp
+	$(call run,$(SLICE_ENV) CORNER=SS $(OPENROAD) flow/taps.tcl,$(SLICE)/logs/2_taps.log)
+
+$(SLICE)/2_pdn.stamp: $(SLICE)/2_taps.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/pdn_slice.tcl flow/supply_check.tcl,$(SLICE_ENV))
+$(SLICE)/2_pdn.odb: $(SLICE)/2_pdn.stamp
+	$(call run,$(SLICE_ENV) CORNER=SS $(OPENROAD) flow/pdn_slice.tcl,$(SLICE)/logs/2_pdn.log)
+
+$(SLICE)/3_place.stamp: $(SLICE)/2_pdn.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/place.tcl flow/scan.tcl $(CONSTRAINTS),$(SLICE_ENV))
+$(SLICE)/3_place.odb: $(SLICE)/3_place.stamp
+	$(call run,$(SLICE_ENV) CORNER=SS $(OPENROAD) flow/place.tcl,$(SLICE)/logs/3_place.log)
+$(SLICE)/3_report.stamp: $(SLICE)/3_place.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/report.tcl $(CONSTRAINTS),$(SLICE_ENV))
+$(SLICE)/reports/3_place.txt: $(SLICE)/3_report.stamp
+	$(call run,$(SLICE_ENV) CORNER=SS STAGE=3_place $(OPENROAD) flow/report.tcl,$(SLICE)/logs/3_place_report.log)
+
+$(SLICE)/views.stamp: $(SLICE)/3_place.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/views.tcl $(CONSTRAINTS) $(SLICE_LIBS_TT) $(SLICE_LIBS_FF),$(SLICE_ENV))
+$(SLICE)/pmc_slice.lef: $(SLICE)/views.stamp
+	$(call run,$(SLICE_ENV) CORNER=SS VIEW=lef $(OPENROAD) flow/views.tcl,$(SLICE)/logs/views_lef.log)
+$(SLICE)/pmc_slice_ss.lib: $(SLICE)/views.stamp
+	$(call run,$(SLICE_ENV) CORNER=SS VIEW=lib $(OPENROAD) flow/views.tcl,$(SLICE)/logs/views_ss.log)
+$(SLICE)/pmc_slice_tt.lib: $(SLICE)/views.stamp
+	$(call run,$(SLICE_ENV) CORNER=TT VIEW=lib $(OPENROAD) flow/views.tcl,$(SLICE)/logs/views_tt.log)
+$(SLICE)/pmc_slice_ff.lib: $(SLICE)/views.stamp
+	$(call run,$(SLICE_ENV) CORNER=FF VIEW=lib $(OPENROAD) flow/views.tcl,$(SLICE)/logs/views_ff.log)
+
+# pmc_tile, with each slice as a hardened block
+TILE_RTL = $(call design_files,$(TILE_DESIGN))
+TILE_ENV = LEVEL=pmc_tile TOP=pmc_tile OUT=$(TILE) VT_LIST="LVT RVT" \
+	MACRO_LEFS="$(SLICE)/pmc_slice.lef" MACRO_LIBS_SS="$(SLICE)/pmc_slice_ss.lib" \
+	MACRO_LIBS_TT="$(SLICE)/pmc_slice_tt.lib" MACRO_LIBS_FF="$(SLICE)/pmc_slice_ff.lib" \
+	PLACE_SDC=constraints/pmc_tile_func.sdc REPORT_SDC=constraints/pmc_tile_func.sdc
+
+tile: $(TILE)/reports/3_place.txt
+
+$(TILE)/1_synth.stamp: FORCE
+	$(call stamp,$(TILE_DESIGN) $(TILE_RTL) flow/synth.tcl $(SLICE_LIBS_SS),$(TILE_RTL) $(TILE_ENV))
+$(TILE)/1_synth.v: $(TILE)/1_synth.stamp
+	$(call run,$(TILE_ENV) RTL_FILES="$(TILE_RTL)" BLACKBOXES="pmc_slice" MACRO_LIBS="$(SLICE_LIBS_SS)" \
+		PERIOD_PS=$(call design_period_ps,$(TILE_DESIGN)) \
+		yosys -c flow/synth.tcl,$(TILE)/logs/1_synth.log)
+
+$(TILE)/2_floorplan.stamp: $(TILE)/1_synth.v $(SLICE)/pmc_slice.lef $(SLICE)/pmc_slice_ss.lib FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/setup.tcl flow/floorplan_tile.tcl flow/scan.tcl,$(TILE_ENV))
+$(TILE)/2_floorplan.odb: $(TILE)/2_floorplan.stamp
+	$(call run,$(TILE_ENV) CORNER=SS $(OPENROAD) flow/floorplan_tile.tcl,$(TILE)/logs/2_floorplan.log)
+
+$(TILE)/2_taps.stamp: $(TILE)/2_floorplan.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/taps.tcl,$(TILE_ENV))
+$(TILE)/2_taps.odb: $(TILE)/2_taps.stamp
+	$(call run,$(TILE_ENV) CORNER=SS $(OPENROAD) flow/taps.tcl,$(TILE)/logs/2_taps.log)
+
+$(TILE)/2_pdn.stamp: $(TILE)/2_taps.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/pdn_tile.tcl flow/supply_check.tcl,$(TILE_ENV))
+$(TILE)/2_pdn.odb: $(TILE)/2_pdn.stamp
+	$(call run,$(TILE_ENV) CORNER=SS $(OPENROAD) flow/pdn_tile.tcl,$(TILE)/logs/2_pdn.log)
+
+$(TILE)/3_place.stamp: $(TILE)/2_pdn.odb $(SLICE)/pmc_slice_ss.lib FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/setup.tcl flow/place.tcl flow/place_tile.tcl flow/scan.tcl $(CONSTRAINTS),$(TILE_ENV))
+$(TILE)/3_place.odb: $(TILE)/3_place.stamp
+	$(call run,$(TILE_ENV) CORNER=SS $(OPENROAD) flow/place.tcl,$(TILE)/logs/3_place.log)
+$(TILE)/3_report.stamp: $(TILE)/3_place.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/report.tcl $(CONSTRAINTS),$(TILE_ENV))
+$(TILE)/reports/3_place.txt: $(TILE)/3_report.stamp
+	$(call run,$(TILE_ENV) CORNER=SS STAGE=3_place $(OPENROAD) flow/report.tcl,$(TILE)/logs/3_place_report.log)
+
+# continuous integration
+ci:
+	signoff run -j 6 signoff/pmc_slice.toml --only lock,design,bench --out build/signoff/ci/pmc_slice
+	signoff run -j 6 signoff/pmc_tile.toml --only lock,design,bench --out build/signoff/ci/pmc_tile
+	$(MAKE) $(SLICE)/reports/3_place.txt
+	signoff run -j 6 signoff/pmc_slice.toml --early $(SLICE)/3_place.odb
+	$(MAKE) $(TILE)/1_synth.v
+	signoff run -j 6 signoff/pmc_tile.toml --early $(TILE)/1_synth.v
+	ODB=$(SLICE)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+model:
+	$(MAKE) -C model/murphi
+
+clean-slice:
+	rm -rf $(SLICE)
+clean-tile:
+	rm -rf $(TILE)
+
+FORCE:

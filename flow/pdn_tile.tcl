@@ -1,0 +1,35 @@
+source flow/setup.tcl
+
+read_db $out/2_taps.odb
+
+# The kit's M8 and M9 carry no resistance, which stops the grid's analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# rails and M5 straps where the top has rows, M8 and M9 straps over everything
+define_pdn_grid -name core -voltage_domains Core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 24.0 -offset 6.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+# Cuts are spread to the deck's spacing: 78 nm on V6 between M6 and M7, 114 nm on V8.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# each slice's M5 straps, reached from M8 through M6 and M7
+define_pdn_grid -name slices -voltage_domains Core -macro -cells pmc_slice -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+pdngen
+
+source flow/supply_check.tcl
+
+write_db $out/2_pdn.odb

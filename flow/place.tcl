@@ -1,0 +1,56 @@
+source flow/setup.tcl
+source flow/scan.tcl
+
+read_db $out/2_pdn.odb
+source $platform/setRC.tcl
+
+# the platform's bans, every flop without a scan twin, and RVT, which is read
+# only for the ports' driving cell, so that LVT stays the default
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQN* DFFHQx4* DFFL* DFFASR* SDFL* DHL* DLL* *_ASAP7_75t_R}]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# constraints, failing on any name that matches nothing
+tee -quiet -variable sdc_log [list read_sdc $::env(PLACE_SDC)]
+puts $sdc_log
+if {[regexp -line {^\[WARNING STA-[0-9]+\].*not found} $sdc_log unmatched]} {
+  error "constraint matches nothing: $unmatched"
+}
+
+if {$level eq "pmc_slice"} {
+  set top_layer M5
+} else {
+  set top_layer M7
+}
+set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+
+global_placement -timing_driven -routability_driven -density 0.60
+write_db $out/3_global.odb
+
+# scan chains by placement
+if {$level eq "pmc_slice"} {
+  set chains [snake_chains [scan_flops clk] 4 2.7]
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set ordered [keep_end_off_synchronizer [lindex $chains $chain]]
+    stitch_chain $ordered [[$block findBTerm scan_in\[$chain\]] getNet] scan_out\[$chain\] [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    puts "scan chain $chain: [llength $ordered] flops"
+  }
+} else {
+  source flow/place_tile.tcl
+}
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# no endpoint or register without a constraint
+tee -quiet -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock}
+puts $setup_log
+if {[regexp -nocase {unconstrained|no clock} $setup_log]} {
+  error "unconstrained timing after placement"
+}
+
+write_db $out/3_place.odb

@@ -1,0 +1,126 @@
+# station flops under their bits in the middle channel
+set slice_rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "pmc_slice"} {
+    lappend slice_rows [[$inst getBBox] yMin]
+    set slice_height [[$inst getMaster] getHeight]
+  }
+}
+set slice_rows [lsort -integer -decreasing -unique $slice_rows]
+set channel_low [expr {[lindex $slice_rows 2] + $slice_height}]
+set channel_high [lindex $slice_rows 1]
+
+# The flop that samples a bit of pass_in, with the buffers that global
+# placement put on its way in and out, and the inverters on its way out.
+proc station_path {bit} {
+  set block [ord::get_db_block]
+  set buffers {}
+  set inverters {}
+  set flop NULL
+  set net [[$block findBTerm pass_in\[$bit\]] getNet]
+  while {$flop eq "NULL"} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+        set flop $inst
+      } elseif {[string match BUF* $master]} {
+        lappend buffers [$inst getName]
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$flop eq "NULL" && $next eq "NULL"} {
+      error "no station flop behind pass_in\[$bit\]"
+    }
+    set net $next
+  }
+
+  set net [[$flop findITerm QN] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match BUF* $master]} {
+        lappend buffers [$inst getName]
+        set next [[$inst findITerm Y] getNet]
+      } elseif {[string match INV* $master]} {
+        lappend inverters $inst
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$next eq "NULL"} {
+      error "station flop [$flop getName] does not reach pass_out\[$bit\]"
+    }
+    set net $next
+  }
+  list $flop $buffers $inverters
+}
+
+set rows {}
+foreach row [$block getRows] {
+  set y [[$row getBBox] yMin]
+  if {$y >= $channel_low + $dbu && [[$row getBBox] yMax] <= $channel_high - $dbu} {
+    lappend rows $y
+  }
+}
+set rows [lsort -integer -unique $rows]
+set site [[lindex [$block getRows] 0] getSpacing]
+set core_x [[$block getCoreArea] xMin]
+set bits [llength [get_ports pass_in*]]
+set first [$block findBTerm pass_in\[0\]]
+set second [$block findBTerm pass_in\[1\]]
+set pitch [expr {[[[lindex [$second getBPins] 0] getBBox] xMin] - [[[lindex [$first getBPins] 0] getBBox] xMin]}]
+set flop_width [[[lindex [station_path 0] 0] getMaster] getWidth]
+set depth [expr {int(ceil(double($flop_width + $site) / $pitch))}]
+set base [expr {max(0, ([llength $rows] - $depth) / 2)}]
+set stale {}
+for {set bit 0} {$bit < $bits} {incr bit} {
+  lassign [station_path $bit] flop buffers inverters
+  set pin_box [[lindex [[$block findBTerm pass_in\[$bit\]] getBPins] 0] getBBox]
+  set x [expr {[$pin_box xMin] - $flop_width / 2}]
+  set x [expr {$core_x + $site * (($x - $core_x) / $site)}]
+  set y [lindex $rows [expr {$base + $bit % $depth}]]
+  $flop setLocation $x $y
+  $flop setPlacementStatus PLACED
+  foreach inverter $inverters {
+    $inverter setLocation [expr {$x + $flop_width}] $y
+    $inverter setPlacementStatus PLACED
+  }
+  lappend stale {*}$buffers
+}
+
+# The buffers that global placement put toward the flops' first places are
+# removed, and repair_design buffers the bits again along their straight path.
+if {[llength $stale] > 0} {
+  remove_buffers {*}$stale
+}
+puts "station flops in $depth rows of the middle channel"
+
+# scan chains
+# Chains 0 to 7 run through the four chains of their slice, as the RTL wires
+# them, and then through a band of the top's clk flops. Chain 8 takes the
+# southmost band, and chain 9 every reg_clk flop.
+set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set bands [snake_chains [scan_flops clk] 9 2.7]
+for {set chain 0} {$chain < 9} {incr chain} {
+  set port scan_out\[$chain\]
+  if {$chain < 8} {
+    set in_net [[$block findBTerm $port] getNet]
+  } else {
+    set in_net [[$block findBTerm scan_in\[$chain\]] getNet]
+  }
+  set ordered [keep_end_off_synchronizer [lindex $bands $chain]]
+  stitch_chain $ordered $in_net $port $buffer
+  puts "scan chain $chain: [llength $ordered] top flops"
+}
+set ordered [keep_end_off_synchronizer [lindex [snake_chains [scan_flops reg_clk] 1 2.7] 0]]
+stitch_chain $ordered [[$block findBTerm scan_in\[9\]] getNet] scan_out\[9\] $buffer
+puts "scan chain 9: [llength $ordered] flops"
