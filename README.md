@@ -8,6 +8,8 @@ under the top level `pmc_tile`, which holds the request and response
 crossbars, the register port, the refresh stagger timer and the station of a
 520-bit NoC link that crosses the tile in one cycle.
 
+![pmc_slice after placement: queue macros to the west, write data and reorder-buffer macros toward the bond array at the east edge](runs/pmc_slice_place.png)
+
 The specification is in `doc/` (reStructuredText): `plan.rst` (the
 specification, floorplan and clocking), `interface.rst` (ports, registers,
 slice link, bond array), `top.rst`, `datapath.rst`, `scheduler.rst`,
@@ -16,19 +18,32 @@ slice link, bond array), `top.rst`, `datapath.rst`, `scheduler.rst`,
 
 ## Status
 
-The design is not signed off. The table gives the targets of the
-specification against the latest measured figures, with the commit and run
-that made each one. Open items stand in `signoff/pending` and `tb/pending`.
+The design is not signed off. Both levels are synthesized at full size and
+placed on their floorplans; clock trees, routing and GDS are not built yet.
+The table gives the specification's targets against the latest measured
+figures. Bench figures come from `make ci` on commit 8c314ef (`signoff run
+--only lock,design,bench`, runs named `test=NAME`); slack comes from the
+placement reports of the runs named in `runs/README.rst`, at SS with ideal
+clocks and placement parasitics, and rests on the register files'
+typical-only views, so it is an estimate. Open items stand in
+`signoff/pending`.
 
 | target | bound | measured | source |
 |---|---|---|---|
-| row-hit bursts per cycle per slice | at least 0.9 | not yet measured | |
-| random-row bursts per cycle per slice | at least 0.45 | not yet measured | |
-| request latency, cycles | at most 6 | not yet measured | |
-| response latency, cycles | at most 6 | not yet measured | |
-| pass-through latency, cycles | exactly 1 | not yet measured | |
-| placed WNS at SS, `pmc_slice` | -0.056 ns or better | not yet measured | |
-| placed WNS at SS, `pmc_tile` | -0.056 ns or better | not yet measured | |
+| row-hit bursts per cycle, lowest slice | at least 0.9 | 0.952 | tile bench `test=workload`, 8c314ef |
+| random-row bursts per cycle, lowest slice | at least 0.45 | 0.461 | tile bench `test=random`, 8c314ef |
+| row hits with uniformly random slices | at least 0.9 | 0.923 | tile bench `test=uniform`, 8c314ef |
+| request latency, cycles | at most 6 | 4 | tile bench `test=latency`, 8c314ef |
+| response latency, cycles | at most 6 | 3 | tile bench `test=latency`, 8c314ef |
+| pass-through latency, cycles | exactly 1 | 1 | tile bench `test=latency`, 8c314ef |
+| refresh of every bank once per `T_REFI`, down to 256 | met | missed at 512 (1,148 cycles between refreshes) | tile bench `test=registers`, 8c314ef |
+| placed WNS at SS, `pmc_slice` | -0.056 ns or better | -0.0019 ns | run slice 3, e941195 |
+| placed WNS at SS, `pmc_tile` | -0.056 ns or better | +0.0022 ns | run tile 3, e941195 |
+| SLVT share of cells | at most 25% | 0% at both levels | runs slice 3 and tile 3 |
+
+`WINDOW_DEPTH` is 6 (Specification, section Sizing parameter). The slice
+synthesizes to 31,850 cells and places at 31,696 standard cells; the top
+synthesizes to 46,601 cells with the slices as black boxes.
 
 ## Tools
 
