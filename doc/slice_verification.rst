@@ -97,10 +97,27 @@ Checks in every run
    * - wait bound
      - with the reset timing set, the oldest request that has not issued its
        last burst issues it within 146 edges of the later of its sample edge
-       and the last burst of the request that was oldest before it, or 370
-       edges when its bank is refreshed during the wait or in the 224 cycles
-       before (144 and 368 decision cycles in Slice scheduling, plus the
-       command's two registers)
+       and the last burst of the request that was oldest before it, within
+       370 edges when its bank is refreshed during the wait, and within the
+       larger of 146 and 190 - a edges when its bank was refreshed a edges
+       before the wait began (144, 368 and 188 - a decision cycles in Slice
+       scheduling, plus the command's two registers)
+   * - starvation
+     - no read or write command of a bank for a request that is younger than
+       a request of that bank to another row, once the bank has been open
+       with its row and the older request in its window for 70 edges (the
+       limit of 63 cycles, the registered readiness and the two command
+       registers, with margin); a request counts as in its window 10 edges
+       after it became one of the six oldest of its port without a last
+       burst
+   * - idle precharge
+     - at an edge that takes no command, no bank is open that no request in
+       flight uses, once its ``T_RAS``, ``T_RTP`` and write recovery have run
+       out, 4 edges have passed since its last read or write, and 3 more
+       edges of margin (not checked for 600 edges after a register write)
+   * - overdue refresh
+     - no read or write of a bank from 8 edges after the tick that makes its
+       refresh overdue (the second owed) until that refresh
    * - reset
      - from the second edge after ``rst_n`` is first sampled low, ``done``,
        ``rsp_valid`` and ``init_done`` are low, and from the fourth no
@@ -122,7 +139,8 @@ Checks in every run
      - the bond array model raises ``$error`` on every command that breaks a
        spacing, the bank state or the data timing of the Interface manual,
        section Bond array, and the macro models on a read and a write of one
-       address at one edge
+       address at one edge; the array and the macros act only at rising
+       edges of ``clk``
    * - end of run
      - no request, done or grant is left over and every credit is back
 
@@ -161,21 +179,35 @@ Runs
        the window so that entries load in the cycle an entry leaves; all with
        the reset timing set and again with ``T_RAS`` 6, ``T_RC`` 20,
        ``T_RTP`` 12, ``T_WR`` 20 and ``T_CCD`` 2, so that read or write
-       recovery and not ``T_RAS`` sets the precharge
-     - every trial drained, none stuck
+       recovery and not ``T_RAS`` sets the precharge; first, with ``T_RCD``
+       63, ``T_RAS`` 1 and ``T_RC`` 15, a read in each window slot of each
+       port followed by misses of its bank from the other ports, and 48
+       trials of 24 requests over the 16 banks that leave each window slot
+       alone in each bank in turn
+     - every trial drained, none stuck; with ``T_RCD`` far above ``T_RAS``
+       a row closed under a waiting hit by a younger miss or an idle
+       precharge closes again at every activate, so the trial never drains
    * - ``+test=hammer``
      - ports 1 to 3 reading one row of bank 3 without gaps (0%, 30% and 100%
        writes) while port 0 sends one read to another row of bank 3, with and
-       without refresh ticks
-     - port 0's first burst within 271 edges of its sample edge, or 495 when
-       bank 3 is refreshed (268 and 492 cycles from the push in Slice
-       scheduling)
+       without refresh ticks; then, without ticks, each port in turn as the
+       victim, behind 0 to 5 reads of its own to the hammered row and ahead
+       of reads of its own that fill its window, so that the victim takes
+       every window slot
+     - the lone victim's first burst within 271 edges of its sample edge, or
+       495 when bank 3 is refreshed (268 and 492 cycles from the push in
+       Slice scheduling)
    * - ``+test=refresh``
-     - ticks every 219 cycles (``T_REFI`` 3510), first idle for 20 ticks,
-       then for 46 ticks with row hits of ports 1 to 3 that keep banks 1 to
-       3 open
-     - under load, no busy bank refreshed while an idle bank is still owed in
-       the round
+     - 12 ticks 30 cycles apart and, 200 cycles later, 8 ticks on
+       consecutive edges, which cross into the next round while idle banks
+       remain; 11 more ticks 30 cycles apart, which leave bank 15 last in the
+       round, then reads and writes of all four ports on one row of bank 15
+       and two ticks, which make its refresh overdue; then ticks every 219
+       cycles (``T_REFI`` 3510), first idle for 20 ticks, then for 46 ticks
+       with row hits of ports 1 to 3 that keep banks 1 to 3 open
+     - each of the first 20 refreshes at the same delay after its tick as
+       the first, the 32nd of bank 15; under load, no busy bank refreshed
+       while an idle bank is still owed in the round
    * - ``+test=write_stream``
      - ``CL`` and ``CWL`` 31; 96 writes of port 0 back to back over all 32
        slots three times, read back; 64 more writes of port 0 with port 1
@@ -214,7 +246,8 @@ Runs
        activate to precharge ``T_RAS``, activate to activate ``T_RC``, to
        another bank ``T_RRD``, five activates span ``T_FAW``, column to
        column ``T_CCD``, read to precharge ``T_RTP``, write to precharge
-       ``CWL`` + 1 + ``T_WR``, refresh to activate ``T_RFC``, and the delay
+       ``CWL`` + 1 + ``T_WR`` (these three, and activate to precharge with
+       ``T_RAS`` 37, on every bank), refresh to activate ``T_RFC``, and the delay
        from the last burst to done moves by the change of ``CL`` and of
        ``CWL``; writes to every address but 0x02 to 0x05 change nothing
 
@@ -252,7 +285,8 @@ Each figure is printed by one run, as a line ``FIGURE name value``.
      - throughput
      - longest wait of the oldest request for its last burst, as in the wait
        bound check
-     - 146, or 370 with a refresh of its bank
+     - 146, 370 with a refresh of its bank during the wait, max(146,
+       190 - a) after one a edges before it
    * - ``slice_hammer_wait_cycles``
      - hammer
      - port 0's longest wait from its sample edge to its first burst
@@ -280,3 +314,7 @@ Not checked
   between ports is covered only by the tile testbench.
 * The wait bound is checked only with the reset timing set, for which Slice
   scheduling states its figures.
+* No reset shorter than the minimum length of the Interface manual, section
+  Resets, is applied, so a fault that shows only after a reset of one cycle
+  (a read tag pushed for the command that the reset cleared, for example) is
+  not seen.

@@ -44,9 +44,21 @@ module pmc_slice_tb;
   localparam int hammer_bound = 271;
   localparam int hammer_bound_refresh = 495;
 
-  // a refresh of the bank up to this many cycles before the wait begins still
-  // holds it (the refresh row of the bound's table)
+  // a refresh of the bank a cycles before the wait begins leaves
+  // max(146, 190 - a), because only the rest of its T_RFC is left to run
+  localparam int oldest_bound_after_refresh = 190;
+
+  // a refresh of the bank up to this many cycles before the push still holds
+  // the hammered bank (the refresh row of the bound's table)
   localparam int refresh_reach = 224;
+
+  // starvation limit at the array: 63 cycles as a miss, the registered
+  // readiness and the two command registers, with a few cycles of margin;
+  // a request counts as loaded into its window this many edges after it
+  // became one of the oldest six of its port
+  localparam int window_depth = 6;
+  localparam int starve_edges = 70;
+  localparam int load_margin = 10;
 
   localparam int default_tick = 219;
 
@@ -111,6 +123,7 @@ module pmc_slice_tb;
     int wd_reads [2];
     longint wd1_at;
     longint done_at;
+    longint eligible_at;
 
     function new();
       burst_at[0] = -1;
@@ -119,6 +132,7 @@ module pmc_slice_tb;
       wd_reads[1] = 0;
       wd1_at = -1;
       done_at = -1;
+      eligible_at = -1;
     endfunction
 
     function string describe();
@@ -294,6 +308,14 @@ module pmc_slice_tb;
   // memory model, keyed by {bank, row, column}
   bit [127:0] memory [int unsigned];
   bit unknown_data [int unsigned];
+
+  // bank state seen at the array
+  bit bank_open_now [16];
+  int bank_row_now [16];
+  longint bank_open_since [16];
+  longint bank_last_read [16];
+  longint bank_last_write [16];
+  longint last_command_edge = 0;
 
   // bond array commands
   command_t commands [$];
@@ -510,6 +532,29 @@ module pmc_slice_tb;
     return best;
   endfunction
 
+  // no column command of a bank for a request younger than a miss of that
+  // bank that has been in its window for the starvation limit
+  function automatic void check_starvation(longint at, request_c owner);
+    longint start;
+    if (!bank_open_now[owner.bank])
+      return;
+    for (int p = 0; p < 4; p++)
+      foreach (inflight[p][i]) begin
+        request_c r;
+        r = inflight[p][i];
+        if (r.sampled >= owner.sampled)
+          break;
+        if (r.bank != owner.bank || r.row == bank_row_now[owner.bank] || r.burst_at[1] >= 0 || r.eligible_at < 0)
+          continue;
+        start = max_of(int'(bank_open_since[owner.bank]), int'(r.eligible_at) + load_margin);
+        if (at > start + starve_edges) begin
+          fail($sformatf("column command at edge %0d for %s while the older %s has been a miss since edge %0d",
+                         at, owner.describe(), r.describe(), start));
+          return;
+        end
+      end
+  endfunction
+
   function automatic void take_column(longint at, int code, int bank, int row, int col6);
     request_c owner;
     int col;
@@ -530,6 +575,11 @@ module pmc_slice_tb;
     if (at <= owner.sampled + 1)
       fail($sformatf("column command at edge %0d before %s reached its queue", at, owner.describe()));
     owner.burst_at[burst] = at;
+    if (code == cmd_read)
+      bank_last_read[bank] = at;
+    else
+      bank_last_write[bank] = at;
+    check_starvation(at, owner);
   endfunction
 
   // F of the Interface manual, section Refresh
@@ -580,6 +630,15 @@ module pmc_slice_tb;
         end
     round_banks[bank] = 1'b1;
     last_refresh[bank] = at;
+
+    // once the next tick made this refresh overdue, its bank takes no column
+    // command; the tick reaches the ready registers three edges after its
+    // sample edge and the array two edges later
+    if (ambiguous_ticks == 0 && refresh_count < counted_ticks.size()
+        && at > counted_ticks[refresh_count] + 8
+        && max_of(int'(bank_last_read[bank]), int'(bank_last_write[bank])) >= counted_ticks[refresh_count] + 8)
+      fail($sformatf("column command of bank %0d at edge %0d while its refresh was overdue from the tick sampled at edge %0d",
+                     bank, max_of(int'(bank_last_read[bank]), int'(bank_last_write[bank])), counted_ticks[refresh_count]));
   endfunction
 
   function automatic void take_init_command(longint at, int code, int bank);
@@ -647,6 +706,17 @@ module pmc_slice_tb;
       entry.col = col6;
       commands.push_back(entry);
     end
+
+    last_command_edge = at;
+    case (code)
+      cmd_activate: begin
+        bank_open_now[bank] = 1'b1;
+        bank_row_now[bank] = row;
+        bank_open_since[bank] = at;
+      end
+      cmd_precharge, cmd_refresh: bank_open_now[bank] = 1'b0;
+      default: ;
+    endcase
 
     if (in_reset_shadow(at))
       return;
@@ -728,16 +798,26 @@ module pmc_slice_tb;
       r.wd1_at = at;
   endfunction
 
+  // the array and the macros act on the rising edges of clk
+  function automatic void check_rising(realtime at, string path);
+    real phase;
+    phase = (edge_time - at) / period_ns;
+    if (phase - $floor(phase + 0.5) > 0.01 || phase - $floor(phase + 0.5) < -0.01)
+      fail($sformatf("%s acted %0.3f ns after a rising edge of clk", path, (at - edge_time) + $floor(phase + 0.5) * period_ns));
+  endfunction
+
   function automatic void drain_hooks();
     pmc_bench_pkg::bond_event_t bond;
     pmc_bench_pkg::ram_event_t ram;
     int port;
     while (pmc_bench_pkg::bond_commands.size() > 0) begin
       bond = pmc_bench_pkg::bond_commands.pop_front();
+      check_rising(bond.at, bond.path);
       take_command(edge_of(bond.at), bond.code, bond.bank, bond.row, bond.col);
     end
     while (pmc_bench_pkg::queue_writes.size() > 0) begin
       ram = pmc_bench_pkg::queue_writes.pop_front();
+      check_rising(ram.at, ram.path);
       port = port_of_path(ram.path, "u_queue");
       if (port < 0)
         fail($sformatf("queue write from unknown macro %s", ram.path));
@@ -746,6 +826,7 @@ module pmc_slice_tb;
     end
     while (pmc_bench_pkg::ram_reads.size() > 0) begin
       ram = pmc_bench_pkg::ram_reads.pop_front();
+      check_rising(ram.at, ram.path);
       take_ram_read(edge_of(ram.at), ram.path, ram.address, ram.data);
     end
   endfunction
@@ -774,6 +855,53 @@ module pmc_slice_tb;
     return best;
   endfunction
 
+  // An edge without a command means that nothing was ready, so every open
+  // bank that no request uses and whose precharge timers have run out must
+  // have been precharged there. A request that left still counts for a cycle.
+  function automatic void check_idle_banks();
+    longint allowed;
+    bit used;
+    if (!running || last_command_edge == cycle || cycle < timing_written + 600)
+      return;
+    for (int b = 0; b < 16; b++) begin
+      if (!bank_open_now[b])
+        continue;
+      allowed = bank_open_since[b] + timing_now.ras;
+      allowed = max_of(int'(allowed), int'(bank_last_read[b]) + timing_now.rtp);
+      allowed = max_of(int'(allowed), int'(bank_last_write[b]) + timing_now.cwl + 1 + timing_now.wr);
+      allowed = max_of(int'(allowed), max_of(int'(bank_last_read[b]), int'(bank_last_write[b])) + 4);
+      if (cycle < allowed + 3)
+        continue;
+      used = 1'b0;
+      for (int p = 0; p < 4 && !used; p++)
+        foreach (inflight[p][i])
+          if (inflight[p][i].bank == b && inflight[p][i].burst_at[1] < 0) begin
+            used = 1'b1;
+            break;
+          end
+      if (!used)
+        fail($sformatf("bank %0d open and unused at edge %0d, which took no command, %0d edges after its precharge was allowed",
+                       b, cycle, cycle - allowed));
+    end
+  endfunction
+
+  // the window holds the oldest six requests of a port that have not issued
+  // their last burst
+  function automatic void mark_eligible();
+    int waiting;
+    for (int p = 0; p < 4; p++) begin
+      waiting = 0;
+      foreach (inflight[p][i]) begin
+        if (waiting >= window_depth)
+          break;
+        if (inflight[p][i].eligible_at < 0 && inflight[p][i].sampled <= cycle)
+          inflight[p][i].eligible_at = cycle;
+        if (inflight[p][i].burst_at[1] < 0)
+          waiting++;
+      end
+    end
+  endfunction
+
   function automatic void track_oldest();
     longint waited;
     int limit;
@@ -784,7 +912,10 @@ module pmc_slice_tb;
     if (oldest != null) begin
       if (oldest.burst_at[1] >= 0) begin
         waited = oldest.burst_at[1] - oldest_since;
-        limit = last_refresh[oldest.bank] > oldest_since - refresh_reach ? oldest_bound_refresh : oldest_bound;
+        if (last_refresh[oldest.bank] > oldest_since)
+          limit = oldest_bound_refresh;
+        else
+          limit = max_of(oldest_bound, oldest_bound_after_refresh - int'(oldest_since - last_refresh[oldest.bank]));
         if (oldest_measured) begin
           if (waited > oldest_worst)
             oldest_worst = waited;
@@ -1136,6 +1267,8 @@ module pmc_slice_tb;
     end
     drain_hooks();
     check_outputs();
+    check_idle_banks();
+    mark_eligible();
     track_oldest();
     owed_refresh_check();
     if (window_start >= 0 && cycle >= window_start && cycle < window_end)
@@ -1547,9 +1680,60 @@ module pmc_slice_tb;
       full_window_chain(5 + i % 3, 50, 51, 12);
   endtask
 
+  // With T_RCD far above T_RAS a hit waits long after its activate while the
+  // row could already be closed. Only the keeping rule and the bank use stop a
+  // younger miss or the idle precharge from closing it, and a wrong close
+  // repeats at every activate until the drain limit is reached.
+  task automatic keep_trial(int port, int slot);
+    longint start;
+    start = cycle + 2;
+    for (int i = 0; i < slot; i++)
+      push(port, 4 + i, 60, i, 1'b0, start);
+    push(port, 1, 61, 8, 1'b0, start);
+    for (int p = 0; p < 4; p++)
+      if (p != port)
+        for (int i = 0; i < 2; i++)
+          push(p, 1, 62 + i, 16 + 2 * p + i, i, start + 8);
+    settle(20);
+  endtask
+
+  // 24 entries over 16 banks, so that the entries of one third of the
+  // slots are alone in their banks, each bank in turn
+  task automatic alone_trial(int family, int turn);
+    longint start;
+    int entry;
+    int bank;
+    start = cycle + 2;
+    for (int slot = 0; slot < window_depth; slot++)
+      for (int p = 0; p < 4; p++) begin
+        entry = p * window_depth + slot;
+        bank = ((entry + 8 * family) % 24 + turn) % 16;
+        push(p, bank, 64 + bank, entry, slot % 2, start);
+      end
+    settle(20);
+  endtask
+
+  task automatic late_column_cases();
+    timing_t late;
+    late = default_timing();
+    late.rcd = 63;
+    late.ras = 1;
+    late.rc = 15;
+    program_timing(late);
+    for (int p = 0; p < 4; p++)
+      for (int slot = 0; slot < window_depth; slot++)
+        keep_trial(p, slot);
+    for (int family = 0; family < 3; family++)
+      for (int turn = 0; turn < 16; turn++)
+        alone_trial(family, turn);
+    $display("late column: every window slot kept its row against a younger miss and the idle precharge");
+  endtask
+
   task automatic run_load_bypass();
     timing_t quick;
     tick_period = 0;
+    late_column_cases();
+    program_timing(default_timing());
     bypass_cases();
     // short T_RAS leaves the precharge to the read and write recovery, so that
     // a load that misses the last burst breaks T_RTP or the write recovery
@@ -1566,25 +1750,33 @@ module pmc_slice_tb;
   // one row kept open by three ports while port 0 needs another row
   longint hammer_worst = -1;
 
-  task automatic hammer_trial(int write_percent, int lead);
+  // the victim port sends slot reads of the hammered row first, so that the
+  // victim lands in that window slot, and with younger set more behind it;
+  // only the lone victim is held to the bound
+  task automatic hammer_trial(int write_percent, int lead, int victim_port = 0, int slot = 0, bit younger = 1'b0);
     longint start;
     request_c victim;
     longint reached;
     int bound;
     hammer_bank = 3;
     hammer_row = 100 + write_percent;
-    for (int p = 1; p < 4; p++) begin
-      generator[p] = gen_hammer;
-      read_percent[p] = 100 - write_percent;
-    end
+    for (int p = 0; p < 4; p++)
+      if (p != victim_port) begin
+        generator[p] = gen_hammer;
+        read_percent[p] = 100 - write_percent;
+      end
     wait_cycles(lead);
     commands.delete();
     log_commands = 1'b1;
     start = cycle + 2;
-    push(0, hammer_bank, 200, 0, 1'b0, start);
-    while (script[0].size() > 0)
+    for (int i = 0; i < slot; i++)
+      push(victim_port, hammer_bank, hammer_row, 4 * i + victim_port, 1'b0, start);
+    push(victim_port, hammer_bank, 200, victim_port, 1'b0, start);
+    for (int i = slot + 1; younger && i < window_depth; i++)
+      push(victim_port, hammer_bank, hammer_row, 4 * i + victim_port, 1'b0, start);
+    while (script[victim_port].size() > 0)
       @(stepped);
-    victim = inflight[0][$];
+    victim = inflight[victim_port][slot];
     while (victim.burst_at[0] < 0 && cycle < start + 4000)
       @(stepped);
     if (victim.burst_at[0] < 0) begin
@@ -1593,13 +1785,15 @@ module pmc_slice_tb;
       return;
     end
     reached = victim.burst_at[0] - victim.sampled;
-    bound = last_refresh[hammer_bank] > victim.sampled - refresh_reach ? hammer_bound_refresh : hammer_bound;
-    $display("hammer with %0d%% writes: port 0 waited %0d cycles from its sample edge to its first burst, bound %0d",
-             write_percent, reached, bound);
-    if (reached > hammer_worst)
-      hammer_worst = reached;
-    if (reached > bound)
-      fail($sformatf("port 0 waited %0d cycles for a row of a hammered bank, bound %0d", reached, bound));
+    if (slot == 0 && !younger) begin
+      bound = last_refresh[hammer_bank] > victim.sampled - refresh_reach ? hammer_bound_refresh : hammer_bound;
+      $display("hammer with %0d%% writes: port %0d waited %0d cycles from its sample edge to its first burst, bound %0d",
+               write_percent, victim_port, reached, bound);
+      if (reached > hammer_worst)
+        hammer_worst = reached;
+      if (reached > bound)
+        fail($sformatf("port %0d waited %0d cycles for a row of a hammered bank, bound %0d", victim_port, reached, bound));
+    end
     drain();
     log_commands = 1'b0;
   endtask
@@ -1615,11 +1809,62 @@ module pmc_slice_tb;
     hammer_trial(0, 500);
     hammer_trial(30, 431);
     $display("FIGURE slice_hammer_wait_cycles %0d", hammer_worst);
+
+    // the victim in every window slot of every port, so that the starvation
+    // check sees each entry blocked behind each starving one
+    tick_period = 0;
+    for (int p = 0; p < 4; p++)
+      for (int slot = 0; slot < window_depth; slot++)
+        hammer_trial(30 * (slot % 2), 200, p, slot, 1'b1);
+    $display("hammer: victim in every window slot of every port");
   endtask
 
   // refresh on the top's ticks
+  // Refreshes owed to an idle slice issue one a cycle, each at the same delay
+  // after its tick. Twelve spaced ticks leave four banks of the round, and a
+  // burst of eight then crosses into the next round while idle banks remain.
+  task automatic refresh_burst();
+    longint delay;
+    tick_period = 0;
+    for (int i = 0; i < 12; i++) begin
+      manual_ticks = 1;
+      wait_cycles(30);
+    end
+    wait_cycles(200);
+    manual_ticks = 8;
+    wait_cycles(60);
+    if (refresh_count != 20) begin
+      fail($sformatf("%0d refreshes for 20 ticks to an idle slice", refresh_count));
+      return;
+    end
+    delay = refresh_edges[0] - counted_ticks[0];
+    for (int i = 1; i < 20; i++)
+      if (refresh_edges[i] - counted_ticks[i] != delay)
+        fail($sformatf("refresh %0d (bank %0d) at edge %0d, %0d edges after its tick, the first took %0d",
+                       i, refresh_bank_log[i], refresh_edges[i], refresh_edges[i] - counted_ticks[i], delay));
+    $display("refresh burst: 20 refreshes each %0d edges after the tick", delay);
+
+    // bank 15 is left last in the round while every window slot uses it, and
+    // two ticks make its refresh overdue; the writes hold off its precharge,
+    // so that a slot that is not blocked keeps the refresh waiting
+    for (int i = 0; i < 11; i++) begin
+      manual_ticks = 1;
+      wait_cycles(30);
+    end
+    hammer_bank = 15;
+    hammer_row = 70;
+    set_traffic(gen_hammer, 50);
+    wait_cycles(100);
+    manual_ticks = 2;
+    wait_cycles(200);
+    drain();
+    if (refresh_count != 33 || refresh_bank_log[31] != 15)
+      fail($sformatf("%0d refreshes for 33 ticks, number 32 of bank %0d, expected bank 15", refresh_count, refresh_bank_log[31]));
+  endtask
+
   task automatic run_refresh();
     longint phase_start;
+    refresh_burst();
     tick_period = default_tick;
     next_tick = cycle + 7;
     // idle for a round and a quarter
@@ -1883,6 +2128,32 @@ module pmc_slice_tb;
       $display("cfg %s: spacing %0d", what, observed);
   endtask
 
+  // spacing on one bank from the last command of code first to the first of
+  // code second after it
+  function automatic longint bank_gap(int first, int second, int bank);
+    longint last;
+    last = -1;
+    foreach (commands[i])
+      if (commands[i].bank == bank) begin
+        if (commands[i].code == second && last >= 0)
+          return commands[i].at - last;
+        if (commands[i].code == first)
+          last = commands[i].at;
+      end
+    return -1;
+  endfunction
+
+  // the same row change on every bank, because every bank has its own timers
+  task automatic every_bank(string what, timing_t t, int first, int second, bit first_write, longint expected);
+    program_timing(t);
+    for (int b = 0; b < 16; b++) begin
+      row_change(b, first_write);
+      if (bank_gap(first, second, b) != expected)
+        fail($sformatf("%s on bank %0d: spacing %0d, expected %0d (%s)", what, b, bank_gap(first, second, b), expected, timing_text(t)));
+    end
+    $display("cfg %s: spacing %0d on every bank", what, expected);
+  endtask
+
   task automatic row_change(int bank, bit first_write);
     commands.delete();
     log_commands = 1'b1;
@@ -1921,6 +2192,10 @@ module pmc_slice_tb;
     program_timing(t);
     row_change(3, 1'b0);
     spacing_case("T_RAS, activate to precharge", t, smallest_gap(cmd_activate, cmd_precharge, 1), 60);
+    every_bank("T_RAS 60, activate to precharge", t, cmd_activate, cmd_precharge, 1'b0, 60);
+    t.ras = 37;
+    t.rc = 57;
+    every_bank("T_RAS 37, activate to precharge", t, cmd_activate, cmd_precharge, 1'b0, 37);
 
     t = default_timing();
     t.rc = 100;
@@ -1964,6 +2239,7 @@ module pmc_slice_tb;
     program_timing(t);
     row_change(7, 1'b0);
     spacing_case("T_RTP, read to precharge", t, smallest_gap(cmd_read, cmd_precharge, 1), 15);
+    every_bank("T_RTP, read to precharge", t, cmd_read, cmd_precharge, 1'b0, 15);
 
     t = default_timing();
     t.ras = 1;
@@ -1972,6 +2248,7 @@ module pmc_slice_tb;
     program_timing(t);
     row_change(8, 1'b1);
     spacing_case("T_WR, write to precharge", t, smallest_gap(cmd_write, cmd_precharge, 1), 6 + 1 + 20);
+    every_bank("T_WR, write to precharge", t, cmd_write, cmd_precharge, 1'b1, 6 + 1 + 20);
 
     // CL and CWL: the same write and read announced later by the difference
     for (int step = 0; step < 2; step++) begin
