@@ -370,7 +370,7 @@ writes, and are acknowledged as usual. Unused bits read as zero.
 
 All registers are reset by ``rst_n``. The timing fields are counts of ``clk``
 cycles. The supported values are 1 or more for every field, 2 to 31 for
-``CL`` and ``CWL``, ``CL`` at least ``CWL``, and ``T_REFI`` at least 256.
+``CL`` and ``CWL``, ``CL`` at least ``CWL``, and ``T_REFI`` at least 256 and at least the bound of section Refresh.
 Values outside that range give undefined DRAM timing.
 
 A write to a timing register is broadcast to every slice in one cycle and
@@ -393,10 +393,12 @@ Refresh
 Every bank of every slice is refreshed once in every ``T_REFI`` cycles. Slice k
 receives a refresh tick every T = floor(``T_REFI`` / 16) cycles, at the phase
 floor(k * T / 8) of the top's tick counter, and issues one per-bank refresh for
-each tick. A refresh issues within T + F cycles of its tick, where F is the
-largest of ``T_RFC`` and max(``T_RAS``, ``CWL`` + 1 + ``T_WR``) + ``T_RP``,
-plus 3 (366 cycles at the reset values). While F is less than T, no refresh is
-postponed by more than two tick intervals.
+each tick. A refresh issues within D cycles of its tick. With F =
+max(``T_RFC``, max(``T_RAS``, ``CWL`` + 1 + ``T_WR``) + max(``T_RP``, ``T_RC`` -
+``T_RAS``)) + 3, D = T + F while F is less than T, and D = max(T, F + 61) + F
++ 61 while 16 T is at least F + 61. ``T_REFI`` must therefore be at least
+16 ceil((F + 61) / 16), which is 208 at the reset values, so the smallest
+supported ``T_REFI`` of 256 holds only while F is at most 195.
 
 Resets
 ------

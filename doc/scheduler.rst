@@ -105,8 +105,8 @@ its command meets every rule below.
        the bank is a hit or is waiting for an activate
    * - closed
      - the bank's activate timer is zero, ``T_RRD`` has passed since the last
-       activate of the slice, and fewer than four activates lie in the last
-       ``T_FAW`` cycles
+       activate of the slice, fewer than four activates lie in the last
+       ``T_FAW`` cycles, and no overdue refresh holds the bank
 
 A bank is opened and closed only by the command that the entries or the
 refresh controller issue, so the ``open`` and ``hit`` bits always agree with
@@ -235,6 +235,18 @@ entry issues its last burst at most B cycles after it becomes the oldest:
        commands ranked above them
      - 30 + 14 + 144 + 16 + 14 + 4 + 2 = 224
 
+The refresh row holds for a refresh of the bank that issues while the entry is
+the oldest. A refresh that issued a cycles before the entry became the oldest
+has already passed its precharge wait and ``T_RP``. It leaves the bank closed
+with at most ``T_RFC`` - a cycles left on its activate timer, and the entry
+needs no precharge. The last burst then follows within the load, the rest of
+the timer, a four-activate window and one command ranked above it, the hit and
+the refresh commands for other banks, 5 + (144 - a) + 17 + 18 + 4 = 188 - a
+cycles. Should a younger entry open the bank with another row first, the entry
+was not yet loaded when the timer ran out, and B applies. The bound after such
+a refresh is therefore the larger of 144 and 188 - a, which exceeds B only for
+a refresh fewer than 44 cycles before the entry became the oldest.
+
 Each bank is refreshed once in a round of 16 refreshes (3,504 cycles), and its
 second refresh can fall while the same entry waits only at a round boundary.
 A request finds at most 127 other requests outstanding at its arrival (32
@@ -260,29 +272,98 @@ Refresh
 A tick of ``pmc_slice_in`` adds one owed refresh once ``init_done`` is high.
 Ticks before ``init_done`` are dropped. Each issued refresh takes one off the
 count and marks its bank in the current round. When all 16 banks are marked,
-a new round begins. The bank to refresh is chosen from the banks not yet marked
-in the round. A new round passes over the bank refreshed last until it is the
-only one left, so an overdue refresh never waits for the ``T_RFC`` of the
-refresh before it.
+a new round begins. Every bank that the controller refreshes is taken from the
+banks not yet marked in the round. A new round passes over the bank refreshed
+last until it is the only one left, so that a refresh seldom waits for the
+``T_RFC`` of the refresh before it.
 
-* While one refresh is owed, it is issued only to an idle bank, meaning a
-  closed bank with its activate timer at zero and no window entry. Among idle
-  banks, the lowest bank number goes first. Otherwise the refresh waits.
-* A refresh is overdue once a second one is owed. Its bank is fixed then (the
-  lowest idle bank, or else the lowest bank of the round) and kept until the
-  refresh issues. From the next cycle on, no window entry of that bank is ready
-  for a column command. The controller precharges the bank once its precharge
-  timers allow, and refreshes it once it is closed with its activate timer at
-  zero, ahead of every window entry. An activate by a window entry needs the
-  same timer, so the refresh always comes first.
+A refresh is overdue once a later one is owed, so with n refreshes owed, n - 1
+are overdue. The controller keeps one target bank for each overdue refresh and
+drains the targets in parallel, because per-bank refreshes of different banks
+may overlap.
 
-An overdue refresh issues within
-F = max(``T_RFC``, max(``T_RAS``, ``CWL`` + 1 + ``T_WR``) + ``T_RP``) + 3
-cycles, 147 with the default timings. A refresh therefore issues within T + F
-of its tick (366 cycles, T = floor(``T_REFI`` / 16) = 219), and never more than
-two refreshes are owed. This meets the two tick intervals of the Interface
-manual, section Refresh, whenever F is less than T. Programmed timings with F
-of T or more leave refresh behind and are outside that bound.
+* While no refresh is overdue, the owed one is issued only to an idle bank,
+  meaning a closed bank with its activate timer at zero and no window entry.
+  Among idle banks, the lowest bank number goes first. Otherwise the refresh
+  waits.
+* While fewer targets than overdue refreshes are kept, one more bank of the
+  round is made a target each cycle: the lowest idle bank that is not yet a
+  target, or else the lowest such bank of the round. A target is kept until its
+  refresh issues.
+* From the cycle after a bank becomes a target, no window entry of that bank is
+  ready for a column command or an activate. The controller precharges the
+  bank once its precharge timers allow, and refreshes it once it is closed
+  with its activate timer at zero.
+* The controller offers one command a cycle, ranked above every window entry.
+  A new target is offered in the cycle after it is chosen. Otherwise the
+  targets are offered in turn, in rising bank order from the one offered last,
+  and a target that is not ready loses its turn. While any target is kept, no
+  other bank is offered.
+
+The offer is registered and checked against the bank state again in the cycle
+that it is offered. A target refreshed in that way counts for whichever
+overdue refresh is oldest, so the refreshes need not issue in the order in
+which their banks were chosen.
+
+Bounds
+~~~~~~
+
+The bounds below use the tick interval T = floor(``T_REFI`` / 16) and
+
+F = max(``T_RFC``, max(``T_RAS``, ``CWL`` + 1 + ``T_WR``) + P) + 3,
+
+with P = max(``T_RP``, ``T_RC`` - ``T_RAS``), the spacing that the activate
+timer takes after a precharge. F is 147 with the default timings.
+
+A single target issues its refresh within F cycles of being chosen. With
+several targets, each of its two commands can also wait for up to 15 other
+targets, and up to 15 other banks of the round can be offered as new targets
+in between. Every target therefore issues its refresh within G = F + 45 cycles
+of being chosen.
+
+While F is less than T, at most two refreshes are owed and at most one bank is
+a target, so every refresh issues within D = T + F cycles of its tick (366 with
+the defaults, where T is 219).
+
+For shorter tick intervals the round is what limits the controller. The
+targets of the next round can only be chosen once every bank of the current
+round is marked, up to 16 of them at one a cycle. The tick that follows the
+last tick of a round makes every unmarked bank of the round a target, so the
+round ends within G + 16 cycles of that tick, provided that the previous round
+had ended by then. That holds in every round when
+
+16 x T is at least G + 16 = F + 61,
+
+and then every refresh issues within D = max(T, G + 16) + G + 16 cycles of its
+tick. Each bank is refreshed once in every round of 16 ticks, two refreshes of
+one bank lie at most 31 x T + D cycles apart, and at most D / T + 2 refreshes
+are owed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - F less than T
+     - 16 x T at least F + 61
+   * - refresh after its tick (D)
+     - T + F
+     - max(T, F + 61) + F + 61
+   * - targets at one time
+     - 1
+     - up to 16
+   * - refreshes owed
+     - at most 2
+     - at most D / T + 2
+
+The smallest ``T_REFI`` for which every bank is refreshed once in every round
+of 16 ticks is therefore 16 x ceil((F + 61) / 16). With the default timings
+this is 208, below the lower limit of 256 in the Interface manual, section
+Registers. At ``T_REFI`` = 256 (T = 16) with the default timings, D is 416
+cycles and at most 28 refreshes are owed. Timings with F above 195, for
+example ``T_RFC`` of 193 or more, need a ``T_REFI`` above 256, so the limit of
+256 does not hold for every supported timing set. Programmed timings with
+16 x T below F + 61 leave refresh behind. The owed count then saturates at 63
+and the refresh rate falls below one a tick.
 
 Initialization
 --------------
@@ -469,12 +550,15 @@ tick sampled at edge s is decided from the cycle after edge s + 1.
      - about 50,600 cycles, with at most about 25,400 arrivals meanwhile
    * - hammered bank, push to first burst
      - 268 cycles, 492 with a refresh of the bank
-   * - overdue refresh, owed to issued
-     - F = 147 cycles with the default timings
+   * - target bank, chosen to refreshed
+     - F = 147 cycles alone, G = F + 45 = 192 among several, default timings
    * - refresh after its tick
-     - at most T + F = 366 cycles with the default timings
+     - at most T + F = 366 cycles with the default timings, and
+       max(T, F + 61) + F + 61 while 16 x T is at least F + 61
    * - owed refreshes
-     - at most 2 while F is less than T
+     - at most 2 while F is less than T, at most D / T + 2 otherwise
+   * - smallest ``T_REFI`` that refresh keeps up with
+     - 16 x ceil((F + 61) / 16), 208 with the default timings
    * - stamp assertion
      - every resident stamp fewer than 2^15 arrivals older than
        ``newest_stamp``

@@ -132,6 +132,21 @@ module pmc_scheduler #(
 
     assign refresh_issued = refresh_valid & ref_ready & ~init_command & ~ref_open;
 
+    // banks held for an overdue refresh
+    // The controller offers its target banks in turn, so a held bank takes no
+    // activate either, or an entry could reopen it between two offers.
+    reg  [15:0] refresh_hold;
+    wire [15:0] hold_offer = {15'd0, refresh_valid & refresh_urgent} << refresh_bank;
+    wire [15:0] hold_done = {15'd0, refresh_issued} << refresh_bank;
+    wire [15:0] hold = refresh_hold | hold_offer;
+
+    always @(posedge clk) begin
+        if (reset)
+            refresh_hold <= 16'd0;
+        else
+            refresh_hold <= hold & ~hold_done;
+    end
+
     // oldest ready entry, activates first
     // An activate that waits loses a slot of the four-activate window for
     // good, while a column command or a precharge only moves by a cycle.
@@ -314,11 +329,12 @@ module pmc_scheduler #(
                 load_waits[slot % W] = window_valid[slot] & ~leave[slot] & load_same[slot];
     end
 
-    wire load_blocked = (|load_behind) | (refresh_valid & refresh_urgent & (refresh_bank == loaded_bank));
+    wire load_held = hold[loaded_bank];
+    wire load_blocked = (|load_behind) | load_held;
     wire load_ready = ~(|load_waits) &
                       (load_hit ? (load_column_ok & column_global & ~load_blocked) :
                        load_open ? (load_precharge_ok & ~(|load_kept)) :
-                       (load_activate_ok & activate_global));
+                       (load_activate_ok & activate_global & ~load_held));
 
     // resident entries
     generate
@@ -351,12 +367,13 @@ module pmc_scheduler #(
                 assign kept[f] = keeping[f] & older[f*N+e] & same_bank[f*N+e];
             end
 
-            wire        blocked = (|behind) | (refresh_valid & refresh_urgent & (refresh_bank == my_bank));
+            wire        held = hold[my_bank];
+            wire        blocked = (|behind) | held;
             wire        valid_next = window_valid[e] & ~leave[e];
             wire        ready_next = valid_next & ~(|waits_next) &
                                      (hit_next ? (column_next & column_global & ~blocked) :
                                       open_next ? (precharge_next & ~(|kept)) :
-                                      (activate_next & activate_global));
+                                      (activate_next & activate_global & ~held));
 
             wire [5:0]  my_count = count[e*6 +: 6];
 
