@@ -31,8 +31,14 @@ define run
 	@$(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
-.PHONY: all slice tile slice-views ci model clean-slice clean-tile FORCE
+.PHONY: all slice tile slice-views synth floorplan place ci model clean-slice clean-tile FORCE
 all: slice tile
+
+# one level at a time, as in make place LEVEL=pmc_tile
+LEVEL ?= pmc_slice
+synth: build/$(LEVEL)/1_synth.v
+floorplan: build/$(LEVEL)/2_pdn.odb
+place: build/$(LEVEL)/reports/3_place.txt
 
 # kit and project views
 NLDM := $(PLATFORM)/lib/NLDM
@@ -139,7 +145,7 @@ $(TILE)/reports/3_place.txt: $(TILE)/3_report.stamp
 
 # continuous integration
 ci:
-	signoff run -j 6 signoff/pmc_slice.toml --only lock,design,bench --out build/signoff/ci/pmc_slice
+	signoff run -j 6 signoff/pmc_slice.toml --only lock,design,bench,mutants --out build/signoff/ci/pmc_slice
 	signoff run -j 6 signoff/pmc_tile.toml --only lock,design,bench --out build/signoff/ci/pmc_tile
 	$(MAKE) $(SLICE)/reports/3_place.txt
 	signoff run -j 6 signoff/pmc_slice.toml --early $(SLICE)/3_place.odb

@@ -148,5 +148,6 @@ foreach bterm [$block getBTerms] {
 }
 
 puts $report "scan flops [scan_swap scan_en]"
+
 close $report
 write_db $out/2_floorplan.odb

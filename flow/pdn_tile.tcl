@@ -2,9 +2,10 @@ source flow/setup.tcl
 
 read_db $out/2_taps.odb
 
-# The kit's M8 and M9 carry no resistance, which stops the grid's analysis.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+# M8 and M9 take the extraction rules' resistance, because the kit gives them
+# none and the grid's analysis stops without it.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -104,6 +104,69 @@ if {[llength $stale] > 0} {
 }
 puts "station flops in $depth rows of the middle channel"
 
+# link registers at their slice's row
+# The flops that drive a slice's inputs or take its outputs, through buffers
+# and inverters, are moved into the strip beside the slice's row where global
+# placement left them elsewhere, and legalization settles them. A fence for
+# them made global placement diverge (GPL-0307).
+proc link_registers {slice} {
+  set found {}
+  foreach iterm [$slice getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set waiting [list $net]
+    for {set depth 0} {$depth < 4 && [llength $waiting]} {incr depth} {
+      set next {}
+      foreach net $waiting {
+        foreach term [$net getITerms] {
+          set inst [$term getInst]
+          set master [[$inst getMaster] getName]
+          if {$inst eq $slice || [$iterm isInputSignal] != [$term isOutputSignal]} {
+            continue
+          }
+          if {[string match SDFH* $master]} {
+            lappend found $inst
+          } elseif {[regexp {^(BUF|INV)} $master]} {
+            foreach pin [$inst getITerms] {
+              if {[$pin getNet] ne "NULL" && [$pin isInputSignal] == [$iterm isInputSignal] && [[$pin getNet] getSigType] eq "SIGNAL"} {
+                lappend next [$pin getNet]
+              }
+            }
+          }
+        }
+      }
+      set waiting $next
+    }
+  }
+  lsort -unique $found
+}
+
+set slices {}
+set strip_edge [[$block getDieArea] xMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "pmc_slice"} {
+    lappend slices $inst
+    set strip_edge [expr {min($strip_edge, [[$inst getBBox] xMin] - $dbu)}]
+  }
+}
+set core_x [[$block getCoreArea] xMin]
+set moved 0
+foreach slice $slices {
+  set box [$slice getBBox]
+  foreach flop [link_registers $slice] {
+    set flop_box [$flop getBBox]
+    set x [expr {min(max([$flop_box xMin], $core_x), $strip_edge - [$flop_box getDX])}]
+    set y [expr {min(max([$flop_box yMin], [$box yMin]), [$box yMax] - [$flop_box getDY])}]
+    if {$x != [$flop_box xMin] || $y != [$flop_box yMin]} {
+      $flop setLocation $x $y
+      incr moved
+    }
+  }
+}
+puts "link registers moved to their rows: $moved"
+
 # scan chains
 # Chains 0 to 7 run through the four chains of their slice, as the RTL wires
 # them, and then through a band of the top's clk flops. Chain 8 takes the

@@ -54,6 +54,76 @@ taps, and cells count the standard cells without taps.
      -
      - 4,518
      - 31,696
+   * - slice 4
+     - pmc_slice
+     - placement
+     - -36.7
+     - -3,482
+     - -8.8
+     - 0.100
+     -
+     - 4,634
+     - 32,274
+   * - tile 1
+     - pmc_tile
+     - global placement
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - tile 2
+     - pmc_tile
+     - placement, unreported
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - slice 5
+     - pmc_slice
+     - placement
+     - -2.0
+     - -13.4
+     - -8.8
+     - 0.100
+     -
+     - 4,627
+     - 32,652
+   * - tile 3
+     - pmc_tile
+     - placement
+     - +2.2
+     - 0
+     - -7.0
+     - 0.100
+     -
+     - 8,323
+     - 50,007
+   * - tile 4
+     - pmc_tile
+     - global placement, diverged
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - tile 5
+     - pmc_tile
+     - placement
+     - -17.6
+     - -18.9
+     - -7.0
+     - 0.100
+     -
+     - 8,371
+     - 50,365
 
 Records
 -------
@@ -71,5 +141,9 @@ Records
      - slice 1
      - the slice and tile outlines from the synthesized area
    * - First placements of pmc_slice
-     - slice 1 to 3
+     - slice 1 to 5
      - LVT alone in repair, and repair in the func mode
+   * - First synthesis and placement of pmc_tile
+     - tile 1 to 5
+     - the tile's first cell counts, direct placement of the slices, the
+       station flops and the link registers placed after global placement

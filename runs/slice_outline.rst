@@ -60,4 +60,6 @@ macros over the core). The tap estimate was 7% low: the taps stage placed
 2,876.
 
 The outline is recomputed at every synthesis until the RTL is frozen, and is
-then fixed from the measured area.
+then fixed from the measured area. A later checkout of the RTL (4,069 um2 of
+cells) gave a slice of 121.392 x 105.840 um and a tile of 304.784 x 459.360 um,
+which the tile runs use.
