@@ -146,7 +146,7 @@ $(TILE)/reports/3_place.txt: $(TILE)/3_report.stamp
 # continuous integration
 ci:
 	signoff run -j 6 signoff/pmc_slice.toml --only lock,design,bench,mutants --out build/signoff/ci/pmc_slice
-	signoff run -j 6 signoff/pmc_tile.toml --only lock,design,bench --out build/signoff/ci/pmc_tile
+	signoff run -j 6 signoff/pmc_tile.toml --only lock,design,bench,mutants --out build/signoff/ci/pmc_tile
 	$(MAKE) $(SLICE)/reports/3_place.txt
 	signoff run -j 6 signoff/pmc_slice.toml --early $(SLICE)/3_place.odb
 	$(MAKE) $(TILE)/1_synth.v

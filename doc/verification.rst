@@ -8,7 +8,9 @@ each entry of its plusargs list, with ``+period_ns=1.111`` added last. The
 slices, their SRAM macros and their bond arrays are simulated inside the tile,
 and the macro models report through the bench package ``pmc_bench_pkg``, so
 the bench sees queue macro writes, reorder-buffer reads and bond array
-commands without reaching into the design.
+commands without reaching into the design. Each report is matched to the
+``clk`` edge at which it was made by comparing its time with the recorded edge
+times, and a report that falls between edges fails the run.
 
 Testbench
 ---------
@@ -50,7 +52,10 @@ shorter of the old and new value of every spacing, writes the four registers,
 and sets the new values 64 cycles after the last acknowledgement, because a
 refresh may still be under way with the old values. ``CL`` and ``CWL`` take
 their new values at once, since no read or write is in flight while the
-registers change. Eight cycles after ``rst_n`` falls, when the timing
+registers change. Every timing set that the bench programs has ``T_REFI``
+of at least 16 x (F + 1), with F as in the Refresh section of the Interface
+manual, because the refresh bounds hold only while F is less than the tick.
+Eight cycles after ``rst_n`` falls, when the timing
 registers have returned to their defaults, the package returns to the
 defaults as well. The one exception is the array of the core reset run that
 needs ``T_RP`` = 18, whose values stay in the package through the reset.
@@ -144,10 +149,13 @@ figures lie closest to their targets, measure over 6,000 cycles.
        the requests to an address the port wrote recently
      - the random-row figure and the response rate of each port
    * - ``+test=latency``
-     - one write and one read at a time from every port to every slice
-     - queue macro write against the accept edge, ``accN_rsp_valid`` against
-       the reorder-buffer read, and the delay of ``pass_out``, each the worst
-       case
+     - one write and one read at a time from every port to every slice; then
+       reads of all four ports at once to four different slices, eight
+       cycles apart, so that every port and slice pair meets each of the
+       eight priority turns of the request allocator
+     - queue macro write exactly 4 edges after the accept edge and
+       ``accN_rsp_valid`` exactly 3 edges after the reorder-buffer read, on
+       every request; the delay of ``pass_out``
    * - ``+test=core_reset``
      - ``rst_n`` alone for 8 cycles: once in random traffic with the array
        that needs ``T_RP`` = 18 and ``T_RFC`` = 300, then five times around
@@ -178,7 +186,9 @@ figures lie closest to their targets, measure over 6,000 cycles.
    * - ``+test=registers``
      - a register write raised while ``rst_n`` is low; every register read
        and written with ones and zeros; unmapped addresses; random legal
-       timings with ``T_REFI`` = 512; ``PORT_EN`` set, cleared and set again
+       timings with ``T_REFI`` = 512, or 16 x (F + 1) where F needs more,
+       and ``T_CCD`` of 6 or 7, under random traffic and then row-hit reads
+       on every slot of every slice; ``PORT_EN`` set, cleared and set again
      - reset values, masks of unused bits, ``ID``, read-only ``STATUS`` and
        ``ID``, unmapped addresses read zero and change nothing, ``PORT_OPEN``
        and ready no sooner than 512 cycles after ``PORT_EN`` and within 300
@@ -194,8 +204,10 @@ figures lie closest to their targets, measure over 6,000 cycles.
      - each port on its own six addresses, with and without gaps and back
        pressure; back-to-back write, read, write, write, read, read, write,
        read on one address per port; all ports on one set of twelve
-       addresses; 96 back-to-back writes of port 0 to slice 0 with ``CL`` and
-       ``CWL`` at 31, read back
+       addresses; one bank of every slice with port 0 on one row and the
+       other ports on the next; 96 back-to-back writes of port 0 to slice 0
+       with ``CL`` and ``CWL`` at 31, read back, then row-hit reads on every
+       slice with more than 16 reads in flight
      - read data against the ordering rules
    * - ``+test=aligned``
      - four ports streaming reads from word address p x 2^12
@@ -338,6 +350,27 @@ The model applies a core reset at the edge where the ports must be closed.
 Every request in flight is dropped. An address with a write in flight holds
 unknown data, which any read may return, until a write that precedes the
 read replaces it. Completed writes keep their data.
+
+Mutants
+-------
+
+A mutant that changes what the ports, the register port or the bond array
+commands show is answered with a check or with directed traffic. The
+following kinds survive and are left, because their change is one that the
+Interface manual leaves free or that no legal host can provoke:
+
+* the order in which a refresh round takes its banks, while every bank is
+  still refreshed once a round within the same bounds;
+* a register access performed again while the request level stays up after
+  the acknowledge, which writes the same value again, while ``reg_rdata`` is
+  taken once as the acknowledge rises;
+* an open bank kept from its idle precharge by a window entry that waits for
+  another row, which then precharges the bank itself, so only the timing of
+  that precharge moves;
+* slower bank timers (``T_RAS`` longer than programmed), and changes to the
+  starvation count, which move commands later but break no spacing, since the
+  wait bound is not checked (below);
+* clock gates held open, which cost power only.
 
 Not checked
 -----------

@@ -37,7 +37,8 @@ module pmc_tile_tb;
     traffic_one_random,
     traffic_own_set,
     traffic_shared_set,
-    traffic_slice0
+    traffic_slice0,
+    traffic_hammer
   } traffic_t;
 
   typedef struct {
@@ -78,7 +79,7 @@ module pmc_tile_tb;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
   longint cycle = 0;
-  realtime edge_time = 0;
+  realtime edge_times [64];
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -98,7 +99,7 @@ module pmc_tile_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
-    edge_time = $realtime;
+    edge_times[cycle % 64] = $realtime;
   end
 
   // tile ports
@@ -400,8 +401,24 @@ module pmc_tile_tb;
     t.cwl = $urandom_range(t.cl, 2);
     t.wr = $urandom_range(30, 1);
     t.rfc = $urandom_range(300, 1);
-    t.refi = $urandom_range(8000, 2048);
+    t.refi = $urandom_range(8000, shortest_refi(t) > 2048 ? shortest_refi(t) : 2048);
     return t;
+  endfunction
+
+  // F of the Interface manual, section Refresh
+  function automatic int refresh_delay(timing_t t);
+    int recovery;
+    int closing;
+    recovery = t.ras > t.cwl + 1 + t.wr ? t.ras : t.cwl + 1 + t.wr;
+    closing = t.rp > t.rc - t.ras ? t.rp : t.rc - t.ras;
+    return (t.rfc > recovery + closing ? t.rfc : recovery + closing) + 3;
+  endfunction
+
+  // smallest supported T_REFI for a timing set
+  function automatic int shortest_refi(timing_t t);
+    int bound;
+    bound = 16 * ((refresh_delay(t) + 61 + 15) / 16);
+    return bound > 256 ? bound : 256;
   endfunction
 
   function automatic int min_of(int a, int b);
@@ -530,8 +547,31 @@ module pmc_tile_tb;
     return longint'(timing_now.refi / 16);
   endfunction
 
+  // Two refreshes of a bank lie at most a round plus the postponement apart:
+  // two ticks while F is below the tick, else 31 ticks and the issue bound D.
   function automatic longint refresh_gap_limit();
-    return 33 * refresh_tick() + 64;
+    longint tick;
+    longint delay;
+    longint issue;
+    tick = refresh_tick();
+    delay = refresh_delay(timing_now);
+    if (delay < tick)
+      return 33 * tick + 64;
+    issue = (tick > delay + 61 ? tick : delay + 61) + delay + 61;
+    return 31 * tick + issue + 64;
+  endfunction
+
+  // owed refreshes: two ticks while F is below the tick, else D / T + 2
+  function automatic longint refresh_lag_limit();
+    longint tick;
+    longint delay;
+    longint issue;
+    tick = refresh_tick();
+    delay = refresh_delay(timing_now);
+    if (delay < tick)
+      return 4;
+    issue = (tick > delay + 61 ? tick : delay + 61) + delay + 61;
+    return issue / tick + 4;
   endfunction
 
   // Refresh count since the epoch began, against one command per tick with
@@ -545,7 +585,7 @@ module pmc_tile_tb;
     if (span < 4 * refresh_tick())
       return;
     expected = span / refresh_tick();
-    if (refresh_total[a] < expected - 4 || refresh_total[a] > expected + 3)
+    if (refresh_total[a] < expected - refresh_lag_limit() || refresh_total[a] > expected + 3)
       fail($sformatf("bond array %0d issued %0d refreshes in %0d cycles with a tick of %0d", a, refresh_total[a], span, refresh_tick()));
   endfunction
 
@@ -664,8 +704,14 @@ module pmc_tile_tb;
     end
   endfunction
 
+  // Hook times are matched to the recorded edge times rather than divided by
+  // the period, so a hook that fires between edges is reported, not rounded.
   function automatic longint edge_of(realtime at);
-    return cycle - longint'($floor((edge_time - at) / period_ns + 0.5));
+    for (longint n = cycle; n > 0 && n > cycle - 64; n--)
+      if (edge_times[n % 64] - at < 0.0005 && at - edge_times[n % 64] < 0.0005)
+        return n;
+    fail($sformatf("a model hook at %0.3f ns lies on no clk edge of the last 64", at));
+    return -1;
   endfunction
 
   function automatic void take_queue_write(longint at, logic [63:0] word);
@@ -760,6 +806,10 @@ module pmc_tile_tb;
       end
       traffic_slice0: begin
         request.address = make_address(0, 2 * port, 96, int'(index % 32));
+      end
+      traffic_hammer: begin
+        row = port == 0 ? 601 : 600;
+        request.address = make_address(int'(index % 8), 2, row, int'((index / 8) % 32));
       end
       default: request.address = '0;
     endcase
@@ -1240,7 +1290,7 @@ module pmc_tile_tb;
 
   // one request at a time to every port and slice
   task automatic run_latency();
-    watchdog_cycles = 9000;
+    watchdog_cycles = 12000;
     start_up();
     open_ports();
     set_traffic(traffic_idle, 50, 0, 100);
@@ -1252,9 +1302,28 @@ module pmc_tile_tb;
         send(p, make_address(s, p + 4 * (s % 2), 7, s), 1'b0, '0);
         wait_quiet();
       end
+
+    // The request allocator turns its priority every cycle, so every port and
+    // slice pair is also sent at each of the eight turns. Four ports send at
+    // once to four different slices, eight cycles apart, which involves no
+    // contention.
+    for (int turn = 0; turn < 8; turn++) begin
+      for (int shift = 0; shift < 8; shift++) begin
+        @(negedge clk);
+        while (cycle % 8 != turn)
+          @(negedge clk);
+        for (int p = 0; p < 4; p++)
+          send(p, make_address((p + shift) % 8, p + 4 * (shift % 2), 7, (p + shift) % 8), 1'b0, '0);
+      end
+      wait_quiet();
+    end
     measure_latency = 1'b0;
-    if (request_latency_samples != 64 || response_latency_samples < 32)
-      fail($sformatf("latency seen on %0d requests and %0d responses of 64", request_latency_samples, response_latency_samples));
+    if (request_latency_samples != 320 || response_latency_samples < 288)
+      fail($sformatf("latency seen on %0d requests and %0d responses of 320", request_latency_samples, response_latency_samples));
+    if (request_latency_best != 4 || request_latency_worst != 4)
+      fail($sformatf("request latency %0d to %0d cycles without contention, against exactly 4", request_latency_best, request_latency_worst));
+    if (response_latency_best != 3 || response_latency_worst != 3)
+      fail($sformatf("response latency %0d to %0d cycles without contention, against exactly 3", response_latency_best, response_latency_worst));
     $display("request latency %0d to %0d cycles, response latency %0d to %0d cycles",
              request_latency_best, request_latency_worst, response_latency_best, response_latency_worst);
     $display("FIGURE request_latency_cycles %0d", request_latency_worst);
@@ -1361,6 +1430,11 @@ module pmc_tile_tb;
     repeat (1500) @(negedge clk);
     drain();
 
+    // one bank of every slice, port 0 on one row and the others on the next
+    set_traffic(traffic_hammer, 70, 0, 100);
+    repeat (1000) @(negedge clk);
+    drain();
+
     // all 32 slots of one port with the write latency at its maximum
     close_ports();
     slow_write = default_timing();
@@ -1376,8 +1450,12 @@ module pmc_tile_tb;
     for (int i = 0; i < 96; i++)
       send(0, make_address(0, 5, 300, i % 32) + 24'(i / 32) * 24'h1000, 1'b0, '0);
     wait_quiet(4000);
+
+    // more than 16 reads in flight in every slice
+    set_traffic(traffic_row_hit, 100, 0, 100);
+    repeat (600) @(negedge clk);
     set_traffic(traffic_own_set, 50, 0, 100);
-    repeat (800) @(negedge clk);
+    repeat (300) @(negedge clk);
     drain();
   endtask
 
@@ -1459,8 +1537,13 @@ module pmc_tile_tb;
 
     // random legal timings in force, with a short refresh interval
     t = random_timing();
-    t.refi = 512;
     t.rfc = $urandom_range(120, 20);
+    // The second burst of a read comes after the grant loop, so a response
+    // announced on its first burst returns stale data.
+    t.ccd = $urandom_range(7, 6);
+    t.refi = shortest_refi(t) > 512 ? shortest_refi(t) : 512;
+    $display("random timing: T_RCD %0d T_RP %0d T_RAS %0d T_RRD %0d T_RC %0d T_FAW %0d T_CCD %0d T_RTP %0d CL %0d CWL %0d T_WR %0d T_RFC %0d T_REFI %0d",
+             t.rcd, t.rp, t.ras, t.rrd, t.rc, t.faw, t.ccd, t.rtp, t.cl, t.cwl, t.wr, t.rfc, t.refi);
     program_timing(t);
     check_timing_registers(t, "random timing");
 
@@ -1485,12 +1568,14 @@ module pmc_tile_tb;
 
     clear_spacing();
     set_traffic(traffic_random, 55, 0, 90);
-    repeat (2500) @(negedge clk);
+    repeat (800) @(negedge clk);
     for (int a = 0; a < 8; a++)
       $display("bond array %0d: shortest activate to column %0d (T_RCD %0d), precharge to activate %0d (T_RP %0d, T_RC %0d, T_RAS %0d)",
                a, min_act_to_column[a], t.rcd, min_pre_to_act[a], t.rp, t.rc, t.ras);
-    set_traffic(traffic_row_hit, 55, 0, 90);
-    repeat (800) @(negedge clk);
+
+    // reads on every slot of every slice with the long column spacing
+    set_traffic(traffic_row_hit, 100, 0, 90);
+    repeat (1900) @(negedge clk);
     close_ports();
     if (|req_ready)
       fail("ports still open after PORT_EN was cleared");
