@@ -147,3 +147,9 @@ Records
      - tile 1 to 5
      - the tile's first cell counts, direct placement of the slices, the
        station flops and the link registers placed after global placement
+   * - Window depth
+     - slice simulations before slice 1
+     - ``WINDOW_DEPTH`` = 6
+   * - Refresh at short intervals
+     - tile bench ``test=registers``
+     - refreshes of several overdue banks in parallel
