@@ -21,8 +21,8 @@ slice link, bond array), `top.rst`, `datapath.rst`, `scheduler.rst`,
 The design is not signed off. Both levels are synthesized at full size and
 placed on their floorplans; clock trees, routing and GDS are not built yet.
 The table gives the specification's targets against the latest measured
-figures. Bench figures come from `make ci` on commit 8c314ef (`signoff run
---only lock,design,bench`, runs named `test=NAME`); slack comes from the
+figures. Bench figures come from `make ci` on commit 25b707a (`signoff run
+--only lock,design,bench,mutants`, runs named `test=NAME`); slack comes from the
 placement reports of the runs named in `runs/README.rst`, at SS with ideal
 clocks and placement parasitics, and rests on the register files'
 typical-only views, so it is an estimate. Open items stand in
@@ -30,20 +30,23 @@ typical-only views, so it is an estimate. Open items stand in
 
 | target | bound | measured | source |
 |---|---|---|---|
-| row-hit bursts per cycle, lowest slice | at least 0.9 | 0.952 | tile bench `test=workload`, 8c314ef |
-| random-row bursts per cycle, lowest slice | at least 0.45 | 0.461 | tile bench `test=random`, 8c314ef |
-| row hits with uniformly random slices | at least 0.9 | 0.923 | tile bench `test=uniform`, 8c314ef |
-| request latency, cycles | at most 6 | 4 | tile bench `test=latency`, 8c314ef |
-| response latency, cycles | at most 6 | 3 | tile bench `test=latency`, 8c314ef |
-| pass-through latency, cycles | exactly 1 | 1 | tile bench `test=latency`, 8c314ef |
-| refresh of every bank once per `T_REFI`, down to 256 | met | missed at 512 (1,148 cycles between refreshes) | tile bench `test=registers`, 8c314ef |
-| placed WNS at SS, `pmc_slice` | -0.056 ns or better | -0.0019 ns | run slice 3, e941195 |
-| placed WNS at SS, `pmc_tile` | -0.056 ns or better | +0.0022 ns | run tile 3, e941195 |
-| SLVT share of cells | at most 25% | 0% at both levels | runs slice 3 and tile 3 |
+| row-hit bursts per cycle, lowest slice | at least 0.9 | 0.952 | tile bench `test=workload`, 25b707a |
+| random-row bursts per cycle, lowest slice | at least 0.45 | 0.461 | tile bench `test=random`, 25b707a |
+| row hits with uniformly random slices | at least 0.9 | 0.923 | tile bench `test=uniform`, 25b707a |
+| request latency, cycles | at most 6 | 4 | tile bench `test=latency`, 25b707a |
+| response latency, cycles | at most 6 | 3 | tile bench `test=latency`, 25b707a |
+| pass-through latency, cycles | exactly 1 | 1 | tile bench `test=latency`, 25b707a |
+| refresh of every bank once per `T_REFI`, down to the supported minimum | met | met at `T_REFI` = 512 with a tick shorter than a refresh | tile bench `test=registers`, 25b707a |
+| placed WNS at SS, `pmc_slice` | -0.056 ns or better | -0.0020 ns | run slice 5, repeated by `make ci` on 25b707a |
+| placed WNS at SS, `pmc_tile` | -0.056 ns or better | -0.0176 ns | run tile 5, ea54e93 |
+| mutants caught, general and control | 26 of 30 and 14 of 20 | slice 28 and 19, tile 28 and 15 (tile 23 of 30 with `--seed 2`) | `make ci`, 25b707a |
+| SLVT share of cells | at most 25% | 0% at both levels | runs slice 5 and tile 5 |
 
 `WINDOW_DEPTH` is 6 (Specification, section Sizing parameter). The slice
-synthesizes to 31,850 cells and places at 31,696 standard cells; the top
-synthesizes to 46,601 cells with the slices as black boxes.
+synthesizes to 31,850 cells and places at 32,652 standard cells in a
+122.3 x 105.8 um outline; the top synthesizes to 46,601 cells with the
+slices as black boxes and places at 50,365 in a 306.5 x 459.4 um die. The
+outlines are derived in `runs/slice_outline.rst` and are not frozen yet.
 
 ## Tools
 
@@ -59,8 +62,10 @@ fakeregfile macros. `make model` needs Rumur (Debian package `rumur`).
 |---|---|
 | `make ci` | the test command: sign-off of design and bench at both levels, the slice flow through global placement, early sign-off and the floorplan check |
 | `make model` | the Murphi protocol models |
-| `make synth LEVEL=pmc_slice` | synthesis of one level |
-| `make place LEVEL=pmc_slice` | through global placement and repair |
-| `make signoff` | every level from a clean checkout to GDS, and the sign-off |
+| `make synth LEVEL=pmc_slice` | synthesis of one level (`pmc_slice` or `pmc_tile`) |
+| `make place LEVEL=pmc_slice` | through placement and repair |
+| `make all` | both levels through placement, with the slice's views for the tile |
 
-Build results go to `build/`, which may be a link to a cache folder.
+Build results go to `build/`, which may be a link to a cache folder. The
+flow stops after placement for now; clock trees, routing, GDS and the full
+sign-off run are not built yet.
