@@ -1,7 +1,6 @@
 module pmc_scoreboard (
     input  wire         clk,
     input  wire         reset,
-    input  wire         scan_en,
 
     input  wire         issue_valid,
     input  wire [2:0]   issue_code,
@@ -86,7 +85,6 @@ module pmc_scoreboard (
             reg  [3:0]  read_wait;
             reg  [6:0]  write_wait;
             reg  [11:0] open_row;
-            wire        row_clk;
 
             wire selected = (issue_bank == bank);
             wire activate = issue_activate & selected;
@@ -153,15 +151,11 @@ module pmc_scoreboard (
                     write_wait <= write_wait - 7'd1;
             end
 
-            pmc_clock_gate u_row_gate (
-                .clk(clk),
-                .enable(activate | reset),
-                .test_enable(scan_en),
-                .gated_clk(row_clk)
-            );
-
-            always @(posedge row_clk) begin
-                open_row <= issue_row;
+            // The open row is loaded through an enable rather than a clock gate,
+            // because the activate decision settles too late for a gate's enable.
+            always @(posedge clk) begin
+                if (activate | reset)
+                    open_row <= issue_row;
             end
 
             assign bank_row[bank * 12 +: 12] = open_row;

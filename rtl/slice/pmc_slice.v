@@ -220,7 +220,6 @@ module pmc_slice #(
     pmc_scoreboard u_scoreboard (
         .clk(clk),
         .reset(reset),
-        .scan_en(scan_en),
         .issue_valid(issue_valid),
         .issue_code(issue_code),
         .issue_bank(issue_bank),
