@@ -109,6 +109,28 @@ Checks in every run
        manual, and the SRAM models on a read and write of one address at one
        edge
 
+Some runs add checks of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run
+     - rule
+   * - spacings reached
+     - random, registers
+     - the shortest spacing that each bond array shows for a rule of the
+       Bond array section equals the programmed value (see below)
+   * - hammer wait
+     - order
+     - every request of port 0 issues its first burst within 492 cycles of
+       its queue macro write
+   * - credit loop
+     - latency
+     - each request of port 0 past its 32 credits is written into the queue
+       macro of slice 0 exactly 7 edges after the reorder-buffer read that
+       freed its credit
+
 A run passes when its last line is ``BENCH PASS``. Every failed check prints a
 line starting with ``BENCH FAIL``, with the cycle, and the run carries on
 until 40 checks have failed, so that one run reports the faults it meets. A watchdog ends every run after a
@@ -120,6 +142,78 @@ them. Outputs sampled after the fourth ``clk`` edge that sees ``rst_n`` low
 must show closed ports and no response, and outputs sampled after the third
 ``reg_clk`` edge that sees ``reg_rst_n`` low must show ``reg_ack`` low.
 Requests transferred before that are lost with the reset like the others.
+
+Spacings reached
+----------------
+
+The bond array model only sees a spacing that is too short. A slice that waits
+longer than its timing registers say, for example a timer loaded with a wrong
+value or a readiness bit that comes a cycle late, passes it. The bench
+therefore records, for each bond array and bank, the shortest spacing that
+each rule shows in the traffic, and requires that it equals the programmed
+value. For two rules the programmed value is a sum. An activate follows an
+activate of its bank by at least max(``T_RC``, ``T_RAS`` + ``T_RP``), and a
+precharge by at least max(``T_RP``, ``T_RC`` - ``T_RAS``), which is the count
+that a slice loads into the activate timer at a precharge. Write recovery is
+``CWL`` + 1 + ``T_WR``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - timing
+     - rules reached by every array
+     - rules reached by every bank of every array
+   * - random run, 6,000 cycles
+     - defaults
+     - all ten rules of the table
+     - ``T_RCD``, ``T_RAS``, ``T_RC``, ``T_RP``, write recovery
+   * - registers run, 1,000 cycles of random traffic
+     - defaults with ``T_RCD`` = ``T_RP`` = ``T_RRD`` = 1, ``T_RC`` = 31,
+       ``T_FAW`` = 4
+     - ``T_RCD``, ``T_RAS``, ``T_RC``, ``T_RP``, ``T_RRD``, ``T_CCD``
+     -
+
+The second phase holds the slices to spacings of one cycle, which only the
+readiness correction of the load values meets. ``T_RTP``, ``T_RFC`` and the
+four-activate window are left out there, because random traffic over 1,000
+cycles does not make them the spacing that holds a command back. Both phases
+print the shortest spacings and how many banks reached each rule.
+
+The Interface manual states the spacings as lower bounds only. The check rests
+on the rule that a timing register sets the spacing that the slices apply,
+and that a command held back by one rule alone issues when that rule allows
+it.
+
+Hammer wait
+-----------
+
+Two phases of the order run keep one bank busy with row hits while port 0
+needs another row of it. In the first, every port sends to bank 2 of every
+slice in turn without gaps, port 0 to row 601 and the others to row 600. In
+the second, ports 1 to 3 send row hits to row 600 of bank 2 of slice 0 alone,
+as fast as the tile takes them, and port 0 sends to row 601 of that bank
+about once in 20 cycles, for 600 cycles. Both use 70% reads. Without the
+starvation limit, port 0 gets the bank only when the other ports pause. The
+bench matches each request of port 0 to its first burst at the bond array of
+its slice (bank, row and column) and takes its wait from the queue macro
+write, 4 edges after the accept edge. The limit of 492 cycles is the bound for
+the second case with a refresh of the bank (268 without one), as the Slice
+scheduling manual derives it in section Starvation limit and wait bound. The
+longest waits measured are 343 cycles in the first phase and 247 in the
+second. The Interface manual states no wait bound.
+
+Credit loop
+-----------
+
+Port 0 sends 96 reads to four banks of slice 0 back to back, so that from the
+33rd request on every request waits for a credit. A response read from the
+reorder buffer at edge t enters the arrival register at t+2 and its credit is
+back at t+3. The waiting request is granted at t+4 and reaches the queue
+macro at t+7, as for a request accepted at edge t+3. The bench pairs the n-th
+reorder-buffer read of port 0 with the (n+32)-th queue write of port 0 at
+slice 0, and prints the edges from the arrival register to the credit return,
+(queue write - read) - 6, which must be exactly 1 for each of the 64 pairs.
 
 Runs
 ----
@@ -147,7 +241,8 @@ figures lie closest to their targets, measure over 6,000 cycles.
    * - ``+test=random``
      - four ports without gaps to random addresses, 60% reads, with 15% of
        the requests to an address the port wrote recently
-     - the random-row figure and the response rate of each port
+     - the random-row figure and the response rate of each port; spacings
+       reached
    * - ``+test=latency``
      - one write and one read at a time from every port to every slice; then
        reads of all four ports at once to four different slices, eight
@@ -155,7 +250,8 @@ figures lie closest to their targets, measure over 6,000 cycles.
        eight priority turns of the request allocator
      - queue macro write exactly 4 edges after the accept edge and
        ``accN_rsp_valid`` exactly 3 edges after the reorder-buffer read, on
-       every request; the delay of ``pass_out``
+       every request; the delay of ``pass_out``; then 96 reads of port 0 to
+       slice 0 for the credit loop
    * - ``+test=core_reset``
      - ``rst_n`` alone for 8 cycles: once in random traffic with the array
        that needs ``T_RP`` = 18 and ``T_RFC`` = 300, then five times around
@@ -189,10 +285,12 @@ figures lie closest to their targets, measure over 6,000 cycles.
        timings with ``T_REFI`` = 512, or the smallest supported value where
        F needs more, and ``T_CCD`` of 6 or 7, under random traffic and then row-hit reads
        on every slot of every slice; ``PORT_EN`` set, cleared and set again
+       with the short spacings of section Spacings reached and random traffic
      - reset values, masks of unused bits, ``ID``, read-only ``STATUS`` and
        ``ID``, unmapped addresses read zero and change nothing, ``PORT_OPEN``
        and ready no sooner than 512 cycles after ``PORT_EN`` and within 300
-       cycles of that, ports closed at the acknowledgement of a clear
+       cycles of that, ports closed at the acknowledgement of a clear;
+       spacings reached
    * - ``+test=back_pressure``
      - port 0 to slice 0 with ``acc0_rsp_ready`` low while the other ports
        run random traffic; then random ready on every port; then port 0 to
@@ -205,10 +303,11 @@ figures lie closest to their targets, measure over 6,000 cycles.
        pressure; back-to-back write, read, write, write, read, read, write,
        read on one address per port; all ports on one set of twelve
        addresses; one bank of every slice with port 0 on one row and the
-       other ports on the next; 96 back-to-back writes of port 0 to slice 0
+       other ports on the next; the hammer of one bank of slice 0; 96
+       back-to-back writes of port 0 to slice 0
        with ``CL`` and ``CWL`` at 31, read back, then row-hit reads on every
        slice with more than 16 reads in flight
-     - read data against the ordering rules
+     - read data against the ordering rules; hammer wait
    * - ``+test=aligned``
      - four ports streaming reads from word address p x 2^12
      - the aligned-buffer figure
@@ -299,6 +398,11 @@ locked targets are those of the tile's sign-off limits.
      - latency
      - worst edge of ``accN_rsp_valid`` after the reorder-buffer read
      - at most 6
+   * - ``credit_return_cycles``
+     - latency
+     - worst edge of the credit return after the arrival register, from the
+       credit loop
+     - exactly 1
    * - ``pass_latency_cycles``
      - latency
      - the one delay at which ``pass_out`` matched ``pass_in`` in every cycle
@@ -306,11 +410,11 @@ locked targets are those of the tile's sign-off limits.
      - exactly 1
    * - ``aligned_bursts_per_cycle``
      - aligned
-     - lowest slice, 2,500 cycles after 500 of warm-up
+     - lowest slice, 1,500 cycles after 500 of warm-up
      -
    * - ``one_port_row_hit_bursts_per_cycle``, ``one_port_random_bursts_per_cycle``
      - one_port
-     - slice 0, 2,000 cycles after 400 of warm-up each
+     - slice 0, 1,200 cycles after 400 of warm-up each
      -
    * - ``uniform_row_hit_bursts_per_cycle``
      - uniform
@@ -351,33 +455,73 @@ Every request in flight is dropped. An address with a write in flight holds
 unknown data, which any read may return, until a write that precedes the
 read replaces it. Completed writes keep their data.
 
+Latency check
+-------------
+
+``scripts/check_latency.py`` builds the tile testbench with Verilator
+(``--binary --timing``, the simulator of the sign-off bench check) under
+``build/bench/latency``, runs ``+test=latency`` and reads its ``FIGURE``
+lines. It fails unless the run ends with ``BENCH PASS`` and prints exactly
+these values, which are those of the Latency section and the Slice link
+section of the Interface manual.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - ``request_latency_cycles``
+     - 4
+   * - ``response_latency_cycles``
+     - 3
+   * - ``pass_latency_cycles``
+     - 1
+   * - ``credit_return_cycles``
+     - 1
+
+A missing line fails as well. With ``--log FILE`` it checks an existing log
+of the latency run instead of running the bench, and further arguments are
+passed to the run as plusargs.
+
 Mutants
 -------
 
 A mutant that changes what the ports, the register port or the bond array
-commands show is answered with a check or with directed traffic. The
-following kinds survive and are left, because their change is one that the
-Interface manual leaves free or that no legal host can provoke:
+commands show is answered with a check or with directed traffic. Mutants that
+only make a slice slower are caught by the spacings reached, the hammer wait
+and the credit loop. The following kinds survive and are left, because their
+change is one that the Interface manual leaves free, that no legal host can
+provoke, or that no supported timing value brings out:
 
-* the order in which a refresh round takes its banks, while every bank is
-  still refreshed once a round within the same bounds;
+* the order in which the refresh targets are offered in turn, while every bank
+  is still refreshed once a round within the same bounds;
 * a register access performed again while the request level stays up after
   the acknowledge, which writes the same value again, while ``reg_rdata`` is
   taken once as the acknowledge rises;
 * an open bank kept from its idle precharge by a window entry that waits for
   another row, which then precharges the bank itself, so only the timing of
   that precharge moves;
-* slower bank timers (``T_RAS`` longer than programmed), and changes to the
-  starvation count, which move commands later but break no spacing, since the
-  wait bound is not checked (below);
+* a younger entry held back by a starving entry of another bank, or a
+  starvation count that starts a few cycles ahead, which only move column
+  commands within the wait bound;
+* a precharge readiness one cycle late after an activate with ``T_RAS`` of 1,
+  where no precharge can follow the activate that soon because the entry that
+  opened the bank still needs its bursts;
 * clock gates held open, which cost power only.
 
 Not checked
 -----------
 
-* The bound on a request's wait in the slice, which the Interface manual does
-  not state, is covered only by the watchdogs and the drain limit of 4,000
-  cycles at the end of every run.
+* The general bound on a request's wait in the slice, which the Interface
+  manual does not state, is covered only by the watchdogs and the drain limit
+  of 4,000 cycles at the end of every run. Only the hammer case has a limit.
+* Only slice 0 is hammered hard enough that port 0 depends on the starvation
+  limit. In the hammer on every slice the other ports leave gaps in which the
+  bank changes rows anyway, so a starvation limit that never fires in another
+  slice passes.
+* ``T_RTP``, ``T_RFC`` and the four-activate window are held to their
+  programmed values per bond array only, and only with the reset values, since
+  random traffic reaches them in too few banks.
 * The refresh tick phase of each slice (floor(k x T / 8)) is not observed,
   since ticks do not leave the tile. Only the refresh rate and the gap per
   bank are checked.

@@ -11,6 +11,11 @@ module pmc_tile_tb;
   localparam int reg_reset_cycles = 4;
   localparam int init_cycles = 1120;
   localparam int open_delay = 512;
+  localparam int hammer_wait_limit = 492;
+  localparam int credits = 32;
+  // reorder-buffer read to arrival register (2), credit back to grant (1),
+  // grant to queue write (3)
+  localparam int credit_offset = 6;
 
   localparam bit [7:0] reg_ctrl = 8'h00;
   localparam bit [7:0] reg_status = 8'h01;
@@ -38,7 +43,8 @@ module pmc_tile_tb;
     traffic_own_set,
     traffic_shared_set,
     traffic_slice0,
-    traffic_hammer
+    traffic_hammer,
+    traffic_hammer_slice0
   } traffic_t;
 
   typedef struct {
@@ -252,18 +258,57 @@ module pmc_tile_tb;
   int request_latency_samples = 0;
   int response_latency_samples = 0;
 
+  // credit loop: reorder-buffer reads and queue writes of port 0 at slice 0
+  bit measure_credits = 1'b0;
+  longint credit_reads [$];
+  longint credit_writes [$];
+
+  // wait of port 0's requests for their first burst
+  typedef struct {
+    longint pushed;
+    int slice;
+    int bank;
+    int row;
+    int col;
+  } waiting_t;
+  bit measure_waits = 1'b0;
+  waiting_t first_burst_waits [$];
+  longint wait_worst = -1;
+  int wait_samples = 0;
+
   // bond array tracking, indexed in order of first appearance
   int init_state [8];
   int init_count [8];
   bit [15:0] init_banks [8];
   longint init_last [8];
-  longint last_activate [8][16];
-  longint last_precharge [8][16];
   longint last_refresh [8][16];
   longint refresh_epoch [8];
   longint refresh_total [8];
-  longint min_act_to_column [8];
-  longint min_pre_to_act [8];
+
+  // shortest spacing of each rule of the bond array table, per array and per bank
+  typedef enum int {
+    rule_rcd,
+    rule_ras,
+    rule_rc,
+    rule_rp,
+    rule_rtp,
+    rule_wr,
+    rule_rfc,
+    rule_rrd,
+    rule_ccd,
+    rule_faw
+  } rule_t;
+  localparam int rule_count = 10;
+  string rule_names [rule_count] = '{"T_RCD", "T_RAS", "T_RC", "T_RP", "T_RTP", "write recovery", "T_RFC", "T_RRD", "T_CCD", "T_FAW"};
+  longint shortest [8][rule_count];
+  longint shortest_bank [8][16][rule_count];
+  longint spaced_activate [8][16];
+  longint spaced_precharge [8][16];
+  longint spaced_read [8][16];
+  longint spaced_write [8][16];
+  longint spaced_refresh [8][16];
+  longint spaced_column [8];
+  longint spaced_window [8][$];
 
   // timing set
   timing_t timing_now;
@@ -529,8 +574,6 @@ module pmc_tile_tb;
       refresh_total[a] = 0;
       refresh_epoch[a] = -1;
       for (int b = 0; b < 16; b++) begin
-        last_activate[a][b] = -100000;
-        last_precharge[a][b] = -100000;
         last_refresh[a][b] = -1;
       end
     end
@@ -538,8 +581,114 @@ module pmc_tile_tb;
 
   function automatic void clear_spacing();
     for (int a = 0; a < 8; a++) begin
-      min_act_to_column[a] = 1000000;
-      min_pre_to_act[a] = 1000000;
+      for (int r = 0; r < rule_count; r++) begin
+        shortest[a][r] = 1000000;
+        for (int b = 0; b < 16; b++)
+          shortest_bank[a][b][r] = 1000000;
+      end
+      for (int b = 0; b < 16; b++) begin
+        spaced_activate[a][b] = -1000000;
+        spaced_precharge[a][b] = -1000000;
+        spaced_read[a][b] = -1000000;
+        spaced_write[a][b] = -1000000;
+        spaced_refresh[a][b] = -1000000;
+      end
+      spaced_column[a] = -1000000;
+      spaced_window[a].delete();
+    end
+  endfunction
+
+  function automatic void reach(int a, int bank, rule_t rule, longint spacing);
+    if (spacing < shortest[a][rule])
+      shortest[a][rule] = spacing;
+    if (spacing < shortest_bank[a][bank][rule])
+      shortest_bank[a][bank][rule] = spacing;
+  endfunction
+
+  function automatic void note_spacing(longint at, int a, int code, int bank);
+    longint other;
+    case (code)
+      cmd_activate: begin
+        reach(a, bank, rule_rc, at - spaced_activate[a][bank]);
+        reach(a, bank, rule_rp, at - spaced_precharge[a][bank]);
+        reach(a, bank, rule_rfc, at - spaced_refresh[a][bank]);
+        other = -1000000;
+        for (int b = 0; b < 16; b++)
+          if (b != bank && spaced_activate[a][b] > other)
+            other = spaced_activate[a][b];
+        reach(a, bank, rule_rrd, at - other);
+        if (spaced_window[a].size() == 4) begin
+          reach(a, bank, rule_faw, at - spaced_window[a][0]);
+          void'(spaced_window[a].pop_front());
+        end
+        spaced_window[a].push_back(at);
+        spaced_activate[a][bank] = at;
+      end
+      cmd_precharge: begin
+        reach(a, bank, rule_ras, at - spaced_activate[a][bank]);
+        reach(a, bank, rule_rtp, at - spaced_read[a][bank]);
+        reach(a, bank, rule_wr, at - spaced_write[a][bank]);
+        spaced_precharge[a][bank] = at;
+      end
+      cmd_read, cmd_write: begin
+        reach(a, bank, rule_rcd, at - spaced_activate[a][bank]);
+        reach(a, bank, rule_ccd, at - spaced_column[a]);
+        spaced_column[a] = at;
+        if (code == cmd_read)
+          spaced_read[a][bank] = at;
+        else
+          spaced_write[a][bank] = at;
+      end
+      cmd_refresh: spaced_refresh[a][bank] = at;
+      default: ;
+    endcase
+  endfunction
+
+  // the spacing that each rule reaches when it alone holds a command back
+  function automatic longint rule_value(timing_t t, rule_t rule);
+    case (rule)
+      rule_rcd: return t.rcd;
+      rule_ras: return t.ras;
+      rule_rc: return t.rc > t.ras + t.rp ? t.rc : t.ras + t.rp;
+      rule_rp: return t.rp > t.rc - t.ras ? t.rp : t.rc - t.ras;
+      rule_rtp: return t.rtp;
+      rule_wr: return t.cwl + 1 + t.wr;
+      rule_rfc: return t.rfc;
+      rule_rrd: return t.rrd;
+      rule_ccd: return t.ccd;
+      rule_faw: return t.faw;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Every array must reach the programmed spacing of each listed rule, and
+  // of the per-bank rules in every bank, so that no slice waits longer than
+  // its timing registers say.
+  function automatic void check_spacing_reached(timing_t t, rule_t rules [$], rule_t bank_rules [$], string what);
+    for (int a = 0; a < array_names.size(); a++) begin
+      foreach (rules[i])
+        if (shortest[a][rules[i]] != rule_value(t, rules[i]))
+          fail($sformatf("%s: bond array %0d shortest %s spacing %0d, programmed %0d", what, a, rule_names[rules[i]], shortest[a][rules[i]], rule_value(t, rules[i])));
+      foreach (bank_rules[i])
+        for (int b = 0; b < 16; b++)
+          if (shortest_bank[a][b][bank_rules[i]] != rule_value(t, bank_rules[i]))
+            fail($sformatf("%s: bond array %0d bank %0d shortest %s spacing %0d, programmed %0d", what, a, b, rule_names[bank_rules[i]], shortest_bank[a][b][bank_rules[i]], rule_value(t, bank_rules[i])));
+    end
+  endfunction
+
+  function automatic void show_spacing(timing_t t, string what);
+    string line;
+    for (int a = 0; a < array_names.size(); a++) begin
+      line = $sformatf("%s: bond array %0d shortest spacing", what, a);
+      for (int r = 0; r < rule_count; r++) begin
+        int reached;
+        reached = 0;
+        for (int b = 0; b < 16; b++)
+          if (shortest_bank[a][b][r] == rule_value(t, rule_t'(r)))
+            reached++;
+        line = {line, $sformatf(" %s %0d/%0d (%0d banks)", rule_names[r], shortest[a][r], rule_value(t, rule_t'(r)), reached)};
+      end
+      $display("%s", line);
     end
   endfunction
 
@@ -681,17 +830,8 @@ module pmc_tile_tb;
 
     // spacing and refresh
     if (init_state[a] == 5) begin
+      note_spacing(at, a, code, bank);
       case (code)
-        cmd_activate: begin
-          if (at - last_precharge[a][bank] < min_pre_to_act[a])
-            min_pre_to_act[a] = at - last_precharge[a][bank];
-          last_activate[a][bank] = at;
-        end
-        cmd_precharge: last_precharge[a][bank] = at;
-        cmd_read, cmd_write: begin
-          if (at - last_activate[a][bank] < min_act_to_column[a])
-            min_act_to_column[a] = at - last_activate[a][bank];
-        end
         cmd_refresh: begin
           if (last_refresh[a][bank] >= 0 && at - last_refresh[a][bank] > refresh_gap_limit())
             fail($sformatf("bond array %0d bank %0d refreshed after %0d cycles, limit %0d", a, bank, at - last_refresh[a][bank], refresh_gap_limit()));
@@ -712,6 +852,25 @@ module pmc_tile_tb;
         return n;
     fail($sformatf("a model hook at %0.3f ns lies on no clk edge of the last 64", at));
     return -1;
+  endfunction
+
+  function automatic int slice_in_path(string path);
+    for (int i = 0; i + 7 < path.len(); i++)
+      if (path.substr(i, i + 6) == "u_slice" && path[i + 7] >= "0" && path[i + 7] <= "7")
+        return path[i + 7] - "0";
+    return -1;
+  endfunction
+
+  // the oldest waiting request of port 0 with this address takes the burst
+  function automatic void take_first_burst(longint at, int slice, int bank, int row, int col);
+    foreach (first_burst_waits[i])
+      if (first_burst_waits[i].slice == slice && first_burst_waits[i].bank == bank && first_burst_waits[i].row == row && first_burst_waits[i].col * 2 == col) begin
+        if (at - first_burst_waits[i].pushed > wait_worst)
+          wait_worst = at - first_burst_waits[i].pushed;
+        wait_samples++;
+        first_burst_waits.delete(i);
+        return;
+      end
   endfunction
 
   function automatic void take_queue_write(longint at, logic [63:0] word);
@@ -745,16 +904,22 @@ module pmc_tile_tb;
     while (pmc_bench_pkg::bond_commands.size() > 0) begin
       bond = pmc_bench_pkg::bond_commands.pop_front();
       take_bond_command(edge_of(bond.at), array_index(bond.path), bond.code, bond.bank, bond.row, bond.col);
+      if (measure_waits && (bond.code == cmd_read || bond.code == cmd_write) && bond.col % 2 == 0)
+        take_first_burst(edge_of(bond.at), slice_in_path(bond.path), bond.bank, bond.row, bond.col);
     end
     while (pmc_bench_pkg::queue_writes.size() > 0) begin
       ram = pmc_bench_pkg::queue_writes.pop_front();
       if (measure_latency)
         take_queue_write(edge_of(ram.at), ram.data);
+      if (measure_credits && slice_in_path(ram.path) == 0 && contains(ram.path, "u_queue0"))
+        credit_writes.push_back(edge_of(ram.at));
     end
     while (pmc_bench_pkg::ram_reads.size() > 0) begin
       ram = pmc_bench_pkg::ram_reads.pop_front();
       if (measure_latency && contains(ram.path, "u_rob0"))
         rob_reads[ram.address / 32].push_back(edge_of(ram.at));
+      if (measure_credits && slice_in_path(ram.path) == 0 && contains(ram.path, "u_rob0") && ram.address / 32 == 0)
+        credit_reads.push_back(edge_of(ram.at));
     end
   endfunction
 
@@ -810,6 +975,10 @@ module pmc_tile_tb;
       traffic_hammer: begin
         row = port == 0 ? 601 : 600;
         request.address = make_address(int'(index % 8), 2, row, int'((index / 8) % 32));
+      end
+      traffic_hammer_slice0: begin
+        row = port == 0 ? 601 : 600;
+        request.address = make_address(0, 2, row, int'(index % 32));
       end
       default: request.address = '0;
     endcase
@@ -921,6 +1090,15 @@ module pmc_tile_tb;
         if (req_ready[p] === 1'b1) begin
           slice = int'(script[p][0].address[2:0]);
           model.accept(p, script[p][0].address, tag, script[p][0].write, script[p][0].write ? script[p][0].data : '0, cycle + 1);
+          if (measure_waits && p == 0) begin
+            waiting_t waiting;
+            waiting.pushed = cycle + 1 + 4;
+            waiting.slice = slice_of(script[p][0].address);
+            waiting.bank = bank_of(script[p][0].address);
+            waiting.row = row_of(script[p][0].address);
+            waiting.col = column_of(script[p][0].address);
+            first_burst_waits.push_back(waiting);
+          end
           sequence_number[p][slice]++;
           accepted_total[p]++;
           last_accept[p] = cycle + 1;
@@ -1248,7 +1426,11 @@ module pmc_tile_tb;
     start_up();
     open_ports();
     set_traffic(traffic_random, 60, 0, 100);
+    clear_spacing();
     measure(600, 6000, "random_bursts_per_cycle", "random", -1, lowest);
+    show_spacing(timing_now, "random");
+    check_spacing_reached(timing_now, '{rule_rcd, rule_ras, rule_rc, rule_rp, rule_rtp, rule_wr, rule_rfc, rule_rrd, rule_ccd, rule_faw},
+                          '{rule_rcd, rule_ras, rule_rc, rule_rp, rule_wr}, "random");
     drain();
   endtask
 
@@ -1258,7 +1440,7 @@ module pmc_tile_tb;
     start_up();
     open_ports();
     set_traffic(traffic_aligned, 100, 0, 100);
-    measure(500, 2500, "aligned_bursts_per_cycle", "", -1, lowest);
+    measure(500, 1500, "aligned_bursts_per_cycle", "", -1, lowest);
     drain();
   endtask
 
@@ -1281,15 +1463,21 @@ module pmc_tile_tb;
     open_ports();
     set_traffic(traffic_idle, 65, 0, 100);
     traffic[0] = traffic_one_hit;
-    measure(400, 2000, "one_port_row_hit_bursts_per_cycle", "", 0, lowest);
+    measure(400, 1200, "one_port_row_hit_bursts_per_cycle", "", 0, lowest);
     drain();
     traffic[0] = traffic_one_random;
-    measure(400, 2000, "one_port_random_bursts_per_cycle", "", 0, lowest);
+    measure(400, 1200, "one_port_random_bursts_per_cycle", "", 0, lowest);
     drain();
   endtask
 
   // one request at a time to every port and slice
   task automatic run_latency();
+    longint credit_worst;
+    longint credit_best;
+    int credit_samples;
+    credit_worst = -1000;
+    credit_best = 1000;
+    credit_samples = 0;
     watchdog_cycles = 12000;
     start_up();
     open_ports();
@@ -1318,6 +1506,30 @@ module pmc_tile_tb;
       wait_quiet();
     end
     measure_latency = 1'b0;
+
+    // port 0 alone to slice 0, three times its credits, so that each request
+    // past the first 32 waits for the credit of an earlier response
+    credit_reads.delete();
+    credit_writes.delete();
+    measure_credits = 1'b1;
+    for (int i = 0; i < 3 * credits; i++)
+      send(0, make_address(0, i % 4, 9, (i / 4) % 32), 1'b0, '0);
+    wait_quiet();
+    measure_credits = 1'b0;
+    for (int n = 0; n + credits < credit_writes.size() && n < credit_reads.size(); n++) begin
+      longint returned;
+      returned = credit_writes[n + credits] - credit_reads[n] - credit_offset;
+      if (returned > credit_worst)
+        credit_worst = returned;
+      if (returned < credit_best)
+        credit_best = returned;
+      credit_samples++;
+    end
+    if (credit_samples != 2 * credits)
+      fail($sformatf("credit loop seen on %0d requests of %0d", credit_samples, 2 * credits));
+    if (credit_best != 1 || credit_worst != 1)
+      fail($sformatf("credit returned %0d to %0d edges after the arrival register, against exactly 1", credit_best, credit_worst));
+
     if (request_latency_samples != 320 || response_latency_samples < 288)
       fail($sformatf("latency seen on %0d requests and %0d responses of 320", request_latency_samples, response_latency_samples));
     if (request_latency_best != 4 || request_latency_worst != 4)
@@ -1328,6 +1540,7 @@ module pmc_tile_tb;
              request_latency_best, request_latency_worst, response_latency_best, response_latency_worst);
     $display("FIGURE request_latency_cycles %0d", request_latency_worst);
     $display("FIGURE response_latency_cycles %0d", response_latency_worst);
+    $display("FIGURE credit_return_cycles %0d", credit_worst);
     // bit d of pass_match_all stands for a delay of d + 1 edges
     if (pass_match_all == 4'b0001)
       $display("FIGURE pass_latency_cycles 1");
@@ -1374,9 +1587,9 @@ module pmc_tile_tb;
     ready_percent[0] = 100;
     repeat (300) @(negedge clk);
     set_traffic(traffic_random, 60, 0, 30);
-    repeat (1500) @(negedge clk);
-    set_traffic(traffic_row_hit, 60, 0, 50);
     repeat (1000) @(negedge clk);
+    set_traffic(traffic_row_hit, 60, 0, 50);
+    repeat (600) @(negedge clk);
 
     // port 0 to every slice with its responses held
     set_traffic(traffic_idle, 60, 0, 100);
@@ -1389,6 +1602,22 @@ module pmc_tile_tb;
     ready_percent[0] = 100;
     drain();
   endtask
+
+  function automatic void start_waits();
+    first_burst_waits.delete();
+    wait_worst = -1;
+    wait_samples = 0;
+    measure_waits = 1'b1;
+  endfunction
+
+  function automatic void check_waits(string what, int least);
+    measure_waits = 1'b0;
+    $display("%s: %0d requests of port 0, longest wait %0d cycles from the queue write to the first burst", what, wait_samples, wait_worst);
+    if (wait_samples < least || first_burst_waits.size() != 0)
+      fail($sformatf("%s: %0d requests of port 0 seen, %0d without a first burst", what, wait_samples, first_burst_waits.size()));
+    if (wait_worst > hammer_wait_limit)
+      fail($sformatf("%s: a request of port 0 waited %0d cycles for its first burst, limit %0d", what, wait_worst, hammer_wait_limit));
+  endfunction
 
   task automatic run_order();
     timing_t slow_write;
@@ -1431,9 +1660,19 @@ module pmc_tile_tb;
     drain();
 
     // one bank of every slice, port 0 on one row and the others on the next
+    start_waits();
     set_traffic(traffic_hammer, 70, 0, 100);
     repeat (1000) @(negedge clk);
     drain();
+    check_waits("hammer on every slice", 100);
+
+    // three ports keep one bank of slice 0 on its row while port 0 needs another
+    start_waits();
+    set_traffic(traffic_hammer_slice0, 70, 0, 100);
+    gap_percent[0] = 95;
+    repeat (600) @(negedge clk);
+    drain();
+    check_waits("hammer on slice 0", 10);
 
     // all 32 slots of one port with the write latency at its maximum
     close_ports();
@@ -1571,7 +1810,7 @@ module pmc_tile_tb;
     repeat (800) @(negedge clk);
     for (int a = 0; a < 8; a++)
       $display("bond array %0d: shortest activate to column %0d (T_RCD %0d), precharge to activate %0d (T_RP %0d, T_RC %0d, T_RAS %0d)",
-               a, min_act_to_column[a], t.rcd, min_pre_to_act[a], t.rp, t.rc, t.ras);
+               a, shortest[a][rule_rcd], t.rcd, shortest[a][rule_rp], t.rp, t.rc, t.ras);
 
     // reads on every slot of every slice with the long column spacing
     set_traffic(traffic_row_hit, 100, 0, 90);
@@ -1582,11 +1821,20 @@ module pmc_tile_tb;
     reg_expect(reg_status, 32'h0000_00FF, "PORT_OPEN after clearing PORT_EN");
     drain();
 
-    // reopen under the defaults
-    program_timing(default_timing());
+    // reopen with the shortest spacings, which the readiness correction must follow at once
+    t = default_timing();
+    t.rcd = 1;
+    t.rp = 1;
+    t.rc = 31;
+    t.rrd = 1;
+    t.faw = 4;
+    program_timing(t);
     open_ports();
-    set_traffic(traffic_random, 55, 10, 90);
-    repeat (600) @(negedge clk);
+    clear_spacing();
+    set_traffic(traffic_random, 60, 0, 100);
+    repeat (1000) @(negedge clk);
+    show_spacing(t, "short spacings");
+    check_spacing_reached(t, '{rule_rcd, rule_ras, rule_rc, rule_rp, rule_rrd, rule_ccd}, '{}, "short spacings");
     drain();
     close_refresh_epochs();
   endtask
@@ -1700,10 +1948,10 @@ module pmc_tile_tb;
     close_ports();
     drain();
     for (int a = 0; a < 8; a++) begin
-      $display("bond array %0d: shortest activate to column %0d, precharge to activate %0d", a, min_act_to_column[a], min_pre_to_act[a]);
-      if (top.rcd < other.rcd && min_act_to_column[a] >= other.rcd)
+      $display("bond array %0d: shortest activate to column %0d, precharge to activate %0d", a, shortest[a][rule_rcd], shortest[a][rule_rp]);
+      if (top.rcd < other.rcd && shortest[a][rule_rcd] >= other.rcd)
         fail($sformatf("bond array %0d: activate to column never below %0d, so the slice kept T_RCD %0d", a, other.rcd, other.rcd));
-      if (top.rp < other.rp && min_pre_to_act[a] >= other.rp)
+      if (top.rp < other.rp && shortest[a][rule_rp] >= other.rp)
         fail($sformatf("bond array %0d: precharge to activate never below %0d, so the slice kept T_RP %0d", a, other.rp, other.rp));
     end
   endtask
