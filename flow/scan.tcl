@@ -142,6 +142,12 @@ proc stitch_chain {chain in_net out_port buffer_master} {
   set bterm [$block findBTerm $out_port]
   set tie_net [$bterm getNet]
   $bterm disconnect
+
+  # A block's scan output keeps the port's name once the port is taken off it,
+  # and the netlist writer would then join the two: give it a name of its own.
+  if {[$tie_net getName] eq $out_port} {
+    $tie_net rename "[string map {[ _ ] {}} $out_port]_from_block"
+  }
   set terms [$tie_net getITerms]
   if {[llength $terms] == 1 && [llength [$tie_net getBTerms]] == 0 &&
       [string match TIE* [[[[lindex $terms 0] getInst] getMaster] getName]]} {

@@ -20,8 +20,8 @@ module pmc_rsp_xbar (
     // announced, ungranted responses per port and slice at p*8+s. Counts and reservations follow the
     // grant register one edge later, so the allocator treats the grant still in it as taken.
     reg  [31:0] done;
-    reg  [5:0]  announced [0:31];
-    reg  [3:0]  reserved [0:3];
+    reg  [191:0] announced;
+    reg  [15:0] reserved;
     reg  [3:0]  freed;
     reg  [31:0] want;
     reg  [31:0] rotated;
@@ -45,9 +45,9 @@ module pmc_rsp_xbar (
         for (a = 0; a < 4; a = a + 1) begin : g_port_slice
             for (b = 0; b < 8; b = b + 1) begin : g_slice_port
                 assign done_by_port[a*8+b] = slice_done[b*4+a];
-                assign waiting[a*8+b] = |announced[a*8+b][5:1] | (announced[a*8+b][0] & ~granted[a*8+b]);
+                assign waiting[a*8+b] = |announced[(a*8+b)*6+1 +: 5] | (announced[(a*8+b)*6] & ~granted[a*8+b]);
             end
-            assign room[a] = ~reserved[a][3] & ~(|granted[a*8 +: 8] & (reserved[a] == 4'd7));
+            assign room[a] = ~reserved[a*4+3] & ~(|granted[a*8 +: 8] & (reserved[a*4 +: 4] == 4'd7));
         end
     endgenerate
 
@@ -121,11 +121,11 @@ module pmc_rsp_xbar (
         integer n;
         for (n = 0; n < 32; n = n + 1) begin
             if (reset) begin
-                announced[n] <= 6'd0;
+                announced[n*6 +: 6] <= 6'd0;
             end else if (done[n] & ~granted[n]) begin
-                announced[n] <= announced[n] + 6'd1;
+                announced[n*6 +: 6] <= announced[n*6 +: 6] + 6'd1;
             end else if (granted[n] & ~done[n]) begin
-                announced[n] <= announced[n] - 6'd1;
+                announced[n*6 +: 6] <= announced[n*6 +: 6] - 6'd1;
             end
         end
     end
@@ -134,11 +134,11 @@ module pmc_rsp_xbar (
         integer n;
         for (n = 0; n < 4; n = n + 1) begin
             if (reset) begin
-                reserved[n] <= 4'd0;
+                reserved[n*4 +: 4] <= 4'd0;
             end else if (|granted[n*8 +: 8] & ~freed[n]) begin
-                reserved[n] <= reserved[n] + 4'd1;
+                reserved[n*4 +: 4] <= reserved[n*4 +: 4] + 4'd1;
             end else if (freed[n] & ~|granted[n*8 +: 8]) begin
-                reserved[n] <= reserved[n] - 4'd1;
+                reserved[n*4 +: 4] <= reserved[n*4 +: 4] - 4'd1;
             end
         end
     end
@@ -147,10 +147,10 @@ module pmc_rsp_xbar (
         integer n;
         if (!reset) begin
             for (n = 0; n < 32; n = n + 1) begin
-                assert (announced[n] <= 6'd32);
+                assert (announced[n*6 +: 6] <= 6'd32);
             end
             for (n = 0; n < 4; n = n + 1) begin
-                assert (reserved[n] <= ENTRIES);
+                assert (reserved[n*4 +: 4] <= ENTRIES);
             end
         end
     end
