@@ -25,13 +25,26 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# layout to GDS with the kit's cells; the register files and the bond array
+# have no layout and stay empty cells
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+define gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+		--output $(2)/klayout.lyt --reference-dir $(2) --lef-files $(CELL_LEFS) $(3)
+	GDS_ALLOW_EMPTY='fakeregfile_.*|pmc_bond_array' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/6_final.def \
+		-rd in_files="$(CELL_GDS) $(4)" -rd seal_file= -rd out_file=$@.new -rd tech_file=$(2)/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(2)/logs/6_gds.log 2>&1 || { tail -20 $(2)/logs/6_gds.log; exit 1; }
+	mv $@.new $@
+endef
+
 # run a flow step and keep its log
 define run
 	@echo "$(2)"
 	@$(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
-.PHONY: all slice tile slice-views synth floorplan place ci model clean-slice clean-tile FORCE
+.PHONY: all slice tile slice-views tile-views synth floorplan place ci model clean-slice clean-tile FORCE
 all: slice tile
 
 # one level at a time, as in make place LEVEL=pmc_tile
@@ -58,7 +71,7 @@ SLICE_ENV = LEVEL=pmc_slice TOP=pmc_slice OUT=$(SLICE) VT_LIST="LVT RVT" \
 	PLACE_SDC=constraints/pmc_slice_func.sdc REPORT_SDC=constraints/pmc_slice_func.sdc \
 	VIEWS_SDC=constraints/pmc_slice_func.sdc
 
-slice: $(SLICE)/reports/3_place.txt slice-views
+slice: $(SLICE)/6_final.gds slice-views
 slice-views: $(SLICE)/pmc_slice.lef $(SLICE)/pmc_slice_ss.lib $(SLICE)/pmc_slice_tt.lib $(SLICE)/pmc_slice_ff.lib
 
 $(SLICE)/1_synth.stamp: FORCE
@@ -84,7 +97,7 @@ $(SLICE)/2_pdn.odb: $(SLICE)/2_pdn.stamp
 	$(call run,$(SLICE_ENV) CORNER=SS $(OPENROAD) flow/pdn_slice.tcl,$(SLICE)/logs/2_pdn.log)
 
 $(SLICE)/3_place.stamp: $(SLICE)/2_pdn.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/place.tcl flow/scan.tcl $(CONSTRAINTS),$(SLICE_ENV))
+	$(call stamp,$< flow/setup.tcl flow/place.tcl flow/scan.tcl flow/scan_timing.tcl $(CONSTRAINTS),$(SLICE_ENV))
 $(SLICE)/3_place.odb: $(SLICE)/3_place.stamp
 	$(call run,$(SLICE_ENV) CORNER=SS $(OPENROAD) flow/place.tcl,$(SLICE)/logs/3_place.log)
 $(SLICE)/3_report.stamp: $(SLICE)/3_place.odb FORCE
@@ -92,8 +105,37 @@ $(SLICE)/3_report.stamp: $(SLICE)/3_place.odb FORCE
 $(SLICE)/reports/3_place.txt: $(SLICE)/3_report.stamp
 	$(call run,$(SLICE_ENV) CORNER=SS STAGE=3_place $(OPENROAD) flow/report.tcl,$(SLICE)/logs/3_place_report.log)
 
-$(SLICE)/views.stamp: $(SLICE)/3_place.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/views.tcl $(CONSTRAINTS) $(SLICE_LIBS_TT) $(SLICE_LIBS_FF),$(SLICE_ENV))
+$(SLICE)/4_cts.stamp: $(SLICE)/3_place.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/scan_timing.tcl flow/cts.tcl $(CONSTRAINTS) $(SLICE_LIBS_FF),$(SLICE_ENV))
+$(SLICE)/4_cts.odb: $(SLICE)/4_cts.stamp
+	$(call run,$(SLICE_ENV) CORNER=SS $(OPENROAD) flow/cts.tcl,$(SLICE)/logs/4_cts.log)
+
+$(SLICE)/4_hold.stamp: $(SLICE)/4_cts.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/scan_timing.tcl flow/hold.tcl $(CONSTRAINTS),$(SLICE_ENV))
+$(SLICE)/4_hold.odb: $(SLICE)/4_hold.stamp
+	$(call run,$(SLICE_ENV) CORNER="SS FF" $(OPENROAD) flow/hold.tcl,$(SLICE)/logs/4_hold.log)
+
+$(SLICE)/5_grt.stamp: $(SLICE)/4_hold.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/scan_timing.tcl flow/global_route.tcl $(CONSTRAINTS),$(SLICE_ENV))
+$(SLICE)/5_grt.odb: $(SLICE)/5_grt.stamp
+	$(call run,$(SLICE_ENV) CORNER=SS $(OPENROAD) flow/global_route.tcl,$(SLICE)/logs/5_grt.log)
+
+$(SLICE)/5_route.stamp: $(SLICE)/5_grt.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/detail_route.tcl,$(SLICE_ENV))
+$(SLICE)/5_route.odb: $(SLICE)/5_route.stamp
+	$(call run,$(SLICE_ENV) CORNER=SS $(OPENROAD) flow/detail_route.tcl,$(SLICE)/logs/5_route.log)
+
+$(SLICE)/6_final.stamp: $(SLICE)/5_route.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/finish.tcl,$(SLICE_ENV))
+$(SLICE)/6_final.odb: $(SLICE)/6_final.stamp
+	$(call run,$(SLICE_ENV) CORNER=SS $(OPENROAD) flow/finish.tcl,$(SLICE)/logs/6_final.log)
+$(SLICE)/6_final.def $(SLICE)/6_final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.odb
+
+$(SLICE)/6_final.gds: $(SLICE)/6_final.odb
+	$(call gds,pmc_slice,$(SLICE),$(SLICE_LEFS),)
+
+$(SLICE)/views.stamp: $(SLICE)/6_final.odb FORCE
+	$(call stamp,$< $(SLICE)/6_final.spef flow/setup.tcl flow/views.tcl $(CONSTRAINTS) $(SLICE_LIBS_TT) $(SLICE_LIBS_FF),$(SLICE_ENV))
 $(SLICE)/pmc_slice.lef: $(SLICE)/views.stamp
 	$(call run,$(SLICE_ENV) CORNER=SS VIEW=lef $(OPENROAD) flow/views.tcl,$(SLICE)/logs/views_lef.log)
 $(SLICE)/pmc_slice_ss.lib: $(SLICE)/views.stamp
@@ -110,7 +152,7 @@ TILE_ENV = LEVEL=pmc_tile TOP=pmc_tile OUT=$(TILE) VT_LIST="LVT RVT" \
 	MACRO_LIBS_TT="$(SLICE)/pmc_slice_tt.lib" MACRO_LIBS_FF="$(SLICE)/pmc_slice_ff.lib" \
 	PLACE_SDC=constraints/pmc_tile_func.sdc REPORT_SDC=constraints/pmc_tile_func.sdc
 
-tile: $(TILE)/reports/3_place.txt
+tile: $(TILE)/6_final.gds tile-views
 
 $(TILE)/1_synth.stamp: FORCE
 	$(call stamp,$(TILE_DESIGN) $(TILE_RTL) flow/synth.tcl $(SLICE_LIBS_SS),$(TILE_RTL) $(TILE_ENV))
@@ -135,13 +177,77 @@ $(TILE)/2_pdn.odb: $(TILE)/2_pdn.stamp
 	$(call run,$(TILE_ENV) CORNER=SS $(OPENROAD) flow/pdn_tile.tcl,$(TILE)/logs/2_pdn.log)
 
 $(TILE)/3_place.stamp: $(TILE)/2_pdn.odb $(SLICE)/pmc_slice_ss.lib FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/setup.tcl flow/place.tcl flow/place_tile.tcl flow/scan.tcl $(CONSTRAINTS),$(TILE_ENV))
+	$(call stamp,$(filter-out FORCE,$^) flow/setup.tcl flow/place.tcl flow/place_tile.tcl flow/scan.tcl flow/scan_timing.tcl $(CONSTRAINTS),$(TILE_ENV))
 $(TILE)/3_place.odb: $(TILE)/3_place.stamp
 	$(call run,$(TILE_ENV) CORNER=SS $(OPENROAD) flow/place.tcl,$(TILE)/logs/3_place.log)
 $(TILE)/3_report.stamp: $(TILE)/3_place.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/report.tcl $(CONSTRAINTS),$(TILE_ENV))
 $(TILE)/reports/3_place.txt: $(TILE)/3_report.stamp
 	$(call run,$(TILE_ENV) CORNER=SS STAGE=3_place $(OPENROAD) flow/report.tcl,$(TILE)/logs/3_place_report.log)
+
+$(TILE)/4_cts.stamp: $(TILE)/3_place.odb $(SLICE)/pmc_slice_ff.lib FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/setup.tcl flow/scan_timing.tcl flow/cts.tcl $(CONSTRAINTS),$(TILE_ENV))
+$(TILE)/4_cts.odb: $(TILE)/4_cts.stamp
+	$(call run,$(TILE_ENV) CORNER=SS $(OPENROAD) flow/cts.tcl,$(TILE)/logs/4_cts.log)
+
+$(TILE)/4_hold.stamp: $(TILE)/4_cts.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/scan_timing.tcl flow/hold.tcl $(CONSTRAINTS),$(TILE_ENV))
+$(TILE)/4_hold.odb: $(TILE)/4_hold.stamp
+	$(call run,$(TILE_ENV) CORNER="SS FF" $(OPENROAD) flow/hold.tcl,$(TILE)/logs/4_hold.log)
+
+$(TILE)/5_grt.stamp: $(TILE)/4_hold.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/scan_timing.tcl flow/global_route.tcl $(CONSTRAINTS),$(TILE_ENV))
+$(TILE)/5_grt.odb: $(TILE)/5_grt.stamp
+	$(call run,$(TILE_ENV) CORNER=SS $(OPENROAD) flow/global_route.tcl,$(TILE)/logs/5_grt.log)
+
+$(TILE)/5_route.stamp: $(TILE)/5_grt.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/detail_route.tcl,$(TILE_ENV))
+$(TILE)/5_route.odb: $(TILE)/5_route.stamp
+	$(call run,$(TILE_ENV) CORNER=SS $(OPENROAD) flow/detail_route.tcl,$(TILE)/logs/5_route.log)
+
+$(TILE)/6_final.stamp: $(TILE)/5_route.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/finish.tcl,$(TILE_ENV))
+$(TILE)/6_final.odb: $(TILE)/6_final.stamp
+	$(call run,$(TILE_ENV) CORNER=SS $(OPENROAD) flow/finish.tcl,$(TILE)/logs/6_final.log)
+$(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef: $(TILE)/6_final.odb
+
+$(TILE)/6_final.gds: $(TILE)/6_final.odb $(SLICE)/6_final.gds
+	$(call gds,pmc_tile,$(TILE),$(SLICE)/pmc_slice.lef,$(SLICE)/6_final.gds)
+
+# pmc_tile hand-off views
+TILE_VIEWS_ENV = $(TILE_ENV) VIEWS_SDC=constraints/pmc_tile_func.sdc
+tile-views: $(TILE)/pmc_tile.lef $(TILE)/pmc_tile_ss.lib $(TILE)/pmc_tile_tt.lib $(TILE)/pmc_tile_ff.lib
+$(TILE)/views.stamp: $(TILE)/6_final.odb FORCE
+	$(call stamp,$< $(TILE)/6_final.spef flow/setup.tcl flow/views.tcl $(CONSTRAINTS),$(TILE_ENV))
+$(TILE)/pmc_tile.lef: $(TILE)/views.stamp
+	$(call run,$(TILE_VIEWS_ENV) CORNER=SS VIEW=lef $(OPENROAD) flow/views.tcl,$(TILE)/logs/views_lef.log)
+$(TILE)/pmc_tile_ss.lib: $(TILE)/views.stamp
+	$(call run,$(TILE_VIEWS_ENV) CORNER=SS VIEW=lib $(OPENROAD) flow/views.tcl,$(TILE)/logs/views_ss.log)
+$(TILE)/pmc_tile_tt.lib: $(TILE)/views.stamp
+	$(call run,$(TILE_VIEWS_ENV) CORNER=TT VIEW=lib $(OPENROAD) flow/views.tcl,$(TILE)/logs/views_tt.log)
+$(TILE)/pmc_tile_ff.lib: $(TILE)/views.stamp
+	$(call run,$(TILE_VIEWS_ENV) CORNER=FF VIEW=lib $(OPENROAD) flow/views.tcl,$(TILE)/logs/views_ff.log)
+
+# sign-off of every level from a clean checkout, then the project's own checks
+.PHONY: signoff checks scan_shift reset_x
+signoff:
+	$(MAKE) slice
+	$(MAKE) tile
+	status=0; \
+	signoff run -j 6 signoff/pmc_slice.toml --out build/signoff/pmc_slice || status=1; \
+	signoff run -j 6 signoff/pmc_tile.toml --out build/signoff/pmc_tile || status=1; \
+	scripts/own_checks.sh all || status=1; \
+	exit $$status
+
+checks:
+	scripts/own_checks.sh all
+
+# gate-level scan shift and four-state reset of one netlist, as in
+# make scan_shift LEVEL=pmc_tile NETLIST=build/pmc_tile/6_final.v
+NETLIST ?= build/$(LEVEL)/6_final.v
+SLICE_NETLIST ?= $(SLICE)/6_final.v
+scan_shift reset_x:
+	scripts/gatesim.sh $@ $(LEVEL) $(NETLIST) $(if $(filter pmc_tile,$(LEVEL)),$(SLICE_NETLIST))
 
 # continuous integration
 ci:

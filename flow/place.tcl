@@ -17,6 +17,8 @@ if {[regexp -line {^\[WARNING STA-[0-9]+\].*not found} $sdc_log unmatched]} {
   error "constraint matches nothing: $unmatched"
 }
 
+source flow/scan_timing.tcl
+
 if {$level eq "pmc_slice"} {
   set top_layer M5
 } else {
@@ -46,7 +48,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# no endpoint or register without a constraint
+# no endpoint or register without a constraint, under the functional mode's own settings
+unset_path_exceptions -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
 tee -quiet -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock}
 puts $setup_log
 if {[regexp -nocase {unconstrained|no clock} $setup_log]} {

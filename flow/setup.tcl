@@ -1,27 +1,39 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set level $::env(LEVEL)
 set out $::env(OUT)
-set corner $::env(CORNER)
 file mkdir $out/reports
 
 set_thread_count $::env(THREADS)
 source $platform/liberty_suppressions.tcl
 
-# cell libraries of the corner
-set lib_dir $platform/lib/NLDM
-foreach vt $::env(VT_LIST) {
-  foreach name [list \
-    AO_${vt}_${corner}_nldm_211120.lib.gz \
-    INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-    OA_${vt}_${corner}_nldm_211120.lib.gz \
-    SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-    SEQ_${vt}_${corner}_nldm_220123.lib] {
-    read_liberty $lib_dir/asap7sc7p5t_$name
+# Stages that repair hold load the slow and the fast corner together, as in CORNER="SS FF".
+set corners $::env(CORNER)
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+
+proc read_corner_liberty {corner file} {
+  if {[llength $::corners] > 1} {
+    read_liberty -corner $corner $file
+  } else {
+    read_liberty $file
   }
 }
 
-# macro views of the corner
-foreach lib $::env(MACRO_LIBS_$corner) {
-  read_liberty $lib
+set lib_dir $platform/lib/NLDM
+foreach lib_corner $corners {
+  foreach vt $::env(VT_LIST) {
+    foreach name [list \
+      AO_${vt}_${lib_corner}_nldm_211120.lib.gz \
+      INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz \
+      OA_${vt}_${lib_corner}_nldm_211120.lib.gz \
+      SIMPLE_${vt}_${lib_corner}_nldm_211120.lib.gz \
+      SEQ_${vt}_${lib_corner}_nldm_220123.lib] {
+      read_corner_liberty $lib_corner $lib_dir/asap7sc7p5t_$name
+    }
+  }
+  foreach lib $::env(MACRO_LIBS_$lib_corner) {
+    read_corner_liberty $lib_corner $lib
+  }
 }
-

@@ -1,4 +1,4 @@
-include = "signoff/pmc_slice.limits.toml"
+include = ["signoff/pmc_slice.limits.toml", "signoff/pmc_slice.sources.toml"]
 design = "designs/pmc_slice.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/pmc_tile.limits.toml"
+include = ["signoff/pmc_tile.limits.toml", "signoff/pmc_tile.sources.toml"]
 design = "designs/pmc_tile.json"
 
 [files]

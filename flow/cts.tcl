@@ -1,0 +1,170 @@
+source flow/setup.tcl
+
+read_db $out/3_place.odb
+source $platform/setRC.tcl
+
+# Clock wires are routed on the upper layers, which have a third of the
+# platform's clock resistance.
+set_wire_rc -clock -layer M5
+
+read_sdc $::env(PLACE_SDC)
+source flow/scan_timing.tcl
+
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQN* DFFHQx4* DFFL* DFFASR* SDFL* DHL* DLL* *_ASAP7_75t_R}]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# memory clock pins off the tree
+# The tree builder would give the register files and the bond array a macro tree
+# of their own, clocked well ahead of the flops, so their pins join the register
+# tree's nearest leaf after it is built. The slices stay on the top's tree.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match fakeregfile_* $master] && $master ne "pmc_bond_array"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} {
+      continue
+    }
+    if {[$net getSigType] ne "CLOCK" && [llength [$net getBTerms]] == 0} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} {
+      continue
+    }
+    lappend macro_pins [list $iterm [$net getName]_tree]
+    $iterm disconnect
+  }
+}
+puts "memory clock pins taken off the tree: [llength $macro_pins]"
+
+# Clock gates drive their registers directly, and the x1 gate that synthesis
+# maps breaks the clock slew limit on a branch of twenty: every gate becomes x4.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "clock gates upsized: $gates"
+
+# clock port buffers
+# Each clock port drives one buffer at its pin, so that the port's own wire
+# stays short and within the clock slew limit under the port's weak driver.
+foreach clock_port {clk reg_clk} {
+  set bterm [$block findBTerm $clock_port]
+  if {$bterm eq "NULL"} {
+    continue
+  }
+  set port_net [$bterm getNet]
+  set tree_net [odb::dbNet_create $block ${clock_port}_tree]
+  $tree_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] ${clock_port}_port_buffer]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $tree_net
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+
+clock_tree_synthesis \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx12f_ASAP7_75t_L}
+write_db $out/4_tree.odb
+
+# The leaves of the tree below a root net: nets driven by a tree buffer that
+# reach register clock pins, without crossing a clock gate.
+proc tree_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {[regexp {^(BUF|INV|CLKBUF)} $name]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      } elseif {[string match SDF* $name]} {
+        incr sinks
+      }
+    }
+    if {$sinks > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getAvgXY]
+    }
+  }
+  error "clock net [$net getName] has no driver"
+}
+
+# memory clock pins onto the nearest leaf
+foreach item $macro_pins {
+  lassign $item iterm root_name
+  set root [$block findNet $root_name]
+  if {$root eq "NULL"} {
+    error "clock net $root_name is gone after the tree was built"
+  }
+  set leaves [tree_leaves $root]
+  if {[llength $leaves] == 0} {
+    error "no register leaf below $root_name for [[$iterm getInst] getName]"
+  }
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign [net_driver_xy $leaf] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um from its driver"
+}
+
+# timing against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(PLACE_SDC)
+source flow/scan_timing.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 200
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $out/4_cts.odb

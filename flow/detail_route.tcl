@@ -1,0 +1,42 @@
+source flow/setup.tcl
+
+read_db $out/5_grt.odb
+
+if {$level eq "pmc_slice"} {
+  set top_layer M5
+} else {
+  set top_layer M7
+}
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# Fill and decap go in ahead of the router, which then keeps its wires clear of them.
+# Each Vt has its own implant, so every flavour used gets its own fill.
+set fill {}
+foreach vt {L R} {
+  foreach size {10 6 4 2 1} {
+    lappend fill DECAPx${size}_ASAP7_75t_$vt
+  }
+  lappend fill FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill
+check_placement
+global_connect
+
+detailed_route \
+  -output_drc $out/reports/5_route_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+# antenna repair, a few rounds
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas
+  detailed_route \
+    -output_drc $out/reports/5_route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+  incr round
+}
+check_antennas -report_file $out/reports/5_route_antennas.txt
+
+write_db $out/5_route.odb

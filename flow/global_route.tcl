@@ -1,0 +1,63 @@
+source flow/setup.tcl
+
+read_db $out/4_hold.odb
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set ::clock_tree_built 1
+read_sdc $::env(PLACE_SDC)
+source flow/scan_timing.tcl
+set_propagated_clock [all_clocks]
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQN* DFFHQx4* DFFL* DFFASR* SDFL* DHL* DLL* *_ASAP7_75t_R}]
+
+if {$level eq "pmc_slice"} {
+  set top_layer M5
+} else {
+  set top_layer M7
+}
+# Clock nets keep to M4 and above, whose resistance is half that of M2 and M3.
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+# A 15% reserve in place of the platform's 25% lets the east-west data pass
+# between the write data and reorder macros, which otherwise overflowed over them.
+set_global_routing_layer_adjustment M2-$top_layer 0.15
+
+pin_access
+global_route \
+  -congestion_iterations 100 \
+  -congestion_report_file $out/reports/5_congestion.rpt \
+  -allow_congestion \
+  -verbose
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/5_congestion_repair_design.rpt
+
+# Setup is not repaired here: one pass on global-route parasitics took over
+# fifteen minutes without a result, so the misses that remain after the tree
+# are left to the routed database.
+estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+repair_timing -hold -hold_margin 6
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/5_congestion_repair_timing.rpt
+
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $out/reports/5_grt_antennas.txt
+
+estimate_parasitics -global_routing
+set report [open $out/reports/5_grt.txt w]
+puts $report "mode func with scan_en free, corners $corners, global-route parasitics, propagated clocks"
+puts $report "wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+puts $report "tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
+puts $report "hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+close $report
+tee -quiet -file $out/reports/5_grt.txt -append {report_clock_skew}
+tee -quiet -file $out/reports/5_grt_paths.txt {report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1}
+
+write_guides $out/5_route.guide
+write_db $out/5_grt.odb
