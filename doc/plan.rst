@@ -74,6 +74,34 @@ synchronized reset, so that gated registers see edges during reset, and the
 test enable takes ``scan_en``. Chains never mix clock domains and no chain
 ends on a synchronizer's first stage.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock port drives one buffer at its pin, and the tree is built below that
+buffer from BUFx12f cells, with its wires estimated on M5. The register files
+and the bond array are taken off the clock before the tree is built and are
+connected to the nearest leaf of the register tree after it, so that they are
+clocked with the flops around them rather than on an early branch of their
+own. Clock gates are sinks of the tree, and the registers behind them are
+balanced against the ungated ones. Every pin of a tree, the clock pins of
+registers and macros included, is held to a slew of 100 ps at every corner
+(``set_max_transition -clock_path`` in the SDC of each mode).
+
+A clock gate's clock pin sits ahead of its registers by the gate and its
+branch, about 110 ps at SS in the slice. A gate enable must therefore settle
+that much earlier than a register input, and an enable that is decided late in
+the cycle (the scoreboard's open-row load) uses a load enable instead of a
+gate.
+
+In the tile, each slice's clock pin is a sink of the top's tree. The tree takes
+the slice's insertion delay from its Liberty view and balances the slice's
+registers against the top's own.
+
+The flow leaves ``scan_en`` free, so that the chain paths are timed and get
+hold repair with the functional ones. The enable's own paths are false in the
+flow only, since it is held constant in each sign-off mode and switches only
+between 100 MHz shift cycles.
+
 Resets
 ------
 
