@@ -11,8 +11,8 @@ Bus plan
 --------
 
 Rows are numbered 1 to 4 from north to south. The west column of slices holds
-``u_slice0`` to ``u_slice3`` and the east column ``u_slice4`` to
-``u_slice7``, slice k and k + 4 in row k + 1. Every slice has its link pins on
+the even slices and the east column the odd ones, so ``u_slice2r`` and
+``u_slice2r+1`` stand in row r + 1. Every slice has its link pins on
 its west edge on M4. The figures below are planned from the outline estimate
 (a 50 um strip, slices of about 105 x 93 um, channels of 12 um) and are
 replaced by the tile's global route once it is placed.
