@@ -11,6 +11,13 @@ final overflow of global placement, and DRC counts the router's markers once
 the level is routed. Area is the standard cell area in um2, without macros and
 taps, and cells count the standard cells without taps.
 
+From the clock tree on, slack is taken with propagated clocks and ``scan_en``
+free: run slice 6 from ``reports/5_grt.txt`` (global-route parasitics), with
+the overflow of global route and the markers left after the last finished
+round of detailed routing, and run tile 6 from ``reports/4_hold.txt``
+(placement parasitics, SS and FF loaded). Run tile 6 is a trial started by
+hand with the flow's scripts, not a ``make`` build.
+
 .. list-table::
    :header-rows: 1
 
@@ -124,6 +131,26 @@ taps, and cells count the standard cells without taps.
      -
      - 8,371
      - 50,365
+   * - slice 6
+     - pmc_slice
+     - detailed routing, 5 of 64 rounds
+     - -280.8
+     - -35,915
+     - 6.2
+     - 0
+     - 8,497
+     - 5,282
+     - 36,972
+   * - tile 6 (trial)
+     - pmc_tile
+     - global route, stopped
+     - -161.0
+     -
+     - -74.3
+     - not measured
+     -
+     - 9,976
+     - 61,342
 
 Records
 -------
@@ -153,3 +180,10 @@ Records
    * - Refresh at short intervals
      - tile bench ``test=registers``
      - refreshes of several overdue banks in parallel
+   * - First clock tree and routing of pmc_slice
+     - slice 6
+     - ``scan_en`` false in the flow, a load enable on the open-row registers,
+       x4 clock gates, hold with the kit's hold buffers, a 15% routing reserve
+   * - Trial clock tree of pmc_tile
+     - tile 6
+     - the tile's tree and hold as the next tile build's first item

@@ -18,35 +18,42 @@ slice link, bond array), `top.rst`, `datapath.rst`, `scheduler.rst`,
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size and
-placed on their floorplans; clock trees, routing and GDS are not built yet.
-The table gives the specification's targets against the latest measured
-figures. Bench figures come from `make ci` on commit 25b707a (`signoff run
---only lock,design,bench,mutants`, runs named `test=NAME`); slack comes from the
-placement reports of the runs named in `runs/README.rst`, at SS with ideal
-clocks and placement parasitics, and rests on the register files'
+The design is not signed off. Both levels are synthesized at full size. The
+flow now runs through the clock tree, hold repair, global and detailed
+routing, fill and GDS, but no level has been routed to the end yet: the
+slice's detailed routing had 8,497 markers after 5 of its 64 rounds (run
+slice 6) when the runs stopped, and the tile has been through a trial clock
+tree only (run tile 6). No complete `signoff run` has been made at either
+level. The table gives the specification's targets against the latest
+measured figures. Bench figures come from `make ci` on commit 9744b5e
+(`signoff run --only lock,design,bench,mutants`, runs named `test=NAME`), and
+the bench's coverage and mutant scores from `signoff run --only coverage` and
+`--only mutants` on the bench of commit 099359b. Slack comes from the runs
+named in `runs/README.rst`, at SS, and rests on the register files'
 typical-only views, so it is an estimate. Open items stand in
 `signoff/pending`.
 
 | target | bound | measured | source |
 |---|---|---|---|
-| row-hit bursts per cycle, lowest slice | at least 0.9 | 0.952 | tile bench `test=workload`, 25b707a |
-| random-row bursts per cycle, lowest slice | at least 0.45 | 0.461 | tile bench `test=random`, 25b707a |
-| row hits with uniformly random slices | at least 0.9 | 0.923 | tile bench `test=uniform`, 25b707a |
-| request latency, cycles | at most 6 | 4 | tile bench `test=latency`, 25b707a |
-| response latency, cycles | at most 6 | 3 | tile bench `test=latency`, 25b707a |
-| pass-through latency, cycles | exactly 1 | 1 | tile bench `test=latency`, 25b707a |
-| refresh of every bank once per `T_REFI`, down to the supported minimum | met | met at `T_REFI` = 512 with a tick shorter than a refresh | tile bench `test=registers`, 25b707a |
-| placed WNS at SS, `pmc_slice` | -0.056 ns or better | -0.0020 ns | run slice 5, repeated by `make ci` on 25b707a |
-| placed WNS at SS, `pmc_tile` | -0.056 ns or better | -0.0176 ns | run tile 5, ea54e93 |
-| mutants caught, general and control | 26 of 30 and 14 of 20 | slice 28 and 19, tile 28 and 15 (tile 23 of 30 with `--seed 2`) | `make ci`, 25b707a |
-| SLVT share of cells | at most 25% | 0% at both levels | runs slice 5 and tile 5 |
+| row-hit bursts per cycle, lowest slice | at least 0.9 | 0.952 | tile bench `test=workload`, 9744b5e |
+| random-row bursts per cycle, lowest slice | at least 0.45 | 0.461 | tile bench `test=random`, 9744b5e |
+| row hits with uniformly random slices | at least 0.9 | 0.923 | tile bench `test=uniform`, 9744b5e |
+| request latency, cycles | at most 6 | 4 | tile bench `test=latency`, 9744b5e |
+| response latency, cycles | at most 6 | 3 | tile bench `test=latency`, 9744b5e |
+| pass-through latency, cycles | exactly 1 | 1 | tile bench `test=latency`, 9744b5e |
+| refresh of every bank once per `T_REFI`, down to the supported minimum | met | met at `T_REFI` = 512 with a tick shorter than a refresh | tile bench `test=registers`, 9744b5e |
+| WNS at SS, `pmc_slice` | 0 or better at sign-off | -0.281 ns on global-route parasitics, -0.022 ns after the tree on placement parasitics | run slice 6, a83bc5b |
+| WNS at SS, `pmc_tile` | 0 or better at sign-off | -0.161 ns after a trial tree, placement parasitics | run tile 6 (trial) |
+| line and branch coverage | at least 90% | slice 100% and 100%, tile 100% and 100% | 099359b |
+| mutants caught, general and control | 26 of 30 and 14 of 20 | slice 28 and 19; tile 28 and 16, and 26 and 20 with `--seed 2` | `make ci` on 9744b5e; `--seed 2` on 099359b |
+| SLVT share of cells | at most 25% | 0% at both levels | runs slice 6 and tile 6 |
 
-`WINDOW_DEPTH` is 6 (Specification, section Sizing parameter). The slice
-synthesizes to 31,850 cells and places at 32,652 standard cells in a
-122.3 x 105.8 um outline; the top synthesizes to 46,601 cells with the
-slices as black boxes and places at 50,365 in a 306.5 x 459.4 um die. The
-outlines are derived in `runs/slice_outline.rst` and are not frozen yet.
+`WINDOW_DEPTH` is 6 (Specification, section Sizing parameter). After
+placement, the tree and repair the slice holds 36,972 standard cells, 57.4%
+of its 123.1 x 105.8 um core area with taps and macros (run slice 6), so the
+outline still has to grow to the 52% of the requirements at RTL freeze, which
+has not been declared. The top synthesizes to about 46,000 cells with the
+slices as black boxes.
 
 ## Tools
 
@@ -64,8 +71,11 @@ fakeregfile macros. `make model` needs Rumur (Debian package `rumur`).
 | `make model` | the Murphi protocol models |
 | `make synth LEVEL=pmc_slice` | synthesis of one level (`pmc_slice` or `pmc_tile`) |
 | `make place LEVEL=pmc_slice` | through placement and repair |
-| `make all` | both levels through placement, with the slice's views for the tile |
+| `make all` | both levels to GDS, with the slice's views for the tile and the tile's own |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then `scripts/own_checks.sh` |
+| `make checks` | the project's own checks on the sign-off runs' netlists and parasitics: scan shift and four-state reset simulations, clock slew, port skew, Vt share, outline, flat timing and latencies |
 
-Build results go to `build/`, which may be a link to a cache folder. The
-flow stops after placement for now; clock trees, routing, GDS and the full
-sign-off run are not built yet.
+Build results go to `build/`, which may be a link to a cache folder. A
+stage is redone when the content of its inputs changes. The own checks
+cover what the sign-off command does not measure; none has run yet on a
+routed layout.
