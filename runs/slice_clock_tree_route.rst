@@ -83,4 +83,10 @@ target and bank registers and the scheduler's ready flags. One pass of setup
 repair on global-route parasitics ran 15 minutes without a result, so the
 stage no longer repairs setup and the misses go to the routed database.
 
+Detailed routing started with fill and decap in place and had 31,626 markers
+after its first round, 17,137 after the second and 8,497 after the fifth,
+about 13 minutes a round on 8 threads, when the session's runs ended. It had
+not converged, and no GDS, views or sign-off run of the slice exist yet.
+``pmc_slice_route.png`` shows the database after global route.
+
 Not checked here: hold at FF after routing, which the sign-off run measures.

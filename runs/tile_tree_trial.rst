@@ -43,4 +43,7 @@ Global route on M2 to M7 with the 15% reserve was still removing overflow
 after 33 rounds when the session's runs ended, so the tile's overflow (design
 review case B1) is still not measured.
 
+``pmc_tile_tree.png`` shows the trial after hold repair: the top's logic and
+its hold buffers fill the west strip and the middle channel.
+
 Not run: detailed routing, GDS and sign-off of the tile.

@@ -8,7 +8,7 @@ under the top level `pmc_tile`, which holds the request and response
 crossbars, the register port, the refresh stagger timer and the station of a
 520-bit NoC link that crosses the tile in one cycle.
 
-![pmc_slice after placement: queue macros to the west, write data and reorder-buffer macros toward the bond array at the east edge](runs/pmc_slice_place.png)
+![pmc_slice after its clock tree and global route (run slice 6): queue macros to the west, write data and reorder-buffer macros toward the bond array at the east edge](runs/pmc_slice_route.png)
 
 The specification is in `doc/` (reStructuredText): `plan.rst` (the
 specification, floorplan and clocking), `interface.rst` (ports, registers,
