@@ -143,11 +143,11 @@ hand with the flow's scripts, not a ``make`` build.
      - 36,972
    * - tile 6 (trial)
      - pmc_tile
-     - global route, stopped
+     - global route
      - -161.0
      -
      - -74.3
-     - not measured
+     - 0
      -
      - 9,976
      - 61,342
