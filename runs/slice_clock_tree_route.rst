@@ -89,4 +89,45 @@ about 13 minutes a round on 8 threads, when the session's runs ended. It had
 not converged, and no GDS, views or sign-off run of the slice exist yet.
 ``pmc_slice_route.png`` shows the database after global route.
 
+RTL trials on the late paths
+----------------------------
+
+Two RTL variants were built through the tree and probed at global route
+(SS, probe on the tree database, 40 rounds at the 15% reserve). Neither is
+in the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells
+     - WNS after tree and repair (ps)
+     - WNS at global route (ps)
+     - TNS at global route (ps)
+   * - as built (run slice 6)
+     - 33,002
+     - -22.3
+     - -209.6
+     - -27,519
+   * - refresh controller computes both outcomes of the issue, one-hot bank
+       and load-port copies, early write-data read address
+     - 34,065
+     - +0.1
+     - -295.7
+     - -144,220
+   * - as above, and each window entry matches the winner's bank through
+       registered pairs
+     - 35,820
+     - +6.1
+     - -631.7
+     - -506,459
+
+Both variants matched the original cycle for cycle over every slice bench
+test, but the misses moved to the scoreboard registers fed by the scheduler's
+ready flags, and the second variant congested the global route. The
+choose-and-update loop from the ready flags through the scoreboard back to
+the ready flags, in one cycle, is the slice's timing limit. Closing it needs
+a change to the scheduler's structure, which the plan's review has to see
+first.
+
 Not checked here: hold at FF after routing, which the sign-off run measures.
