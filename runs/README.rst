@@ -133,12 +133,12 @@ hand with the flow's scripts, not a ``make`` build.
      - 50,365
    * - slice 6
      - pmc_slice
-     - detailed routing, 5 of 64 rounds
+     - detailed routing, 7 of 64 rounds
      - -280.8
      - -35,915
      - 6.2
      - 0
-     - 8,497
+     - 7,191
      - 5,282
      - 36,972
    * - tile 6 (trial)

@@ -84,9 +84,11 @@ repair on global-route parasitics ran 15 minutes without a result, so the
 stage no longer repairs setup and the misses go to the routed database.
 
 Detailed routing started with fill and decap in place and had 31,626 markers
-after its first round, 17,137 after the second and 8,497 after the fifth,
-about 13 minutes a round on 8 threads, when the session's runs ended. It had
-not converged, and no GDS, views or sign-off run of the slice exist yet.
+after its first round, 17,137 after the second, 8,497 after the fifth and
+7,191 after the seventh, 11 to 23 minutes a round on 8 threads. It fell by
+only about 650 markers a round at the end and was stopped. The likely cause
+is the density of 57% with fill on four routing layers, which the larger
+outline at 52% should relieve. It had not converged, and no GDS, views or sign-off run of the slice exist yet.
 ``pmc_slice_route.png`` shows the database after global route.
 
 RTL trials on the late paths

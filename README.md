@@ -21,7 +21,7 @@ slice link, bond array), `top.rst`, `datapath.rst`, `scheduler.rst`,
 The design is not signed off. Both levels are synthesized at full size. The
 flow now runs through the clock tree, hold repair, global and detailed
 routing, fill and GDS, but no level has been routed to the end yet: the
-slice's detailed routing had 8,497 markers after 5 of its 64 rounds (run
+slice's detailed routing had 7,191 markers after 7 of its 64 rounds (run
 slice 6) when the runs stopped, and the tile has been through a trial clock
 tree only (run tile 6). No complete `signoff run` has been made at either
 level. The table gives the specification's targets against the latest
