@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
-THREADS := 6
+THREADS := 8
 export FLOW_HOME THREADS
 
 OPENROAD := openroad -no_init -no_splash -exit
@@ -65,7 +65,7 @@ SLICE_LEFS := $(REGFILE_LEFS) views/pmc_bond_array.lef
 SLICE_LIBS_SS := $(REGFILE_LIBS) views/pmc_bond_array_ss.lib
 SLICE_LIBS_TT := $(REGFILE_LIBS) views/pmc_bond_array_tt.lib
 SLICE_LIBS_FF := $(REGFILE_LIBS) views/pmc_bond_array_ff.lib
-SLICE_ENV = LEVEL=pmc_slice TOP=pmc_slice OUT=$(SLICE) VT_LIST="LVT RVT" \
+SLICE_ENV = LEVEL=pmc_slice TOP=pmc_slice OUT=$(SLICE) VT_LIST="LVT RVT SLVT" \
 	MACRO_LEFS="$(SLICE_LEFS)" MACRO_LIBS_SS="$(SLICE_LIBS_SS)" \
 	MACRO_LIBS_TT="$(SLICE_LIBS_TT)" MACRO_LIBS_FF="$(SLICE_LIBS_FF)" \
 	PLACE_SDC=constraints/pmc_slice_func.sdc REPORT_SDC=constraints/pmc_slice_func.sdc \
@@ -147,7 +147,7 @@ $(SLICE)/pmc_slice_ff.lib: $(SLICE)/views.stamp
 
 # pmc_tile, with each slice as a hardened block
 TILE_RTL = $(call design_files,$(TILE_DESIGN))
-TILE_ENV = LEVEL=pmc_tile TOP=pmc_tile OUT=$(TILE) VT_LIST="LVT RVT" \
+TILE_ENV = LEVEL=pmc_tile TOP=pmc_tile OUT=$(TILE) VT_LIST="LVT RVT SLVT" \
 	MACRO_LEFS="$(SLICE)/pmc_slice.lef" MACRO_LIBS_SS="$(SLICE)/pmc_slice_ss.lib" \
 	MACRO_LIBS_TT="$(SLICE)/pmc_slice_tt.lib" MACRO_LIBS_FF="$(SLICE)/pmc_slice_ff.lib" \
 	PLACE_SDC=constraints/pmc_tile_func.sdc REPORT_SDC=constraints/pmc_tile_func.sdc
@@ -251,8 +251,8 @@ scan_shift reset_x:
 
 # continuous integration
 ci:
-	signoff run -j 6 signoff/pmc_slice.toml --only lock,design,bench,mutants --out build/signoff/ci/pmc_slice
-	signoff run -j 6 signoff/pmc_tile.toml --only lock,design,bench,mutants --out build/signoff/ci/pmc_tile
+	signoff run -j 6 signoff/pmc_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci/pmc_slice
+	signoff run -j 6 signoff/pmc_tile.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci/pmc_tile
 	$(MAKE) $(SLICE)/reports/3_place.txt
 	signoff run -j 6 signoff/pmc_slice.toml --early $(SLICE)/3_place.odb
 	$(MAKE) $(TILE)/1_synth.v

@@ -236,6 +236,32 @@ array gives 9,700 um2 of slice core. With s = 50 um and c = 12 um, 4b + 36 =
 tile of about 272 x 408 um. The outline is fixed at RTL freeze from the
 measured slice area.
 
+The RTL is frozen at commit aa89422, and later RTL changes need a reason from
+a report, a review or a failing test. The frozen outline comes from the slice
+as built on the earlier outline (run slice 6): after placement, the tree and
+repair it held 5,282.3 um2 of standard cells, 84.0 um2 of taps and 1,834.3
+um2 of macros, 7,200.6 um2 in all, so its core must be 13,847 um2 at 52%.
+With a core margin of 1.08 um, the rule b = 0.375 s + 0.75 a - 0.375 c and
+(a - 2.16)(b - 2.16) = 13,847 um2 give a = 129.2 um. The width is rounded up
+to the 0.432 um step and the height up to whole row pairs (2.16 um), so that
+copies stay on the site and track grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - core (um)
+     - die area (um2)
+   * - ``pmc_slice``
+     - 129.6 x 112.32
+     - 127.44 x 110.16, 14,039 um2 (51.3% of the measured area)
+     - 14,557
+   * - ``pmc_tile``
+     - 321.2 x 485.28 (1.511 times as tall as wide)
+     - slices, strip and 12 um channels
+     - 155,872
+
 * A west strip of about 50 um holds the top logic in port order. The crossbar
   arbiter and register of each slice sit at that slice's row. About 1,300
   wires cross the middle row boundary (four 162-bit request buses, four merged

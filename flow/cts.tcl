@@ -10,7 +10,7 @@ set_wire_rc -clock -layer M5
 read_sdc $::env(PLACE_SDC)
 source flow/scan_timing.tcl
 
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQN* DFFHQx4* DFFL* DFFASR* SDFL* DHL* DLL* *_ASAP7_75t_R}]
+restrict_cells lvt
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -162,6 +162,7 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew
+restrict_cells slvt
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 200
 detailed_placement
 optimize_mirroring

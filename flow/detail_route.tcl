@@ -12,7 +12,7 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # Fill and decap go in ahead of the router, which then keeps its wires clear of them.
 # Each Vt has its own implant, so every flavour used gets its own fill.
 set fill {}
-foreach vt {L R} {
+foreach vt {L R SL} {
   foreach size {10 6 4 2 1} {
     lappend fill DECAPx${size}_ASAP7_75t_$vt
   }

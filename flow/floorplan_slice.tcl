@@ -37,17 +37,18 @@ foreach inst [$block getInsts] {
   }
 }
 set scan_area [expr {$flop_count * ([area_um2 [$db findMaster SDFHx1_ASAP7_75t_L]] - [area_um2 [$db findMaster DFFHQNx1_ASAP7_75t_L]])}]
-set tap_area [area_um2 [$db findMaster TAPCELL_ASAP7_75t_R]]
 
 # outline by the tile rule
 # The tile is strip + 2 a + channel wide and 4 b + 3 channels tall, at 1.5 times its width,
-# so b follows from a, and a is found where the core holds the area at the target utilization.
+# so b follows from a, and a is found where the core holds the measured slice at the
+# target utilization. The measured area is that of cells, taps and macros after
+# placement and repair on the outline before the freeze (run slice 6).
 set strip 50.0
 set channel 12.0
 set utilization 0.52
+set measured_area 7200.6
 set margin 1.08
 set row 0.27
-set tap_distance 25.0
 
 proc slice_height {width} {
   expr {0.375 * $::strip + 0.75 * $width - 0.375 * $::channel}
@@ -56,9 +57,7 @@ proc slice_height {width} {
 proc core_shortfall {width} {
   set core_width [expr {$width - 2 * $::margin}]
   set core_height [expr {[slice_height $width] - 2 * $::margin}]
-  set taps [expr {$core_height / $::row * (ceil($core_width / $::tap_distance) + 2)}]
-  set needed [expr {($::cell_area + $::scan_area + $::macro_area + $taps * $::tap_area) / $::utilization}]
-  expr {$core_width * $core_height - $needed}
+  expr {$core_width * $core_height - $::measured_area / $::utilization}
 }
 
 set low 20.0
@@ -75,7 +74,7 @@ while {$high - $low > 0.001} {
 # The width is a multiple of 0.432 um (sites and M5 tracks) and the height of 2.16 um
 # (rows and M4 tracks), so that copies at any multiple of these keep their pins on track.
 set width [expr {0.432 * ceil($high / 0.432)}]
-set height [expr {2.16 * round([slice_height $high] / 2.16)}]
+set height [expr {2.16 * ceil([slice_height $high] / 2.16 - 1e-6)}]
 puts $report "synthesized cells [format %.1f $cell_area] um2, scan swap [format %.1f $scan_area] um2 ($flop_count flops), macros [format %.1f $macro_area] um2"
 initialize_floorplan \
   -die_area [list 0 0 $width $height] \

@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_sdc $::env(PLACE_SDC)
 source flow/scan_timing.tcl
 set_propagated_clock [all_clocks]
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQN* DFFHQx4* DFFL* DFFASR* SDFL* DHL* DLL* *_ASAP7_75t_R}]
+restrict_cells lvt
 
 if {$level eq "pmc_slice"} {
   set top_layer M5
@@ -29,21 +29,20 @@ global_route \
   -verbose
 
 # repair on global-route parasitics
+# The routed wires are longer than placement estimated, and weak drivers on them
+# missed by up to 280 ps, so slew and load are repaired with a margin first.
 estimate_parasitics -global_routing
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/5_congestion_repair_design.rpt
-
-# Setup is not repaired here: one pass on global-route parasitics took over
-# fifteen minutes without a result, so the misses that remain after the tree
-# are left to the routed database.
-estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+restrict_cells slvt
+repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_pin_swap -repair_tns 50 -max_passes 40
+restrict_cells lvt
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 6
+write_db $out/5_grt_repair.odb
+
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/5_congestion_repair_timing.rpt
+global_route -end_incremental -congestion_report_file $out/reports/5_congestion_repair.rpt
 
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose

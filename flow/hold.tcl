@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 read_sdc $::env(PLACE_SDC)
 source flow/scan_timing.tcl
 set_propagated_clock [all_clocks]
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQN* DFFHQx4* DFFL* DFFASR* SDFL* DHL* DLL* *_ASAP7_75t_R}]
+restrict_cells lvt
 estimate_parasitics -placement
 
 # Hold is repaired with the slow and the fast corner loaded. The kit's hold

@@ -4,9 +4,7 @@ source flow/scan.tcl
 read_db $out/2_pdn.odb
 source $platform/setRC.tcl
 
-# the platform's bans, every flop without a scan twin, and RVT, which is read
-# only for the ports' driving cell, so that LVT stays the default
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQN* DFFHQx4* DFFL* DFFASR* SDFL* DHL* DLL* *_ASAP7_75t_R}]
+restrict_cells lvt
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -19,14 +17,19 @@ if {[regexp -line {^\[WARNING STA-[0-9]+\].*not found} $sdc_log unmatched]} {
 
 source flow/scan_timing.tcl
 
+# The slice's target density is its frozen utilization, so that cells spread over
+# the whole core: at 0.60 they packed the middle and global route overflowed there,
+# with the core's edges and the macro sides left nearly empty.
 if {$level eq "pmc_slice"} {
   set top_layer M5
+  set density 0.52
 } else {
   set top_layer M7
+  set density 0.60
 }
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 
-global_placement -timing_driven -routability_driven -density 0.60
+global_placement -timing_driven -routability_driven -density $density
 write_db $out/3_global.odb
 
 # scan chains by placement
@@ -43,6 +46,7 @@ if {$level eq "pmc_slice"} {
 
 estimate_parasitics -placement
 repair_design
+restrict_cells slvt
 repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring

@@ -37,3 +37,15 @@ foreach lib_corner $corners {
     read_corner_liberty $lib_corner $lib
   }
 }
+
+# cells the flow may use
+# The platform's bans, every flop without a scan twin, and RVT, which is read only
+# for the ports' driving cell, so that LVT stays the default. SLVT is open only to
+# setup repair, which takes it for the critical paths, within the 25% share.
+proc restrict_cells {slvt} {
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  if {$slvt ne "slvt"} {
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  }
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQN* DFFHQx4* DFFL* DFFASR* SDFL* DHL* DLL* *_ASAP7_75t_R}]
+}

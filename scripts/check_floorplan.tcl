@@ -66,9 +66,21 @@ check settings/utilization {
     "the flow sizes the outline for $flow_utilization% (plan: $target_utilization%)"
 }
 
-# Placement adds repair buffers to what the outline was sized for, so the placed figure may stand up to
-# 8 points over the target. More than 2 under means that the outline is larger than the plan's.
-set utilization_below 2
+# The outline is frozen from the slice measured after its tree and repair, so the core
+# must hold that area at the target and exceed it by no more than one row and one width
+# step of rounding. The placed figure, before the tree and hold buffers, is then below
+# the target and may stand up to 8 points over it.
+check outline {
+  set measured [flow_setting measured_area]
+  set width [expr {double([$core dx]) / $dbu}]
+  set height [expr {double([$core dy]) / $dbu}]
+  set needed [expr {100.0 * $measured / $target_utilization}]
+  set rounding [expr {2.16 * $width + 0.432 * $height}]
+  set area [expr {$width * $height}]
+  verdict outline [expr {$area >= $needed && $area <= $needed + $rounding}] \
+    [format "core %.0f um2 for %.1f um2 measured at %g%% (%.0f to %.0f um2)" $area $measured $target_utilization $needed [expr {$needed + $rounding}]]
+}
+
 set utilization_above 8
 check utilization {
   set used 0.0
@@ -78,10 +90,9 @@ check utilization {
   }
   set area [expr {double([$core dx]) * [$core dy]}]
   set percent [expr {100.0 * $used / $area}]
-  set low [expr {$target_utilization - $utilization_below}]
   set high [expr {$target_utilization + $utilization_above}]
-  verdict utilization [expr {$percent >= $low && $percent <= $high}] \
-    [format "%.1f%% of %.0f um2 (target %g%%, allowed %g to %g%%)" $percent [expr {$area / $dbu / $dbu}] $target_utilization $low $high]
+  verdict utilization [expr {$percent <= $high}] \
+    [format "%.1f%% of %.0f um2 (target %g%%, at most %g%%)" $percent [expr {$area / $dbu / $dbu}] $target_utilization $high]
 }
 
 # signal pins of a master, by the edge that they lie on

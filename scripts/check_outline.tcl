@@ -22,10 +22,12 @@ proc um {value} {
   expr {double($value) / $::dbu}
 }
 
-# slice utilization
-# Cells, taps and macros over the core, with fill and decap left out. The outline was
-# sized for 52% before placement, so a placed slice below that has more core than the
-# target gives it. Repair and hold buffers raise the figure, which is not bounded here.
+# slice outline and utilization
+# The outline was frozen from the slice measured before the freeze, 7,200.6 um2 of
+# cells, taps and macros at 52%. Its core must hold that area at no more than 52%, and
+# may exceed it by at most one row and one width step of rounding. The final
+# utilization is reported and not bounded, since repair and hold buffers raise it.
+set measured_area 7200.6
 set utilization_target 52.0
 if {[catch {
   set block [open_block $slice_database]
@@ -39,11 +41,17 @@ if {[catch {
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   }
   set core [$block getCoreArea]
+  set core_width [um [$core dx]]
+  set core_height [um [$core dy]]
+  set core_area [expr {$core_width * $core_height}]
+  set needed [expr {100.0 * $measured_area / $utilization_target}]
+  set rounding [expr {2.16 * $core_width + 0.432 * $core_height}]
   set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-  set text [format "slice utilization %.1f%% of %.0f um2 (target %g%%)" $utilization [expr {[um [$core dx]] * [um [$core dy]]}] $utilization_target]
+  set text [format "slice core %.1f um2 for %.1f um2 at %g%% (%.1f um2 with rounding), final utilization %.1f%%" \
+    $core_area $measured_area $utilization_target [expr {$needed + $rounding}] $utilization]
   puts $text
-  lappend figures [format "utilization %.1f%%" $utilization]
-  if {$utilization < $utilization_target} {
+  lappend figures [format "slice core %.1f um2" $core_area] [format "utilization %.1f%%" $utilization]
+  if {$core_area < $needed || $core_area > $needed + $rounding} {
     lappend failures $text
   }
 } message]} {

@@ -67,7 +67,7 @@ fakeregfile macros. `make model` needs Rumur (Debian package `rumur`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of design and bench at both levels, the slice flow through global placement, early sign-off and the floorplan check |
+| `make ci` | the test command: sign-off of design, bench, mutants and coverage at both levels, the slice flow through global placement, early sign-off and the floorplan check |
 | `make model` | the Murphi protocol models |
 | `make synth LEVEL=pmc_slice` | synthesis of one level (`pmc_slice` or `pmc_tile`) |
 | `make place LEVEL=pmc_slice` | through placement and repair |
