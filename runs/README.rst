@@ -12,11 +12,12 @@ the level is routed. Area is the standard cell area in um2, without macros and
 taps, and cells count the standard cells without taps.
 
 From the clock tree on, slack is taken with propagated clocks and ``scan_en``
-free: run slice 6 from ``reports/5_grt.txt`` (global-route parasitics), with
-the overflow of global route and the markers left after the last finished
-round of detailed routing, and run tile 6 from ``reports/4_hold.txt``
-(placement parasitics, SS and FF loaded). Run tile 6 is a trial started by
-hand with the flow's scripts, not a ``make`` build.
+free: runs slice 6, 8 and 9 from ``reports/5_grt.txt`` (global-route
+parasitics), with the overflow of global route and the markers left after the
+last finished round of detailed routing, and runs slice 7 and tile 6 from
+``reports/4_hold.txt`` (placement parasitics, SS and FF loaded). Run tile 6
+is a trial started by hand with the flow's scripts, not a ``make`` build.
+Runs slice 7 to 9 are on the frozen outline.
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +153,37 @@ hand with the flow's scripts, not a ``make`` build.
      - 9,976
      - 61,342
 
+   * - slice 7
+     - pmc_slice
+     - global route, stopped after 60 rounds
+     - 6.4
+     -
+     - 6.0
+     - not converged
+     -
+     -
+     -
+   * - slice 8
+     - pmc_slice
+     - global route
+     - -277.9
+     - -181,810
+     - -7.5
+     - 0
+     -
+     -
+     -
+   * - slice 9
+     - pmc_slice
+     - detailed routing, 12 of 64 rounds
+     - -203.8
+     - -13,378
+     - -30.6
+     - 0
+     - 401
+     - 5,343
+     - 37,426
+
 Records
 -------
 
@@ -187,3 +219,7 @@ Records
    * - Trial clock tree of pmc_tile
      - tile 6
      - the tile's tree and hold as the next tile build's first item
+   * - The slice on its frozen outline
+     - slice 7 to 9
+     - placement at the frozen utilization, SLVT for setup repair, fill in
+       every flavour, repair on global-route parasitics

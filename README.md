@@ -8,7 +8,7 @@ under the top level `pmc_tile`, which holds the request and response
 crossbars, the register port, the refresh stagger timer and the station of a
 520-bit NoC link that crosses the tile in one cycle.
 
-![pmc_slice after its clock tree and global route (run slice 6): queue macros to the west, write data and reorder-buffer macros toward the bond array at the east edge](runs/pmc_slice_route.png)
+![pmc_slice on its frozen outline after the clock tree and global route (run slice 9): queue macros to the west, write data and reorder-buffer macros toward the bond array at the east edge](runs/pmc_slice_route.png)
 
 The specification is in `doc/` (reStructuredText): `plan.rst` (the
 specification, floorplan and clocking), `interface.rst` (ports, registers,
@@ -18,20 +18,23 @@ slice link, bond array), `top.rst`, `datapath.rst`, `scheduler.rst`,
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size. The
-flow now runs through the clock tree, hold repair, global and detailed
-routing, fill and GDS, but no level has been routed to the end yet: the
-slice's detailed routing had 7,191 markers after 7 of its 64 rounds (run
-slice 6) when the runs stopped, and the tile has been through a trial clock
-tree only (run tile 6). No complete `signoff run` has been made at either
-level. The table gives the specification's targets against the latest
+The design is not signed off. The RTL is frozen at commit aa89422, and the
+outline is frozen from the measured slice (Specification, section
+Floorplan): the slice is 129.6 x 112.32 um (14,557 um2) and the tile 321.2 x
+485.28 um (155,872 um2). The flow runs through the clock tree, hold repair,
+global and detailed routing, fill and GDS, but no level has been routed to
+the end yet. On the frozen outline the slice's detailed routing had 401
+markers after 12 of its 64 rounds (run slice 9) when the runs stopped, and
+the tile has been placed with early slice views and been through a trial
+clock tree only (run tile 6). No complete `signoff run` has been made at
+either level. The table gives the specification's targets against the latest
 measured figures. Bench figures come from `make ci` on commit 9744b5e
 (`signoff run --only lock,design,bench,mutants`, runs named `test=NAME`), and
 the bench's coverage and mutant scores from `signoff run --only coverage` and
-`--only mutants` on the bench of commit 099359b. Slack comes from the runs
-named in `runs/README.rst`, at SS, and rests on the register files'
-typical-only views, so it is an estimate. Open items stand in
-`signoff/pending`.
+`--only mutants` on the bench of commit 099359b, which the RTL freeze left
+unchanged. Slack comes from the runs named in `runs/README.rst`, at SS, and
+rests on the register files' typical-only views, so it is an estimate. Open
+items stand in `signoff/pending`.
 
 | target | bound | measured | source |
 |---|---|---|---|
@@ -42,18 +45,16 @@ typical-only views, so it is an estimate. Open items stand in
 | response latency, cycles | at most 6 | 3 | tile bench `test=latency`, 9744b5e |
 | pass-through latency, cycles | exactly 1 | 1 | tile bench `test=latency`, 9744b5e |
 | refresh of every bank once per `T_REFI`, down to the supported minimum | met | met at `T_REFI` = 512 with a tick shorter than a refresh | tile bench `test=registers`, 9744b5e |
-| WNS at SS, `pmc_slice` | 0 or better at sign-off | -0.281 ns on global-route parasitics, -0.022 ns after the tree on placement parasitics | run slice 6, a83bc5b |
+| WNS at SS, `pmc_slice` | 0 or better at sign-off | -0.204 ns on global-route parasitics, +0.008 ns after the tree and hold repair on placement parasitics | run slice 9, 822506c |
 | WNS at SS, `pmc_tile` | 0 or better at sign-off | -0.161 ns after a trial tree, placement parasitics | run tile 6 (trial) |
 | line and branch coverage | at least 90% | slice 100% and 100%, tile 100% and 100% | 099359b |
 | mutants caught, general and control | 26 of 30 and 14 of 20 | slice 28 and 19; tile 28 and 16, and 26 and 20 with `--seed 2` | `make ci` on 9744b5e; `--seed 2` on 099359b |
-| SLVT share of cells | at most 25% | 0% at both levels | runs slice 6 and tile 6 |
+| SLVT share of cells | at most 25% | slice 3.1% after global route; tile 0% | runs slice 9 and tile 6 |
 
 `WINDOW_DEPTH` is 6 (Specification, section Sizing parameter). After
-placement, the tree and repair the slice holds 36,972 standard cells, 57.4%
-of its 123.1 x 105.8 um core area with taps and macros (run slice 6), so the
-outline still has to grow to the 52% of the requirements at RTL freeze, which
-has not been declared. The top synthesizes to about 46,000 cells with the
-slices as black boxes.
+global route and its repair the slice holds 37,426 standard cells, 51.7% of
+its core area with taps and macros (run slice 9). The top synthesizes to
+about 46,000 cells with the slices as black boxes.
 
 ## Tools
 
