@@ -185,10 +185,10 @@ $(TILE)/3_report.stamp: $(TILE)/3_place.odb FORCE
 $(TILE)/reports/3_place.txt: $(TILE)/3_report.stamp
 	$(call run,$(TILE_ENV) CORNER=SS STAGE=3_place $(OPENROAD) flow/report.tcl,$(TILE)/logs/3_place_report.log)
 
-$(TILE)/4_cts.stamp: $(TILE)/3_place.odb $(SLICE)/pmc_slice_ff.lib FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/setup.tcl flow/scan_timing.tcl flow/cts.tcl $(CONSTRAINTS),$(TILE_ENV))
+$(TILE)/4_cts.stamp: $(TILE)/3_place.odb $(SLICE)/pmc_slice_tt.lib $(SLICE)/pmc_slice_ff.lib FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/setup.tcl flow/scan_timing.tcl flow/cts_tile.tcl $(CONSTRAINTS),$(TILE_ENV))
 $(TILE)/4_cts.odb: $(TILE)/4_cts.stamp
-	$(call run,$(TILE_ENV) CORNER=SS $(OPENROAD) flow/cts.tcl,$(TILE)/logs/4_cts.log)
+	$(call run,$(TILE_ENV) CORNER=SS $(OPENROAD) flow/cts_tile.tcl,$(TILE)/logs/4_cts.log)
 
 $(TILE)/4_hold.stamp: $(TILE)/4_cts.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/scan_timing.tcl flow/hold.tcl $(CONSTRAINTS),$(TILE_ENV))

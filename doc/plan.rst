@@ -93,9 +93,13 @@ that much earlier than a register input, and an enable that is decided late in
 the cycle (the scoreboard's open-row load) uses a load enable instead of a
 gate.
 
-In the tile, each slice's clock pin is a sink of the top's tree. The tree takes
-the slice's insertion delay from its Liberty view and balances the slice's
-registers against the top's own.
+In the tile, the slices' clock pins are fed by a trunk of their own, a
+binary tree of BUFx12f buffers in the strip and the middle channel, so that
+every slice sees the same wire and buffer count. The top's registers have the
+tree builder's tree, with delay cells ahead of the early clock gates and
+leaves. The two trees meet at the clock port's buffer, and the early one is
+padded at its root until the slices' registers, taken at the pin latency plus
+the middle of the slice's Liberty insertion range, arrive with the top's mean.
 
 The flow leaves ``scan_en`` free, so that the chain paths are timed and get
 hold repair with the functional ones. The enable's own paths are false in the

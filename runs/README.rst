@@ -15,8 +15,9 @@ From the clock tree on, slack is taken with propagated clocks and ``scan_en``
 free: runs slice 6, 8 and 9 from ``reports/5_grt.txt`` (global-route
 parasitics), with the overflow of global route and the markers left after the
 last finished round of detailed routing, and runs slice 7 and tile 6 from
-``reports/4_hold.txt`` (placement parasitics, SS and FF loaded). Run tile 6
-is a trial started by hand with the flow's scripts, not a ``make`` build.
+``reports/4_hold.txt`` (placement parasitics, SS and FF loaded). Runs tile 6
+and 7 are trials started by hand with the flow's scripts, not ``make``
+builds, and run tile 7 is taken from its hold stage's log.
 Runs slice 7 to 9 are on the frozen outline.
 
 .. list-table::
@@ -184,6 +185,17 @@ Runs slice 7 to 9 are on the frozen outline.
      - 5,343
      - 37,426
 
+   * - tile 7 (trial)
+     - pmc_tile
+     - hold repair
+     - -25.9
+     -
+     - -28.7
+     -
+     -
+     -
+     -
+
 Records
 -------
 
@@ -217,8 +229,10 @@ Records
      - ``scan_en`` false in the flow, a load enable on the open-row registers,
        x4 clock gates, hold with the kit's hold buffers, a 15% routing reserve
    * - Trial clock tree of pmc_tile
-     - tile 6
-     - the tile's tree and hold as the next tile build's first item
+     - tile 6 and 7
+     - a trunk of its own for the slices, trimmed top branches and a padded
+       root as the tile's tree stage, with delay cells that track the tree
+       across corners still to come
    * - The slice on its frozen outline
      - slice 7 to 9
      - placement at the frozen utilization, SLVT for setup repair, fill in

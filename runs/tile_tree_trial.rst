@@ -51,3 +51,58 @@ The long buses leave M6 and M7 mostly free.
 its hold buffers fill the west strip and the middle channel.
 
 Not run: detailed routing, GDS and sign-off of the tile.
+
+Second trial: a trunk of its own for the slices
+-----------------------------------------------
+
+Run tile 7 repeats the trial's tree on the same placement with the tile's own
+tree stage. The slices' clock pins are taken off the tree, the tree builder
+builds the top's tree alone, clock nets over 80 ps of slew are split, every
+clock gate and free leaf that is early against the latency of 98% of the
+registers gets BUFx2 delay cells in front of it, and the slices get a binary
+trunk of seven BUFx12f buffers placed in the strip and the middle channel.
+The early side is then padded at its root so that the slices' pin latency
+plus the middle of their Liberty insertion range meets the top's mean.
+
+With the slices off, the stock tree spread the top's registers over 290 to
+407 ps at SS, and its gate balancing put the clock gates anywhere from 67 to
+263 ps. ``-balance_levels`` and smaller clusters did not change that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - latency (ps), placement parasitics
+     - SS
+     - FF
+   * - slice clock pins
+     - 232.3 to 233.2
+     - 156.2 to 157.1
+   * - slice registers, pin plus insertion
+     - 438.5 to 558.4
+     - 285.7 to 360.5
+   * - top registers on ``clk`` (12,161)
+     - 480.8 to 530.1, mean 493.8
+     - 281.9 to 339.3, mean 296.1
+   * - worst clock pin slew
+     - 128.9
+     - 106.7
+   * - setup and hold WNS after setup repair
+     - -37.7 and -83.7
+     - 151.6 and -64.2
+
+Hold repair then found 11,403 endpoints, inserted 8,462 buffers and stopped
+at -28.7 ps (``u_reg_file.read_data[17]_reg/SI``, RSZ-0064), against 8,244
+buffers and -74.3 ps in run tile 6. The spread of the top's registers fell
+from several hundred picoseconds to 49 ps, but the buffer count did not,
+because the BUFx2 delay cells give about 22 ps each at SS and only 9 to 11 ps
+at FF. Trimmed branches therefore come out early at FF, where the spread
+grows to 57 ps, and scan hops between branches miss hold.
+
+Still open for the tile's tree: delay cells that track the tree across
+corners (BUFx12f in place of BUFx2), a repeater on long single-load clock
+nets, whose slew reached 128.9 ps at SS and 110.1 ps at TT against 100 and
+60 ps, and no split of two-load nets such as the root, which put three
+buffers ahead of the whole register tree. The trial's TT slice view was a
+copy of the SS view, so only its TT slew figure counts. The trunk has not yet
+been built on the frozen slice outline.
+

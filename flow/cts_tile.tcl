@@ -1,0 +1,574 @@
+source flow/setup.tcl
+
+set block_master pmc_slice
+set delay_cell BUFx2_ASAP7_75t_L
+set tree_cell BUFx12f_ASAP7_75t_L
+
+# tree nets above this slew at SS are split
+set slew_limit 80.0
+
+proc clock_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc arrival {iterm} {
+  return [get_property [clock_pin $iterm] arrival_max_rise]
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [arrival $iterm]}]
+  }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc is_tree_buffer {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc output_net {inst} {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL"} {
+    return NULL
+  }
+  return [$output getNet]
+}
+
+proc input_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc registers_below {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_tree_buffer $inst]} {
+        if {[output_net $inst] ne "NULL"} {
+          lappend pending [output_net $inst]
+        }
+      } else {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# Branches of the top's tree, each as the pin that a delay goes in front of
+# and the register clock pins below it: every clock gate, and every net of the
+# tree that reaches registers without a gate. Registers that share a net with
+# further tree buffers have no pin of their own yet (empty pin).
+proc tree_branches {root} {
+  set branches {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers {}
+    set shared 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[is_gate $inst]} {
+        set below [registers_below [output_net $inst]]
+        if {[llength $below] > 0} {
+          lappend branches [list $iterm $below]
+        }
+        set shared 1
+      } elseif {[is_tree_buffer $inst]} {
+        if {[output_net $inst] ne "NULL"} {
+          lappend pending [output_net $inst]
+        }
+        set shared 1
+      } else {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$shared || $driver eq "NULL"} {
+      lappend branches [list "" $registers]
+    } else {
+      lappend branches [list [input_pin [$driver getInst]] $registers]
+    }
+  }
+  return $branches
+}
+
+proc branch_means {branches} {
+  set means {}
+  foreach branch $branches {
+    lappend means [mean_arrival [lindex $branch 1]]
+  }
+  return $means
+}
+
+proc xy_microns {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# count delay cells in front of one pin, at the pin
+proc delay_pin {iterm count name} {
+  for {set index 0} {$index < $count} {incr index} {
+    clock_buffer $::delay_cell [list [clock_pin $iterm]] [xy_microns $iterm] $name
+  }
+}
+
+# a buffer in front of some loads of a clock net, returned as its input pin
+proc clock_buffer {cell loads location name} {
+  set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -location $location -buffer_name $name -net_name $name]
+  set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+  [output_net $inst] setSigType CLOCK
+  return [input_pin $inst]
+}
+
+# Splits a clock net whose loads are spread too far for one driver into two
+# halves along its longer side, each behind a buffer at the centre of its loads.
+proc split_clock_net {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [concat [list $iterm] [xy_microns $iterm]]
+    }
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]} {
+    set loads [lsort -real -index 1 $loads]
+  } else {
+    set loads [lsort -real -index 2 $loads]
+  }
+  set half [expr {[llength $loads] / 2}]
+  foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    clock_buffer $::tree_cell [lmap load $group {clock_pin [lindex $load 0]}] [list $x $y] clk_split
+  }
+}
+
+# slice insertion delay (min and max) from the Liberty view of a corner
+proc insertion_delay {corner} {
+  foreach file $::env(MACRO_LIBS_$corner) {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp "cell *\\(\"?$::block_master\"?\\)" $text]} {
+      continue
+    }
+    set start [string first {pin("clk")} $text]
+    set pin_text [string range $text $start [expr {$start + 2000}]]
+    if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $pin_text match minimum]} {
+      error "no min_clock_tree_path on $::block_master/clk in $file"
+    }
+    if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $pin_text match maximum]} {
+      error "no max_clock_tree_path on $::block_master/clk in $file"
+    }
+    return [list $minimum $maximum]
+  }
+  error "no Liberty view of $::block_master at $corner"
+}
+
+proc slice_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::block_master} {
+      lappend pins [$inst findITerm clk]
+    }
+  }
+  return $pins
+}
+
+proc top_registers {} {
+  set registers {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne $::block_master} {
+      lappend registers $pin
+    }
+  }
+  return $registers
+}
+
+proc mean_pin_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# latency figures of one corner
+proc tree_report {corner file} {
+  lassign [insertion_delay $corner] insertion_min insertion_max
+  set slice_arrivals {}
+  foreach iterm [slice_clock_pins] {
+    lappend slice_arrivals [arrival $iterm]
+  }
+  set slice_arrivals [lsort -real $slice_arrivals]
+  set slice_first [lindex $slice_arrivals 0]
+  set slice_last [lindex $slice_arrivals end]
+  set slice_mean [expr {[tcl::mathop::+ {*}$slice_arrivals] / [llength $slice_arrivals]}]
+  set insertion_mid [expr {($insertion_min + $insertion_max) / 2.0}]
+
+  set top_arrivals {}
+  foreach pin [top_registers] {
+    lappend top_arrivals [get_property $pin arrival_max_rise]
+  }
+  set top_arrivals [lsort -real $top_arrivals]
+  set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+  set top_first [lindex $top_arrivals 0]
+  set top_last [lindex $top_arrivals end]
+
+  set slew 0.0
+  set slew_pin ""
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set value [get_property [clock_pin $iterm] slew_max]
+      if {$value > $slew} {
+        set slew $value
+        set slew_pin [get_full_name [clock_pin $iterm]]
+      }
+    }
+  }
+
+  set report [open $file a]
+  puts $report "corner $corner, placement parasitics, propagated clocks, latency of the rising edge in ps"
+  puts $report [format "  slice clock pins          %7.1f to %7.1f, mean %7.1f" $slice_first $slice_last $slice_mean]
+  puts $report [format "  slice insertion (Liberty) %7.1f to %7.1f, middle %7.1f" $insertion_min $insertion_max $insertion_mid]
+  puts $report [format "  slice registers           %7.1f to %7.1f, middle %7.1f" [expr {$slice_first + $insertion_min}] [expr {$slice_last + $insertion_max}] [expr {$slice_mean + $insertion_mid}]]
+  puts $report [format "  top registers on clk      %7.1f to %7.1f, mean %7.1f, %d registers" $top_first $top_last $top_mean [llength $top_arrivals]]
+  puts $report [format "  top spread                %7.1f" [expr {$top_last - $top_first}]]
+  puts $report [format "  slice middle minus top mean %7.1f" [expr {$slice_mean + $insertion_mid - $top_mean}]]
+  puts $report [format "  worst top to slice skew   %7.1f (latest top register to earliest slice register)" [expr {$top_last - $slice_first - $insertion_min}]]
+  puts $report [format "  worst slice to top skew   %7.1f (latest slice register to earliest top register)" [expr {$slice_last + $insertion_max - $top_first}]]
+  puts $report [format "  worst clock pin slew      %7.1f at %s" $slew $slew_pin]
+  puts $report [format "  setup wns %.1f ps, hold wns %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  close $report
+}
+
+# The typical and fast corners are reported from the finished database, each in
+# a session of its own, since a session with two corners mixes their latencies.
+if {$corner ne "SS"} {
+  read_db $out/4_cts.odb
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set ::clock_tree_built 1
+  read_sdc $::env(PLACE_SDC)
+  source flow/scan_timing.tcl
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  tree_report $corner $out/reports/4_tree.txt
+  exit
+}
+
+read_db $out/3_place.odb
+source $platform/setRC.tcl
+
+# Clock wires are routed on the upper layers, which have a third of the
+# platform's clock resistance.
+set_wire_rc -clock -layer M5
+
+read_sdc $::env(PLACE_SDC)
+source flow/scan_timing.tcl
+
+restrict_cells lvt
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock gates drive their registers directly, and the x1 gate that synthesis
+# maps breaks the clock slew limit on a branch of twenty: every gate becomes x4.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
+# clock port buffers
+proc port_buffer {port_net name} {
+  set block [ord::get_db_block]
+  set bterm [lindex [$port_net getBTerms] 0]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::tree_cell] $name]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $port_net
+  return $buffer
+}
+foreach clock_port {clk reg_clk} {
+  set port_net [[$block findBTerm $clock_port] getNet]
+  set tree_net [odb::dbNet_create $block ${clock_port}_tree]
+  $tree_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  set buffer [port_buffer $port_net ${clock_port}_port_buffer]
+  [$buffer findITerm Y] connect $tree_net
+}
+
+# slices off the tree
+# The tree builder would balance the top's registers against the slices'
+# Liberty insertion delay, which spreads them over hundreds of picoseconds.
+# The slices get a trunk of their own once the top's tree is built.
+set slice_pins [slice_clock_pins]
+foreach iterm $slice_pins {
+  $iterm disconnect
+}
+global_connect
+detailed_placement
+
+clock_tree_synthesis \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -root_buf $tree_cell \
+  -buf_list [list $tree_cell]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# long tree nets
+# The tree builder gives one buffer up to 14 leaf buffers strung along the
+# pass-through station, 140 um of channel, which reads 257 ps of slew at SS.
+# Such nets are split before the branches are trimmed, so that the trim sees
+# their delay.
+for {set round 0} {$round < 3} {incr round} {
+  set long_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set worst [expr {max($worst, [get_property [clock_pin $iterm] slew_max])}]
+        incr loads
+      }
+    }
+    if {$worst > $slew_limit && $loads > 1} {
+      lappend long_nets $net
+    }
+  }
+  puts "clock nets over [format %.0f $slew_limit] ps of slew: [llength $long_nets]"
+  if {[llength $long_nets] == 0} {
+    break
+  }
+  foreach net $long_nets {
+    split_clock_net $net
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# top branches to one latency
+# The tree builder's own balancing of gated against free branches leaves the
+# top's registers spread over about 120 ps at SS. Every branch that is early
+# against the target gets delay cells in front of it, in two passes, the
+# second on measured cell delays. The target leaves out the latest 2% of the
+# registers, whose branches would otherwise set every other one.
+set branches [tree_branches [$block findNet clk_tree]]
+set means [branch_means $branches]
+set weighted {}
+foreach branch $branches mean $means {
+  lappend weighted [list $mean [llength [lindex $branch 1]]]
+}
+set register_count [tcl::mathop::+ {*}[lmap item $weighted {lindex $item 1}]]
+set counted 0
+foreach item [lsort -index 0 -real $weighted] {
+  incr counted [lindex $item 1]
+  set target [lindex $item 0]
+  if {$counted >= 0.98 * $register_count} {
+    break
+  }
+}
+puts "top branches [llength $branches], target latency [format %.1f $target] ps"
+
+set stage_delay 22.0
+set trim_cells 0
+foreach pass {1 2} {
+  set added {}
+  set updated {}
+  foreach branch $branches mean $means {
+    lassign $branch pin registers
+    set rounding [expr {$pass == 1 ? 0.2 : 0.5}]
+    set stages [expr {int(floor(($target - $mean) / $stage_delay + $rounding))}]
+    if {$stages > 0 && $pin eq ""} {
+      set loads [lmap iterm $registers {clock_pin $iterm}]
+      set pin [clock_buffer $tree_cell $loads [xy_microns [lindex $registers 0]] clk_branch]
+      incr trim_cells
+    }
+    if {$stages > 0} {
+      delay_pin $pin $stages clk_trim
+      incr trim_cells $stages
+    }
+    lappend added [expr {max($stages, 0)}]
+    lappend updated [list $pin $registers]
+  }
+  set branches $updated
+  detailed_placement
+  estimate_parasitics -placement
+  set before $means
+  set means [branch_means $branches]
+  set moved 0.0
+  set stages_total 0
+  foreach old $before new $means count $added {
+    if {$count > 0} {
+      set moved [expr {$moved + $new - $old}]
+      incr stages_total $count
+    }
+  }
+  if {$stages_total > 0} {
+    set stage_delay [expr {$moved / $stages_total}]
+  }
+  puts "trim pass $pass: $trim_cells cells, [format %.1f $stage_delay] ps a delay cell"
+}
+
+# slice trunk
+# A buffer at the clock port feeds a binary tree that first splits between
+# the slice columns, then halves each column in the strip or the middle
+# channel. Each buffer stands at the centre of its sinks, so every slice sees
+# the same wire and buffer count. Sinks are tapped half a channel west of the
+# slices' clock pins.
+set columns [dict create]
+foreach iterm $slice_pins {
+  lassign [xy_microns $iterm] x y
+  dict lappend columns [format %.0f $x] $iterm
+}
+set column_keys [lsort -real [dict keys $columns]]
+set channel 10.0
+if {[llength $column_keys] > 1} {
+  set west_edge 0
+  foreach iterm [dict get $columns [lindex $column_keys 0]] {
+    set west_edge [expr {max($west_edge, [[[$iterm getInst] getBBox] xMax])}]
+  }
+  set east_edge [[[[lindex [dict get $columns [lindex $column_keys 1]] 0] getInst] getBBox] xMin]
+  set channel [expr {double($east_edge - $west_edge) / $dbu}]
+}
+set sinks {}
+foreach iterm $slice_pins {
+  lassign [xy_microns $iterm] x y
+  lappend sinks [list $iterm [expr {$x - $channel / 2.0}] $y]
+}
+
+set trunk_index 0
+proc build_trunk {net sinks} {
+  if {[llength $sinks] == 1} {
+    [lindex $sinks 0 0] connect $net
+    return
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+  set name clk_slice_trunk_$::trunk_index
+  incr ::trunk_index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::tree_cell] $name]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+
+  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > 1.0} {
+    set sorted [lsort -real -index 1 $sinks]
+  } else {
+    set sorted [lsort -real -index 2 $sinks]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  build_trunk $output [lrange $sorted 0 [expr {$half - 1}]]
+  build_trunk $output [lrange $sorted $half end]
+}
+
+set port_net [[$block findBTerm clk] getNet]
+set slice_buffer [port_buffer $port_net clk_slice_port_buffer]
+set slice_root [odb::dbNet_create $block clk_slice_root]
+$slice_root setSigType CLOCK
+[$slice_buffer findITerm Y] connect $slice_root
+build_trunk $slice_root $sinks
+detailed_placement
+estimate_parasitics -placement
+
+# root delay
+# The slices' registers are taken at their pin latency plus the middle of the
+# Liberty view's insertion range. Delay cells go in front of the port buffer
+# of whichever side is early, so that both trees keep their own balance.
+lassign [insertion_delay $corner] insertion_min insertion_max
+set insertion_mid [expr {($insertion_min + $insertion_max) / 2.0}]
+set top_registers [top_registers]
+set top_buffer [$block findInst clk_port_buffer]
+for {set round 0} {$round < 40} {incr round} {
+  set gap [expr {[mean_arrival $slice_pins] + $insertion_mid - [mean_pin_arrival $top_registers]}]
+  puts "slice minus top [format %.1f $gap] ps"
+  if {abs($gap) < $stage_delay / 2.0} {
+    break
+  }
+  if {$gap > 0} {
+    delay_pin [$top_buffer findITerm A] 1 clk_top_delay
+  } else {
+    delay_pin [$slice_buffer findITerm A] 1 clk_slice_delay
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
+write_db $out/4_tree.odb
+
+# timing against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(PLACE_SDC)
+source flow/scan_timing.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
+restrict_cells slvt
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 200
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $out/4_cts.odb
+
+estimate_parasitics -placement
+set report [open $out/reports/4_tree.txt w]
+puts $report "top branches [llength $branches], [expr {$trim_cells}] delay cells in front of early branches"
+puts $report "slice trunk [expr {$trunk_index + 1}] buffers"
+close $report
+tree_report $corner $out/reports/4_tree.txt
+foreach report_corner {TT FF} {
+  exec env CORNER=$report_corner openroad -no_init -no_splash -exit flow/cts_tile.tcl >@ stdout 2>@ stderr
+}
