@@ -16,8 +16,8 @@ free: runs slice 6, 8 and 9 from ``reports/5_grt.txt`` (global-route
 parasitics), with the overflow of global route and the markers left after the
 last finished round of detailed routing, and runs slice 7 and tile 6 from
 ``reports/4_hold.txt`` (placement parasitics, SS and FF loaded). Runs tile 6
-and 7 are trials started by hand with the flow's scripts, not ``make``
-builds, and run tile 7 is taken from its hold stage's log.
+to 8 are trials started by hand with the flow's scripts, not ``make``
+builds, and runs tile 7 and 8 are taken from their hold stage's report.
 Runs slice 7 to 9 are on the frozen outline.
 
 .. list-table::
@@ -176,12 +176,12 @@ Runs slice 7 to 9 are on the frozen outline.
      -
    * - slice 9
      - pmc_slice
-     - detailed routing, 12 of 64 rounds
+     - detailed routing, 14 of 64 rounds
      - -203.8
      - -13,378
      - -30.6
      - 0
-     - 401
+     - 347
      - 5,343
      - 37,426
 
@@ -191,6 +191,17 @@ Runs slice 7 to 9 are on the frozen outline.
      - -25.9
      -
      - -28.7
+     -
+     -
+     -
+     -
+
+   * - tile 8 (trial)
+     - pmc_tile
+     - hold repair
+     - -87.0
+     -
+     - -13.6
      -
      -
      -
@@ -229,7 +240,7 @@ Records
      - ``scan_en`` false in the flow, a load enable on the open-row registers,
        x4 clock gates, hold with the kit's hold buffers, a 15% routing reserve
    * - Trial clock tree of pmc_tile
-     - tile 6 and 7
+     - tile 6 to 8
      - a trunk of its own for the slices, trimmed top branches and a padded
        root as the tile's tree stage, with delay cells that track the tree
        across corners still to come

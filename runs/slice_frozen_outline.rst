@@ -82,7 +82,7 @@ Detailed routing
 
 With the cells spread, detailed routing fell from 23,418 markers after the
 first round to 690 after the seventh, against 7,191 after the seventh round of
-run slice 6 on the old outline, and to 401 after the twelfth. The late rounds
+run slice 6 on the old outline, and to 347 after the fourteenth. The late rounds
 took 6 to 12 minutes each on eight threads and removed fewer markers each
 time.
 

@@ -103,6 +103,15 @@ corners (BUFx12f in place of BUFx2), a repeater on long single-load clock
 nets, whose slew reached 128.9 ps at SS and 110.1 ps at TT against 100 and
 60 ps, and no split of two-load nets such as the root, which put three
 buffers ahead of the whole register tree. The trial's TT slice view was a
-copy of the SS view, so only its TT slew figure counts. The trunk has not yet
-been built on the frozen slice outline.
+copy of the SS view, so only its TT slew figure counts. 
+Run tile 8 placed the tile on the frozen outline, with a slice LEF written
+from the slice's frozen floorplan and the trial's slice timing views, and ran
+the same tree and hold stages. Placement closed to +1.4 ps with ideal clocks.
+The trunk took eight buffers and the top 472 delay cells, the top's registers
+spread 45.1 ps at SS and 50.9 ps at FF, and the slices' middle came 8.9 ps
+after the top's mean at SS and 32.4 ps at FF. Setup repair left -88.1 ps.
+Hold repair inserted 8,090 buffers and stopped at -13.6 ps
+(``u_port_in3.valid[0]_reg/SI``), with setup at -87.0 ps. Clock pin slew
+reached 140.9 ps at SS, again at the output of a crossbar clock gate that
+drives one distant buffer.
 

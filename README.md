@@ -23,10 +23,10 @@ outline is frozen from the measured slice (Specification, section
 Floorplan): the slice is 129.6 x 112.32 um (14,557 um2) and the tile 321.2 x
 485.28 um (155,872 um2). The flow runs through the clock tree, hold repair,
 global and detailed routing, fill and GDS, but no level has been routed to
-the end yet. On the frozen outline the slice's detailed routing had 401
-markers after 12 of its 64 rounds (run slice 9) when the runs stopped, and
-the tile has been placed with early slice views and been through a trial
-clock tree only (run tile 6). No complete `signoff run` has been made at
+the end yet. On the frozen outline the slice's detailed routing had 347
+markers after 14 of its 64 rounds (run slice 9) when the runs stopped, and
+the tile has been placed with early slice views and been through trial
+clock trees only (runs tile 6 to 8). No complete `signoff run` has been made at
 either level. The table gives the specification's targets against the latest
 measured figures. Bench figures come from `make ci` on commit 9744b5e
 (`signoff run --only lock,design,bench,mutants`, runs named `test=NAME`), and
@@ -46,10 +46,10 @@ items stand in `signoff/pending`.
 | pass-through latency, cycles | exactly 1 | 1 | tile bench `test=latency`, 9744b5e |
 | refresh of every bank once per `T_REFI`, down to the supported minimum | met | met at `T_REFI` = 512 with a tick shorter than a refresh | tile bench `test=registers`, 9744b5e |
 | WNS at SS, `pmc_slice` | 0 or better at sign-off | -0.204 ns on global-route parasitics, +0.008 ns after the tree and hold repair on placement parasitics | run slice 9, 822506c |
-| WNS at SS, `pmc_tile` | 0 or better at sign-off | -0.161 ns after a trial tree, placement parasitics | run tile 6 (trial) |
+| WNS at SS, `pmc_tile` | 0 or better at sign-off | -0.087 ns after the trial tree and hold repair on the frozen outline, placement parasitics | run tile 8 (trial), 7352572 |
 | line and branch coverage | at least 90% | slice 100% and 100%, tile 100% and 100% | 099359b |
 | mutants caught, general and control | 26 of 30 and 14 of 20 | slice 28 and 19; tile 28 and 16, and 26 and 20 with `--seed 2` | `make ci` on 9744b5e; `--seed 2` on 099359b |
-| SLVT share of cells | at most 25% | slice 3.1% after global route; tile 0% | runs slice 9 and tile 6 |
+| SLVT share of cells | at most 25% | slice 3.1% after global route; tile not counted since SLVT was opened | run slice 9 |
 
 `WINDOW_DEPTH` is 6 (Specification, section Sizing parameter). After
 global route and its repair the slice holds 37,426 standard cells, 51.7% of
