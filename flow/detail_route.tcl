@@ -22,8 +22,11 @@ filler_placement $fill
 check_placement
 global_connect
 
+# The marker report is written after every round, so that a stalled run can be
+# read while it goes on.
 detailed_route \
   -output_drc $out/reports/5_route_drc.rpt \
+  -drc_report_iter_step 1 \
   -droute_end_iter 64 \
   -verbose 1
 

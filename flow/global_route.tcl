@@ -44,6 +44,19 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/5_congestion_repair.rpt
 
+# The first round's buffers get wires of their own only in the incremental route,
+# which took the worst path from -39 to -204 ps, so the repair runs again on them.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+repair_design -slew_margin 20 -cap_margin 20
+restrict_cells slvt
+repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_pin_swap -repair_tns 50 -max_passes 40
+restrict_cells lvt
+repair_timing -hold -hold_margin 6
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/5_congestion_repair2.rpt
+
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
 check_antennas -report_file $out/reports/5_grt_antennas.txt

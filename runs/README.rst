@@ -12,13 +12,13 @@ the level is routed. Area is the standard cell area in um2, without macros and
 taps, and cells count the standard cells without taps.
 
 From the clock tree on, slack is taken with propagated clocks and ``scan_en``
-free: runs slice 6, 8 and 9 from ``reports/5_grt.txt`` (global-route
+free: runs slice 6, 8, 9 and 10 from ``reports/5_grt.txt`` (global-route
 parasitics), with the overflow of global route and the markers left after the
 last finished round of detailed routing, and runs slice 7 and tile 6 from
 ``reports/4_hold.txt`` (placement parasitics, SS and FF loaded). Runs tile 6
 to 8 are trials started by hand with the flow's scripts, not ``make``
 builds, and runs tile 7 and 8 are taken from their hold stage's report.
-Runs slice 7 to 9 are on the frozen outline.
+Runs slice 7 to 10 are on the frozen outline.
 
 .. list-table::
    :header-rows: 1
@@ -184,6 +184,16 @@ Runs slice 7 to 9 are on the frozen outline.
      - 347
      - 5,343
      - 37,426
+   * - slice 10
+     - pmc_slice
+     - global route
+     - +1.9
+     - 0
+     - -3.0
+     - 0
+     -
+     - 5,357
+     - 37,539
 
    * - tile 7 (trial)
      - pmc_tile
@@ -248,3 +258,7 @@ Records
      - slice 7 to 9
      - placement at the frozen utilization, SLVT for setup repair, fill in
        every flavour, repair on global-route parasitics
+   * - Second repair round at global route
+     - slice 10
+     - repair again after the incremental route, and the 15% routing reserve
+       kept on every layer
