@@ -16,7 +16,7 @@ free: runs slice 6, 8, 9 and 10 from ``reports/5_grt.txt`` (global-route
 parasitics), with the overflow of global route and the markers left after the
 last finished round of detailed routing, and runs slice 7 and tile 6 from
 ``reports/4_hold.txt`` (placement parasitics, SS and FF loaded). Runs tile 6
-to 8 are trials started by hand with the flow's scripts, not ``make``
+to 9 are trials started by hand with the flow's scripts, not ``make``
 builds, and runs tile 7 and 8 are taken from their hold stage's report.
 Runs slice 7 to 10 are on the frozen outline.
 
@@ -216,6 +216,16 @@ Runs slice 7 to 10 are on the frozen outline.
      -
      -
      -
+   * - tile 9 (trial)
+     - pmc_tile
+     - global route of run tile 8, no repair
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -
 
 Records
 -------
@@ -262,3 +272,7 @@ Records
      - slice 10
      - repair again after the incremental route, and the 15% routing reserve
        kept on every layer
+   * - Integration notes, section Bus plan
+     - tile 9
+     - track use of the buses at each row boundary on the frozen outline, and
+       the east links found in the channels rather than on M6
