@@ -1,11 +1,18 @@
 source flow/setup.tcl
 
 set block_master pmc_slice
-set delay_cell BUFx2_ASAP7_75t_L
 set tree_cell BUFx12f_ASAP7_75t_L
 
-# tree nets above this slew at SS are split
-set slew_limit 80.0
+# The delay cells are tree buffers too, so that a trimmed branch scales from FF
+# to SS as the tree does. BUFx2 delay cells were 1.7 to 1.8 times slower at SS
+# than at FF, and left trimmed branches early at FF.
+set delay_cell $tree_cell
+
+# slew limits at SS for repeaters and splits
+# Register and slice clock pins are held to 62 ps, because their sign-off limit
+# is 60 ps at TT and a long clock net keeps nine tenths of its SS slew there.
+set tree_slew_limit 80.0
+set sink_slew_limit 62.0
 
 proc clock_pin {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -148,9 +155,8 @@ proc clock_buffer {cell loads location name} {
   return [input_pin $inst]
 }
 
-# Splits a clock net whose loads are spread too far for one driver into two
-# halves along its longer side, each behind a buffer at the centre of its loads.
-proc split_clock_net {net} {
+# loads of a net in two halves along its longer side, each as {iterm x y}
+proc load_halves {net} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -165,11 +171,131 @@ proc split_clock_net {net} {
     set loads [lsort -real -index 2 $loads]
   }
   set half [expr {[llength $loads] / 2}]
-  foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
-    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
-    clock_buffer $::tree_cell [lmap load $group {clock_pin [lindex $load 0]}] [list $x $y] clk_split
+  return [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+}
+
+proc centre {group} {
+  set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+  return [list $x $y]
+}
+
+# each half of a gate's net behind a buffer at the centre of its loads
+proc split_clock_net {net} {
+  foreach group [load_halves $net] {
+    clock_buffer $::tree_cell [lmap load $group {clock_pin [lindex $load 0]}] [centre $group] clk_split
   }
+}
+
+# Splits a buffer's net between the buffer and a copy of it on the same input
+# net, each moved to the centre of its half. Registers keep their depth, which
+# a split would change for part of a gated branch only.
+set clone_index 0
+proc clone_clock_net {net} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set driver [[$net getFirstOutput] getInst]
+  lassign [load_halves $net] kept moved
+
+  set name clk_clone_$::clone_index
+  incr ::clone_index
+  set clone [odb::dbInst_create $block [$driver getMaster] $name]
+  set clone_net [odb::dbNet_create $block $name]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[input_pin $driver] getNet]
+  [$clone findITerm Y] connect $clone_net
+  foreach load $moved {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+
+  foreach inst [list $driver $clone] group [list $kept $moved] {
+    lassign [centre $group] x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc distance {from to} {
+  lassign [xy_microns $from] x0 y0
+  lassign [xy_microns $to] x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+# Clock nets over their slew limit, driven by a cell and named by pattern. A
+# net of one or two loads gets a repeater halfway to each far load over the
+# limit, so that the root and the trunk keep their depth and symmetry. A wider
+# net is cloned, or split below a gate.
+proc repair_long_clock_nets {pattern name} {
+  set block [ord::get_db_block]
+  set changes 0
+  for {set round 0} {$round < 4} {incr round} {
+    set repeats {}
+    set splits {}
+    set clones {}
+    foreach net [$block getNets] {
+      set driver [$net getFirstOutput]
+      if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match $pattern [$net getName]]} {
+        continue
+      }
+      set loads {}
+      set over {}
+      set farthest 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        lappend loads $iterm
+        set farthest [expr {max($farthest, [distance $driver $iterm])}]
+        set inst [$iterm getInst]
+        set limit $::tree_slew_limit
+        if {![is_gate $inst] && ![is_tree_buffer $inst]} {
+          set limit $::sink_slew_limit
+        }
+        if {[get_property [clock_pin $iterm] slew_max] > $limit} {
+          lappend over $iterm
+        }
+      }
+      if {[llength $over] == 0} {
+        continue
+      }
+      puts [format "  %s, %d loads, %.1f ps at %s" [$net getName] [llength $loads] [get_property [clock_pin [lindex $over 0]] slew_max] [[[lindex $over 0] getInst] getName]]
+      if {[llength $loads] > 2 && [is_tree_buffer [$driver getInst]]} {
+        lappend clones $net
+        continue
+      }
+      if {[llength $loads] > 2} {
+        lappend splits $net
+        continue
+      }
+      foreach iterm $over {
+        if {[distance $driver $iterm] >= $farthest / 2.0} {
+          lappend repeats [list $driver $iterm]
+        }
+      }
+    }
+    puts "long clock nets ($pattern): [llength $repeats] repeaters, [llength $clones] clones, [llength $splits] splits"
+    if {[llength $repeats] + [llength $clones] + [llength $splits] == 0} {
+      break
+    }
+    foreach pair $repeats {
+      lassign $pair driver iterm
+      lassign [xy_microns $driver] x0 y0
+      lassign [xy_microns $iterm] x1 y1
+      clock_buffer $::tree_cell [list [clock_pin $iterm]] [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] ${name}_repeater
+    }
+    foreach net $clones {
+      clone_clock_net $net
+    }
+    foreach net $splits {
+      split_clock_net $net
+    }
+    incr changes [expr {[llength $repeats] + [llength $clones] + 2 * [llength $splits]}]
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  return $changes
 }
 
 # slice insertion delay (min and max) from the Liberty view of a corner
@@ -259,6 +385,16 @@ proc tree_report {corner file} {
     }
   }
 
+  set sink_slew 0.0
+  set sink_pin ""
+  foreach pin [concat [top_registers] [lmap iterm [slice_clock_pins] {clock_pin $iterm}]] {
+    set value [get_property $pin slew_max]
+    if {$value > $sink_slew} {
+      set sink_slew $value
+      set sink_pin [get_full_name $pin]
+    }
+  }
+
   set report [open $file a]
   puts $report "corner $corner, placement parasitics, propagated clocks, latency of the rising edge in ps"
   puts $report [format "  slice clock pins          %7.1f to %7.1f, mean %7.1f" $slice_first $slice_last $slice_mean]
@@ -270,6 +406,7 @@ proc tree_report {corner file} {
   puts $report [format "  worst top to slice skew   %7.1f (latest top register to earliest slice register)" [expr {$top_last - $slice_first - $insertion_min}]]
   puts $report [format "  worst slice to top skew   %7.1f (latest slice register to earliest top register)" [expr {$slice_last + $insertion_max - $top_first}]]
   puts $report [format "  worst clock pin slew      %7.1f at %s" $slew $slew_pin]
+  puts $report [format "  worst register clock slew %7.1f at %s" $sink_slew $sink_pin]
   puts $report [format "  setup wns %.1f ps, hold wns %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   close $report
 }
@@ -355,38 +492,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # long tree nets
-# The tree builder gives one buffer up to 14 leaf buffers strung along the
-# pass-through station, 140 um of channel, which reads 257 ps of slew at SS.
-# Such nets are split before the branches are trimmed, so that the trim sees
-# their delay.
-for {set round 0} {$round < 3} {incr round} {
-  set long_nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
-      continue
-    }
-    set worst 0.0
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set worst [expr {max($worst, [get_property [clock_pin $iterm] slew_max])}]
-        incr loads
-      }
-    }
-    if {$worst > $slew_limit && $loads > 1} {
-      lappend long_nets $net
-    }
-  }
-  puts "clock nets over [format %.0f $slew_limit] ps of slew: [llength $long_nets]"
-  if {[llength $long_nets] == 0} {
-    break
-  }
-  foreach net $long_nets {
-    split_clock_net $net
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}
+# The tree builder strings up to 14 leaf buffers along the pass-through station
+# on one net, leaves a crossbar gate 144 um from the only buffer it drives, and
+# puts the register tree's root 150 um from the port buffer. These nets are
+# repaired before the branches are trimmed, so that the trim sees their delay.
+set long_net_cells [repair_long_clock_nets * clk]
 
 # top branches to one latency
 # The tree builder's own balancing of gated against free branches leaves the
@@ -411,45 +521,120 @@ foreach item [lsort -index 0 -real $weighted] {
 }
 puts "top branches [llength $branches], target latency [format %.1f $target] ps"
 
-set stage_delay 22.0
+# first pass on an estimated cell delay
+# The pass aims at nine tenths of each branch's lead, because the second pass
+# can only add delay and whole cells from it overshot by 10 to 15 ps. A branch
+# without a pin of its own gets a buffer for its registers, which counts as
+# one of its stages.
+set stage_delay 16.0
 set trim_cells 0
-foreach pass {1 2} {
-  set added {}
-  set updated {}
-  foreach branch $branches mean $means {
-    lassign $branch pin registers
-    set rounding [expr {$pass == 1 ? 0.2 : 0.5}]
-    set stages [expr {int(floor(($target - $mean) / $stage_delay + $rounding))}]
-    if {$stages > 0 && $pin eq ""} {
-      set loads [lmap iterm $registers {clock_pin $iterm}]
-      set pin [clock_buffer $tree_cell $loads [xy_microns [lindex $registers 0]] clk_branch]
-      incr trim_cells
-    }
-    if {$stages > 0} {
-      delay_pin $pin $stages clk_trim
-      incr trim_cells $stages
-    }
-    lappend added [expr {max($stages, 0)}]
-    lappend updated [list $pin $registers]
+set added {}
+set updated {}
+foreach branch $branches mean $means {
+  lassign $branch pin registers
+  set stages [expr {int(floor(0.9 * ($target - $mean) / $stage_delay))}]
+  if {$stages > 0 && $pin eq ""} {
+    set loads [lmap iterm $registers {clock_pin $iterm}]
+    set pin [clock_buffer $tree_cell $loads [xy_microns [lindex $registers 0]] clk_branch]
+    incr trim_cells
+    delay_pin $pin [expr {$stages - 1}] clk_trim
+    incr trim_cells [expr {$stages - 1}]
+  } elseif {$stages > 0} {
+    delay_pin $pin $stages clk_trim
+    incr trim_cells $stages
   }
-  set branches $updated
-  detailed_placement
-  estimate_parasitics -placement
-  set before $means
-  set means [branch_means $branches]
-  set moved 0.0
-  set stages_total 0
-  foreach old $before new $means count $added {
-    if {$count > 0} {
-      set moved [expr {$moved + $new - $old}]
-      incr stages_total $count
-    }
-  }
-  if {$stages_total > 0} {
-    set stage_delay [expr {$moved / $stages_total}]
-  }
-  puts "trim pass $pass: $trim_cells cells, [format %.1f $stage_delay] ps a delay cell"
+  lappend added [expr {max($stages, 0)}]
+  lappend updated [list $pin $registers]
 }
+set branches $updated
+detailed_placement
+estimate_parasitics -placement
+set before $means
+set means [branch_means $branches]
+set moved 0.0
+set stages_total 0
+foreach old $before new $means count $added {
+  if {$count > 0} {
+    set moved [expr {$moved + $new - $old}]
+    incr stages_total $count
+  }
+}
+if {$stages_total > 0} {
+  set stage_delay [expr {$moved / $stages_total}]
+}
+puts "trim pass 1: $trim_cells cells, [format %.1f $stage_delay] ps a delay cell"
+
+proc trims_in_front {pin} {
+  set trims {}
+  set net [$pin getNet]
+  while {[$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    if {![string match clk_trim* [$inst getName]]} {
+      break
+    }
+    lappend trims $inst
+    set net [[input_pin $inst] getNet]
+  }
+  return $trims
+}
+
+# second pass in finer steps
+# A trim cell changed to BUFx24 adds about 7 ps at SS and scales to FF as the
+# BUFx12f does, so each branch takes the count of added cells and of changed
+# cells that comes nearest its target. Whole cells alone left the branches
+# spread over the 18 ps of one cell.
+set fine_cell BUFx24_ASAP7_75t_L
+set fine_step 7.0
+set fine_cells 0
+set fine_changes {}
+set updated {}
+foreach branch $branches mean $means {
+  lassign $branch pin registers
+  set need [expr {$target - $mean}]
+  set best_error [expr {abs($need)}]
+  set best {0 0}
+  if {$pin ne ""} {
+    set existing [llength [trims_in_front $pin]]
+    for {set stages 0} {$stages <= int($need / $stage_delay) + 1} {incr stages} {
+      for {set changes 0} {$changes <= $existing + $stages} {incr changes} {
+        set error [expr {abs($need - $stages * $stage_delay - $changes * $fine_step)}]
+        if {$error < $best_error - 0.5} {
+          set best_error $error
+          set best [list $stages $changes]
+        }
+      }
+    }
+  } elseif {$need > $stage_delay / 2.0} {
+    set loads [lmap iterm $registers {clock_pin $iterm}]
+    set pin [clock_buffer $tree_cell $loads [xy_microns [lindex $registers 0]] clk_branch]
+    incr trim_cells
+  }
+  lassign $best stages changes
+  if {$stages > 0} {
+    delay_pin $pin $stages clk_trim
+    incr trim_cells $stages
+  }
+  if {$changes > 0} {
+    lappend fine_changes [list $pin $changes]
+  }
+  lappend updated [list $pin $registers]
+}
+set branches $updated
+
+# Cells are changed only after every insertion, because an insertion stops
+# on parasitics that a changed cell has left out of date (EST-0104).
+foreach item $fine_changes {
+  lassign $item pin changes
+  foreach inst [lrange [trims_in_front $pin] 0 [expr {$changes - 1}]] {
+    replace_cell [get_cells [$inst getName]] $fine_cell
+    incr fine_cells
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set means [branch_means $branches]
+puts "trim pass 2: $trim_cells cells, $fine_cells of them BUFx24"
+puts "top branch means [format %.1f [tcl::mathfunc::min {*}$means]] to [format %.1f [tcl::mathfunc::max {*}$means]] ps"
 
 # slice trunk
 # A buffer at the clock port feeds a binary tree that first splits between
@@ -519,6 +704,7 @@ $slice_root setSigType CLOCK
 build_trunk $slice_root $sinks
 detailed_placement
 estimate_parasitics -placement
+incr long_net_cells [repair_long_clock_nets clk_slice* clk_slice]
 
 # root delay
 # The slices' registers are taken at their pin latency plus the middle of the
@@ -565,8 +751,9 @@ write_db $out/4_cts.odb
 
 estimate_parasitics -placement
 set report [open $out/reports/4_tree.txt w]
-puts $report "top branches [llength $branches], [expr {$trim_cells}] delay cells in front of early branches"
+puts $report "top branches [llength $branches], $trim_cells delay cells in front of early branches, $fine_cells of them BUFx24"
 puts $report "slice trunk [expr {$trunk_index + 1}] buffers"
+puts $report "long clock nets $long_net_cells repeaters and split buffers"
 close $report
 tree_report $corner $out/reports/4_tree.txt
 foreach report_corner {TT FF} {

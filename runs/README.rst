@@ -16,8 +16,8 @@ free: runs slice 6, 8, 9 and 10 from ``reports/5_grt.txt`` (global-route
 parasitics), with the overflow of global route and the markers left after the
 last finished round of detailed routing, and runs slice 7 and tile 6 from
 ``reports/4_hold.txt`` (placement parasitics, SS and FF loaded). Runs tile 6
-to 9 are trials started by hand with the flow's scripts, not ``make``
-builds, and runs tile 7 and 8 are taken from their hold stage's report.
+to 12 are trials started by hand with the flow's scripts, not ``make``
+builds, and runs tile 7, 8 and 10 to 12 are taken from their hold stage's report.
 Runs slice 7 to 10 are on the frozen outline.
 
 .. list-table::
@@ -226,6 +226,36 @@ Runs slice 7 to 10 are on the frozen outline.
      -
      -
      -
+   * - tile 10 (trial)
+     - pmc_tile
+     - hold repair
+     - -90.4
+     -
+     - -13.9
+     -
+     -
+     -
+     -
+   * - tile 11 (trial)
+     - pmc_tile
+     - hold repair
+     - -103.8
+     -
+     - -3.6
+     -
+     -
+     -
+     -
+   * - tile 12 (trial)
+     - pmc_tile
+     - hold repair
+     - -103.8
+     -
+     - -2.2
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -276,3 +306,7 @@ Records
      - tile 9
      - track use of the buses at each row boundary on the frozen outline, and
        the east links found in the channels rather than on M6
+   * - Clock slew and delay cells of the tile's tree
+     - tile 10 to 12
+     - repeaters halfway on one- and two-load clock nets, buffer copies in
+       place of splits, BUFx12f and BUFx24 delay cells in two passes
