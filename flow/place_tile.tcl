@@ -171,6 +171,49 @@ puts "link registers moved to their rows: $moved"
 # Chains 0 to 7 run through the four chains of their slice, as the RTL wires
 # them, and then through a band of the top's clk flops. Chain 8 takes the
 # southmost band, and chain 9 every reg_clk flop.
+
+# A scan hop between the branches of two clock gates parts high in the tree and
+# misses hold at FF even with little skew. Within its band, each gate's flops
+# are therefore kept together, in snake order, at the place of their median
+# flop along the snake. Flops on the ungated clock keep their own places.
+proc order_by_clock_net {chain} {
+  set groups [dict create]
+  set place 0
+  foreach flop $chain {
+    set net [[$flop findITerm CLK] getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      dict lappend groups "free $place" $place
+    } else {
+      dict lappend groups [$net getName] $place
+    }
+    incr place
+  }
+  set keyed {}
+  dict for {name places} $groups {
+    set median [lindex $places [expr {[llength $places] / 2}]]
+    foreach place $places {
+      lappend keyed [list $median $place]
+    }
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend order [lindex $chain [lindex $item 1]]
+  }
+  return $order
+}
+
+proc chain_length {chain} {
+  set length 0
+  lassign [inst_center [lindex $chain 0]] last_x last_y
+  foreach flop $chain {
+    lassign [inst_center $flop] x y
+    incr length [expr {abs($x - $last_x) + abs($y - $last_y)}]
+    set last_x $x
+    set last_y $y
+  }
+  expr {double($length) / [[ord::get_db_tech] getDbUnitsPerMicron]}
+}
+
 set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set bands [snake_chains [scan_flops clk] 9 2.7]
 for {set chain 0} {$chain < 9} {incr chain} {
@@ -180,10 +223,10 @@ for {set chain 0} {$chain < 9} {incr chain} {
   } else {
     set in_net [[$block findBTerm scan_in\[$chain\]] getNet]
   }
-  set ordered [keep_end_off_synchronizer [lindex $bands $chain]]
+  set ordered [keep_end_off_synchronizer [order_by_clock_net [lindex $bands $chain]]]
   stitch_chain $ordered $in_net $port $buffer
-  puts "scan chain $chain: [llength $ordered] top flops"
+  puts [format "scan chain %d: %d top flops, %.0f um" $chain [llength $ordered] [chain_length $ordered]]
 }
-set ordered [keep_end_off_synchronizer [lindex [snake_chains [scan_flops reg_clk] 1 2.7] 0]]
+set ordered [keep_end_off_synchronizer [order_by_clock_net [lindex [snake_chains [scan_flops reg_clk] 1 2.7] 0]]]
 stitch_chain $ordered [[$block findBTerm scan_in\[9\]] getNet] scan_out\[9\] $buffer
-puts "scan chain 9: [llength $ordered] flops"
+puts [format "scan chain 9: %d flops, %.0f um" [llength $ordered] [chain_length $ordered]]

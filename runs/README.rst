@@ -16,8 +16,8 @@ free: runs slice 6, 8, 9 and 10 from ``reports/5_grt.txt`` (global-route
 parasitics), with the overflow of global route and the markers left after the
 last finished round of detailed routing, and runs slice 7 and tile 6 from
 ``reports/4_hold.txt`` (placement parasitics, SS and FF loaded). Runs tile 6
-to 12 are trials started by hand with the flow's scripts, not ``make``
-builds, and runs tile 7, 8 and 10 to 12 are taken from their hold stage's report.
+to 13 are trials started by hand with the flow's scripts, not ``make``
+builds, and runs tile 7, 8 and 10 to 13 are taken from their hold stage's report.
 Runs slice 7 to 10 are on the frozen outline.
 
 .. list-table::
@@ -256,6 +256,16 @@ Runs slice 7 to 10 are on the frozen outline.
      -
      -
      -
+   * - tile 13 (trial)
+     - pmc_tile
+     - hold repair
+     - -103.5
+     -
+     - +6.0
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -310,3 +320,7 @@ Records
      - tile 10 to 12
      - repeaters halfway on one- and two-load clock nets, buffer copies in
        place of splits, BUFx12f and BUFx24 delay cells in two passes
+   * - Scan chains of the tile ordered by clock gate
+     - tile 13
+     - each gate's flops kept together within a chain's band, which cut hold
+       repair from 8,465 to 1,137 buffers
