@@ -23,11 +23,13 @@ check_placement
 global_connect
 
 # The marker report is written after every round, so that a stalled run can be
-# read while it goes on.
+# read while it goes on. Routing stops after ten rounds: beyond them each round
+# took 6 to 24 minutes for a few markers in the middle of the slice, and the
+# repair stage after routing routes the rest again with its new cells.
 detailed_route \
   -output_drc $out/reports/5_route_drc.rpt \
   -drc_report_iter_step 1 \
-  -droute_end_iter 64 \
+  -droute_end_iter 10 \
   -verbose 1
 
 # antenna repair, a few rounds
@@ -36,7 +38,7 @@ while {[check_antennas] && $round < 3} {
   repair_antennas
   detailed_route \
     -output_drc $out/reports/5_route_drc.rpt \
-    -droute_end_iter 64 \
+    -droute_end_iter 10 \
     -verbose 1
   incr round
 }
