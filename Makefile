@@ -33,9 +33,9 @@ define gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 		--output $(2)/klayout.lyt --reference-dir $(2) --lef-files $(CELL_LEFS) $(3)
 	GDS_ALLOW_EMPTY='fakeregfile_.*|pmc_bond_array' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/6_final.def \
-		-rd in_files="$(CELL_GDS) $(4)" -rd seal_file= -rd out_file=$@.new -rd tech_file=$(2)/klayout.lyt \
+		-rd in_files="$(CELL_GDS) $(4)" -rd seal_file= -rd out_file=$(2)/6_final_new.gds -rd tech_file=$(2)/klayout.lyt \
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(2)/logs/6_gds.log 2>&1 || { tail -20 $(2)/logs/6_gds.log; exit 1; }
-	mv $@.new $@
+	mv $(2)/6_final_new.gds $@
 endef
 
 # run a flow step and keep its log
