@@ -12,13 +12,15 @@ the level is routed. Area is the standard cell area in um2, without macros and
 taps, and cells count the standard cells without taps.
 
 From the clock tree on, slack is taken with propagated clocks and ``scan_en``
-free: runs slice 6, 8, 9 and 10 from ``reports/5_grt.txt`` (global-route
+free: runs slice 6, 8 and 9 from ``reports/5_grt.txt`` (global-route
 parasitics), with the overflow of global route and the markers left after the
 last finished round of detailed routing, and runs slice 7 and tile 6 from
-``reports/4_hold.txt`` (placement parasitics, SS and FF loaded). Runs tile 6
-to 13 are trials started by hand with the flow's scripts, not ``make``
-builds, and runs tile 7, 8 and 10 to 13 are taken from their hold stage's report.
-Runs slice 7 to 10 are on the frozen outline.
+``reports/4_hold.txt`` (placement parasitics, SS and FF loaded). Run slice 10
+is taken from its ``signoff run`` on the final layout (extracted parasitics,
+setup at SS and hold at FF). It read +1.9 ps of setup and -3.0 ps of hold at
+SS at its global route. Runs tile 6 to 13 are trials started by hand with the
+flow's scripts, not ``make`` builds, and runs tile 7, 8 and 10 to 13 are taken
+from their hold stage's report. Runs slice 7 to 10 are on the frozen outline.
 
 .. list-table::
    :header-rows: 1
@@ -186,12 +188,12 @@ Runs slice 7 to 10 are on the frozen outline.
      - 37,426
    * - slice 10
      - pmc_slice
-     - global route
-     - +1.9
+     - detailed routing (10 rounds), final outputs, GDS, sign-off
+     - -32.0
+     - -1,755
+     - -34.6
      - 0
-     - -3.0
-     - 0
-     -
+     - 396
      - 5,357
      - 37,539
 
@@ -324,3 +326,7 @@ Records
      - tile 13
      - each gate's flops kept together within a chain's band, which cut hold
        repair from 8,465 to 1,137 buffers
+   * - First routed slice
+     - slice 10
+     - routing stopped after ten rounds, final outputs without a repair
+       stage, and the first whole sign-off of the slice

@@ -8,7 +8,7 @@ under the top level `pmc_tile`, which holds the request and response
 crossbars, the register port, the refresh stagger timer and the station of a
 520-bit NoC link that crosses the tile in one cycle.
 
-![pmc_slice on its frozen outline after the clock tree and global route (run slice 9): queue macros to the west, write data and reorder-buffer macros toward the bond array at the east edge](runs/pmc_slice_route.png)
+![pmc_slice routed on its frozen outline (run slice 10): queue macros to the west, write data and reorder-buffer macros toward the bond array at the east edge](runs/pmc_slice_final.png)
 
 The specification is in `doc/` (reStructuredText): `plan.rst` (the
 specification, floorplan and clocking), `interface.rst` (ports, registers,
@@ -21,20 +21,21 @@ slice link, bond array), `top.rst`, `datapath.rst`, `scheduler.rst`,
 The design is not signed off. The RTL is frozen at commit aa89422, and the
 outline is frozen from the measured slice (Specification, section
 Floorplan): the slice is 129.6 x 112.32 um (14,557 um2) and the tile 321.2 x
-485.28 um (155,872 um2). The flow runs through the clock tree, hold repair,
-global and detailed routing, fill and GDS, but no level has been routed to
-the end yet. On the frozen outline the slice's detailed routing had 347
-markers after 14 of its 64 rounds (run slice 9) when the runs stopped, and
-the tile has been placed with early slice views and been through trial
-clock trees only (runs tile 6 to 8). No complete `signoff run` has been made at
-either level. The table gives the specification's targets against the latest
-measured figures. Bench figures come from `make ci` on commit 9744b5e
-(`signoff run --only lock,design,bench,mutants`, runs named `test=NAME`), and
-the bench's coverage and mutant scores from `signoff run --only coverage` and
-`--only mutants` on the bench of commit 099359b, which the RTL freeze left
-unchanged. Slack comes from the runs named in `runs/README.rst`, at SS, and
-rests on the register files' typical-only views, so it is an estimate. Open
-items stand in `signoff/pending`.
+485.28 um (155,872 um2). The slice has been routed, written to GDS and views,
+and taken through a whole `signoff run` (run slice 10, flow of commit
+8d8281c). It fails on slack, clock slew, the routing markers of one hotspot,
+and the static drop, and passes every other check (`runs/slice_route.rst`).
+The flow has no repair stage after routing yet, since each attempt stopped
+on the global router. The tile has been placed with early slice views and
+been through trial clock trees and a trial global route only (runs tile 6 to
+13), and has no `signoff run` yet. The table gives the specification's targets
+against the latest measured figures. Bench figures come from `make ci` on
+commit 9744b5e (`signoff run --only lock,design,bench,mutants`, runs named
+`test=NAME`), and the bench's coverage and mutant scores from `signoff run
+--only coverage` and `--only mutants` on the bench of commit 099359b, which
+the RTL freeze left unchanged. Slack comes from the runs named in
+`runs/README.rst`, at SS, and rests on the register files' typical-only
+views, so it is an estimate. Open items stand in `signoff/pending`.
 
 | target | bound | measured | source |
 |---|---|---|---|
@@ -45,15 +46,15 @@ items stand in `signoff/pending`.
 | response latency, cycles | at most 6 | 3 | tile bench `test=latency`, 9744b5e |
 | pass-through latency, cycles | exactly 1 | 1 | tile bench `test=latency`, 9744b5e |
 | refresh of every bank once per `T_REFI`, down to the supported minimum | met | met at `T_REFI` = 512 with a tick shorter than a refresh | tile bench `test=registers`, 9744b5e |
-| WNS at SS, `pmc_slice` | 0 or better at sign-off | -0.204 ns on global-route parasitics, +0.008 ns after the tree and hold repair on placement parasitics | run slice 9, 822506c |
+| WNS at SS, `pmc_slice` | 0 or better at sign-off | -0.032 ns setup at SS and -0.035 ns hold at FF in `signoff run` on the routed slice | run slice 10, 8d8281c |
 | WNS at SS, `pmc_tile` | 0 or better at sign-off | -0.087 ns after the trial tree and hold repair on the frozen outline, placement parasitics | run tile 8 (trial), 7352572 |
 | line and branch coverage | at least 90% | slice 100% and 100%, tile 100% and 100% | 099359b |
 | mutants caught, general and control | 26 of 30 and 14 of 20 | slice 28 and 19; tile 28 and 16, and 26 and 20 with `--seed 2` | `make ci` on 9744b5e; `--seed 2` on 099359b |
-| SLVT share of cells | at most 25% | slice 3.1% after global route; tile not counted since SLVT was opened | run slice 9 |
+| SLVT share of cells | at most 25% | slice 3.6% on the routed slice; tile not counted since SLVT was opened | run slice 10 |
 
-`WINDOW_DEPTH` is 6 (Specification, section Sizing parameter). After
-global route and its repair the slice holds 37,426 standard cells, 51.7% of
-its core area with taps and macros (run slice 9). The top synthesizes to
+`WINDOW_DEPTH` is 6 (Specification, section Sizing parameter). The
+routed slice holds 37,539 standard cells, 51.8% of its core area with taps
+and macros (run slice 10). The top synthesizes to
 about 46,000 cells with the slices as black boxes.
 
 ## Tools
@@ -78,5 +79,6 @@ fakeregfile macros. `make model` needs Rumur (Debian package `rumur`).
 
 Build results go to `build/`, which may be a link to a cache folder. A
 stage is redone when the content of its inputs changes. The own checks
-cover what the sign-off command does not measure; none has run yet on a
-routed layout.
+cover what the sign-off command does not measure. Of them, only those of the
+slice (`scripts/own_checks.sh slice`) have run on a routed layout, as
+`signoff/pending` records.
