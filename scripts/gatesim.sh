@@ -71,7 +71,9 @@ done
 yosys -q -l "$work/cells.log" -p "${read_libs}write_verilog -noattr $work/cells.v" > /dev/null \
   || fail "yosys could not write the cell models (see $work/cells.log)"
 for vt in L R SL; do
-  sed "s/ICGx1_ASAP7_75t_L/ICGx1_ASAP7_75t_$vt/" tb/gate/ICGx1_ASAP7_75t_L.v
+  for size in 1 2 2p67DC 3 4 4DC 5 5p33DC 6p67DC 8DC; do
+    sed "s/ICGx1_ASAP7_75t_L/ICGx${size}_ASAP7_75t_$vt/" tb/gate/ICGx1_ASAP7_75t_L.v
+  done
 done > "$work/icg_cells.v"
 models=("$work/cells.v" "$work/icg_cells.v" tb/gate/fakeregfile_32x46.v tb/gate/fakeregfile_128x64.v tb/gate/pmc_bond_array.v)
 

@@ -79,6 +79,7 @@ fakeregfile macros. `make model` needs Rumur (Debian package `rumur`).
 
 Build results go to `build/`, which may be a link to a cache folder. A
 stage is redone when the content of its inputs changes. The own checks
-cover what the sign-off command does not measure. Of them, only those of the
-slice (`scripts/own_checks.sh slice`) have run on a routed layout, as
+cover what the sign-off command does not measure. Only those of the slice
+(`scripts/own_checks.sh slice`) have run on a routed layout (run slice 10):
+scan shift, four-state reset and port skew pass, and clock slew fails, as
 `signoff/pending` records.
