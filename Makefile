@@ -217,7 +217,7 @@ $(TILE)/4_hold.odb: $(TILE)/4_hold.stamp
 $(TILE)/5_grt.stamp: $(TILE)/4_hold.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/scan_timing.tcl flow/global_route.tcl $(CONSTRAINTS),$(TILE_ENV))
 $(TILE)/5_grt.odb: $(TILE)/5_grt.stamp
-	$(call run,$(TILE_ENV) CORNER=SS $(OPENROAD) flow/global_route.tcl,$(TILE)/logs/5_grt.log)
+	$(call run,$(TILE_ENV) CORNER="SS FF" $(OPENROAD) flow/global_route.tcl,$(TILE)/logs/5_grt.log)
 
 $(TILE)/5_route.stamp: $(TILE)/5_grt.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/detail_route.tcl,$(TILE_ENV))

@@ -10,10 +10,15 @@ source flow/scan_timing.tcl
 set_propagated_clock [all_clocks]
 restrict_cells lvt
 
+# The tile has no repair stage on its routed database yet, so it repairs hold
+# here at the fast corner too and with more margin: its trial route missed hold
+# by 36 ps at FF after a repair at SS alone (run tile 16).
 if {$level eq "pmc_slice"} {
   set top_layer M5
+  set hold_margin 6
 } else {
   set top_layer M7
+  set hold_margin 15
 }
 # Clock nets keep to M4 and above, whose resistance is half that of M2 and M3.
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -55,7 +60,7 @@ restrict_cells slvt
 repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_pin_swap -repair_tns 50 -max_passes 40
 restrict_cells lvt
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $hold_margin
 write_db $out/5_grt_repair.odb
 
 global_route -start_incremental
@@ -70,7 +75,7 @@ repair_design -slew_margin 20 -cap_margin 20
 restrict_cells slvt
 repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_pin_swap -repair_tns 50 -max_passes 40
 restrict_cells lvt
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/5_congestion_repair2.rpt

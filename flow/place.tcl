@@ -24,8 +24,12 @@ if {$level eq "pmc_slice"} {
   set top_layer M5
   set density 0.52
 } else {
+  # At 0.60 the tile's logic packed the strip beside rows 1 and 2 to 0.6 to 0.8
+  # in 10 um bins, with the strip's ends nearly empty, and detailed routing left
+  # 42,665 markers after its first round, most of them on M2 and M3 there (run
+  # tile 16). The slice routes at about 0.5 in such bins.
   set top_layer M7
-  set density 0.60
+  set density 0.45
 }
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 
@@ -44,6 +48,11 @@ if {$level eq "pmc_slice"} {
   source flow/place_tile.tcl
 }
 
+# Every switching port of the tile meets a buffer first: 36 of its ports
+# drove logic directly in run tile 16.
+if {$level ne "pmc_slice"} {
+  buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+}
 estimate_parasitics -placement
 repair_design
 if {$level ne "pmc_slice"} {

@@ -134,6 +134,11 @@ proc pass_repeaters {} {
   set depth [expr {int(ceil(double($width + $site) / $pitch))}]
   set base [expr {max(0, ([llength $rows] - $depth) / 2)}]
   set removed 0
+  set supply(POWER) [$block findNet VDD]
+  set supply(GROUND) [$block findNet VSS]
+  if {$supply(POWER) eq "NULL" || $supply(GROUND) eq "NULL"} {
+    error "no VDD or VSS net for the pass_in repeaters"
+  }
   for {set bit 0} {$bit < $bits} {incr bit} {
     set bterm [$block findBTerm pass_in\[$bit\]]
     # the buffers between the pin and the station flop
@@ -178,6 +183,13 @@ proc pass_repeaters {} {
     set x [expr {$core_x + $site * (($x - $core_x) / $site)}]
     $repeater setLocation $x [lindex $rows [expr {$base + $bit % $depth}]]
     $repeater setPlacementStatus PLACED
+    # global_connect passes over kept instances, so the supplies are tied first
+    foreach mterm [$master getMTerms] {
+      set type [$mterm getSigType]
+      if {$type eq "POWER" || $type eq "GROUND"} {
+        [$repeater findITerm [$mterm getName]] connect $supply($type)
+      }
+    }
     $repeater setDoNotTouch 1
   }
   global_connect
