@@ -230,7 +230,7 @@ proc distance {from to} {
 proc repair_long_clock_nets {pattern name} {
   set block [ord::get_db_block]
   set changes 0
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 8} {incr round} {
     set repeats {}
     set splits {}
     set clones {}
