@@ -279,6 +279,8 @@ copies stay on the site and track grid.
   137-bit response buses and the control), on M3, M5 and M7 in the strip at no
   more than 70% of the tracks, with M7 over the west column for the rest. The
   Integration notes give the track count per layer at each row boundary.
+  The strip's logic is placed at a density of at most 0.45, so that it spreads
+  along the whole strip, and every switching port of the tile meets a buffer.
 * The slices stand east of the strip in two columns of four rows, with pins on
   their west edge and the clock pin at its middle (R0, or MX by row), and
   channels of at most 12 um. The links of the west column enter straight from

@@ -24,11 +24,29 @@ if {$level eq "pmc_slice"} {
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # A 15% reserve in place of the platform's 25% lets the east-west data pass
 # between the write data and reorder macros, which otherwise overflowed over them.
-set_global_routing_layer_adjustment M2-$top_layer 0.15
+# The tile keeps 5% on M6 and M7, where the east column's links cross the west
+# column straight: with 15% a five-iteration global route left 607 overflows on
+# M6 over the west column's row 2 at 10% of M6's tracks in use (run tile 17).
+if {$level eq "pmc_slice"} {
+  set_global_routing_layer_adjustment M2-$top_layer 0.15
+} else {
+  set_global_routing_layer_adjustment M2-M5 0.15
+  set_global_routing_layer_adjustment M6-M7 0.05
+}
 
+# The tile's remaining overflow lies on M6 in the gcells under the M8 straps,
+# whose via stacks onto the slice straps leave 0 to 3 of about 9 tracks; a
+# hundred extra iterations would take over an hour there at about one a minute
+# and had not cleared it after 25 (run tile 17), so the tile stops after ten
+# and leaves the rest to detailed routing.
+if {$level eq "pmc_slice"} {
+  set congestion_iterations 100
+} else {
+  set congestion_iterations 10
+}
 pin_access
 global_route \
-  -congestion_iterations 100 \
+  -congestion_iterations $congestion_iterations \
   -congestion_report_file $out/reports/5_congestion.rpt \
   -allow_congestion \
   -verbose

@@ -49,9 +49,28 @@ if {$level eq "pmc_slice"} {
 }
 
 # Every switching port of the tile meets a buffer first: 36 of its ports
-# drove logic directly in run tile 16.
+# drove logic directly in run tile 16. The pass_out bits keep the inverter
+# behind their station flop: their pins lie over the south slice, and the 520
+# buffers at them were legalized into the middle channel's south end, which
+# overflowed global route. The pass_in bits get their kept repeaters below.
 if {$level ne "pmc_slice"} {
   buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+  set pass_buffers {}
+  foreach bterm [$block getBTerms] {
+    if {![string match pass_out* [$bterm getName]]} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pass_buffers [$inst getName]
+      }
+    }
+  }
+  if {[llength $pass_buffers] != [llength [get_ports pass_out*]]} {
+    error "[llength $pass_buffers] port buffers found on [llength [get_ports pass_out*]] pass_out bits"
+  }
+  remove_buffers {*}$pass_buffers
 }
 estimate_parasitics -placement
 repair_design
