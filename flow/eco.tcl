@@ -100,19 +100,54 @@ foreach vt {L R SL} {
 filler_placement $fill
 check_placement
 global_connect
-detailed_route \
-  -output_drc $out/reports/5_eco_drc.rpt \
-  -drc_report_iter_step 1 \
-  -droute_end_iter 10 \
-  -verbose 1
+
+# The router can stop with DRT-1231 on a pin that has no access point, on a net
+# that the repair did not touch (run slice 13: u_queue1's SE pin of a flop
+# beside a resized cell). The wires of each such pin's net are destroyed, the
+# net gets new guides, and routing starts again, at most three times.
+proc route_eco {} {
+  for {set attempt 0} {1} {incr attempt} {
+    set failed [catch {tee -variable ::route_log {detailed_route \
+      -output_drc $::out/reports/5_eco_drc.rpt \
+      -drc_report_iter_step 1 \
+      -droute_end_iter 10 \
+      -verbose 1}} message]
+    if {!$failed} {
+      return
+    }
+    set pins {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $::route_log] {
+      lappend pins $pin
+    }
+    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt >= 3} {
+      error "detailed routing of the repair failed: $message"
+    }
+    global_route -start_incremental
+    foreach pin $pins {
+      set slash [string last / $pin]
+      set inst_name [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$::block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "no instance for the pin $pin without access point"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "pin $pin has no access point: the wires of [$net getName] are routed again"
+    }
+    global_route -end_incremental -allow_congestion
+  }
+}
+route_eco
 
 set round 0
 while {[check_antennas] && $round < 3} {
   repair_antennas
-  detailed_route \
-    -output_drc $out/reports/5_eco_drc.rpt \
-    -droute_end_iter 10 \
-    -verbose 1
+  route_eco
   incr round
 }
 check_antennas -report_file $out/reports/5_eco_antennas.txt
