@@ -28,7 +28,13 @@ slice views from run slice 11; tile 16 is taken from ``reports/5_grt.txt``
 run`` (setup at SS, hold at FF; the area is the sign-off's cell area and the
 count its placed instances), and tile 14 and 15 from their hold stage's
 report, with the overflow of a five-iteration global route of their
-hold-stage databases (tile 14) or of the stage's own global route (tile 15).
+hold-stage databases (tile 14) or of the stage's own global route (tile 15). Run
+slice 13 is a ``make`` build of the head flow in a build folder of its own
+(``runs/slice_13.rst``), taken from ``reports/5_grt.txt`` with the markers
+left by its detailed routing. Run tile 17 is a ``make`` build on run slice
+11's final views (``runs/tile_spread.rst``), taken from its global-route
+stage's log: the overflow after ten extra iterations, and setup after the
+first repair on global-route parasitics at SS.
 
 .. list-table::
    :header-rows: 1
@@ -328,6 +334,26 @@ hold-stage databases (tile 14) or of the stage's own global route (tile 15).
      - 11,549
      - 9,554
      - 55,709
+   * - slice 13
+     - pmc_slice
+     - detailed routing; repair stage stopped in its routing
+     - -21.2
+     - -271
+     - +11.8
+     - 0
+     - 16
+     -
+     -
+   * - tile 17
+     - pmc_tile
+     - global route, stopped in its hold repair
+     - -36.6
+     - -446
+     -
+     - 133
+     -
+     -
+     -
 
 Records
 -------
@@ -411,3 +437,11 @@ Records
      - tile 14 to 16
      - one kept repeater per ``pass_in`` bit in the channel below the north
        row, and early slice views to start the tile
+   * - Spread placement of the tile
+     - tile 17
+     - the strip placed at 0.45, port buffers, the kept repeaters' supplies
+       tied, eight rounds of clock net repair, 5% reserve on M6 and M7
+   * - The head flow's slice and the repair stage's retry
+     - slice 13
+     - 16 markers after detailed routing; the repair stage routes again
+       after DRT-1231

@@ -26,16 +26,20 @@ database, written to GDS and views, and taken through a whole `signoff run`
 (run slice 11, flow of commit 6b62982): it passes slack, static drop, the
 deck and the electrical checks, and leaves open 28 router markers with 4 LVS
 shorts and 18 clock pins over the clock slew limit at TT
-(`runs/slice_eco.rst`). The slice flow at the head of main has two later
-changes, tried through global route only (trial slice 12,
-`runs/slice_trial_12.rst`): a clock buffer of its own for each memory, and
-the south macros' bands in their intended place. The tile has been built on early slice views from
-that run through global route and its repair (runs tile 14 to 16,
-`runs/tile_pass_repeaters.rst`). Its detailed routing did not finish within
-the session; a trial route of two rounds, finished by hand, had 11,549
-markers, 91% of them in the strip's middle, and a partial `signoff run` on it
-read -115.2 ps of setup at SS and -36.0 ps of hold at FF
-(`runs/tile_trial_route.rst`). The tile has no whole `signoff run` yet. The table
+(`runs/slice_eco.rst`). The slice flow at the head of main adds a clock
+buffer of its own for each memory and the south macros' bands in their
+intended place (trial slice 12, `runs/slice_trial_12.rst`). Run slice 13 took
+that flow through detailed routing, which left 16 markers against run slice
+11's 87, and into the repair stage, which had not ended when the run was
+stopped (`runs/slice_13.rst`); run slice 11 stays the slice of record. The
+tile's trial route of run tile 16, two rounds finished by hand, had 11,549
+markers, 91% of them in the strip's middle, where placement had packed the
+strip to 0.6 to 0.8, and a partial `signoff run` on it read -115.2 ps of
+setup at SS and -36.0 ps of hold at FF (`runs/tile_trial_route.rst`). Run
+tile 17 places the strip at a density of 0.45, buffers the ports, ties the
+kept repeaters' supplies and holds the tree's clock slew under its limit; it
+had reached the hold repair of its global-route stage when it was
+stopped (`runs/tile_spread.rst`). The tile has no whole `signoff run` yet. The table
 gives the specification's targets against the latest measured figures. Bench
 figures come from `make ci` on commit 9744b5e (`signoff run --only
 lock,design,bench,mutants`, runs named `test=NAME`), and the bench's coverage
