@@ -107,11 +107,12 @@ global_connect
 # net gets new guides, and routing starts again, at most three times.
 proc route_eco {} {
   for {set attempt 0} {1} {incr attempt} {
-    set failed [catch {tee -variable ::route_log {detailed_route \
+    set command [list detailed_route \
       -output_drc $::out/reports/5_eco_drc.rpt \
       -drc_report_iter_step 1 \
       -droute_end_iter 10 \
-      -verbose 1}} message]
+      -verbose 1]
+    set failed [catch {tee -variable ::route_log $command} message]
     if {!$failed} {
       return
     }
