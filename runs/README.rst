@@ -336,7 +336,8 @@ first repair on global-route parasitics at SS.
      - 55,709
    * - slice 13
      - pmc_slice
-     - detailed routing; repair stage stopped in its routing
+     - detailed routing; repair stage stopped in its routing by a fault of
+       its own script
      - -21.2
      - -271
      - +11.8

@@ -29,4 +29,25 @@ Figures
        write-data macro's pin side, and the others at x 15 and x 25 to 27 um
    * - repair stage on the routed database (extracted parasitics, SS and FF)
      - routed: setup -27.8 ps, TNS -848.9 ps, hold -4.1 ps; after sizing,
-       Vt swaps and hold buffers, before routing: setup +3.3 ps, hold +6.0 ps
+       Vt swaps and hold buffers, before their routing: setup +3.3 ps, hold
+       +6.0 ps (placement-estimated wires on the changed nets)
+
+The repair stage's routing stopped twice:
+
+* Its first detailed routing stopped with DRT-1231, a pin without access
+  point, on ``u_queue1.g_entry[3].entry[4]_reg/SE`` of ``net705``, a net that
+  the repair had not touched. The stage now reads the router's log for such
+  pins, destroys the wires of their nets, routes those nets globally again and
+  restarts detailed routing, at most three times. Restarted so, run slice 13
+  destroyed ``net705``'s wires and routed on: 21,717 markers after the first
+  round and 6,811 after the second (run slice 11's repair stage: 4,503 and
+  1,471). Whether the first, stopped attempt left part of its round in the
+  database, which would explain the higher count, was not read.
+* It then stopped with ODB-0269, since the restarted routing command was
+  written in braces and reached the router with ``$::out`` unsubstituted in
+  its marker file's path. The command is now passed as a list; a stand-in
+  command through the same call received the substituted path, and its
+  DRT-1231 pin was read back from the log.
+
+Not run: the rest of the repair stage, the final outputs, GDS, views and
+sign-off. Run slice 11 stays the slice of record.

@@ -70,3 +70,25 @@ Figures
    * - global route, hold repair at SS and FF
      - 4,564 endpoints under the 15 ps margin, worst -66.1 ps
        (``u_req_xbar.g_slice[5].returned_port[0]_reg/SI``)
+
+Found and not yet changed
+-------------------------
+
+* **Late branch at the port registers.** On the hold stage's database
+  (placement parasitics, SS) the latest registers, among them port registers
+  such as ``u_rsp_xbar.g_port[2].out_valid_reg`` at 570.6 ps against a mean
+  of 505.8 ps over 12,311 top registers, hang below
+  ``clkbuf_4_3_0_clk_tree_regs``, behind a BUFx24 that the tree builder added
+  and four repeaters in series that the long-net repair put in over its
+  rounds (``clk_repeater29766``, ``29781``, ``29773`` and ``clk_clone_5``).
+  The branch trim aims at the latency that leaves out the latest 2% of the
+  registers (480.9 ps), so that branch stays late. The port skew limit is
+  55.5 ps from the port registers' mean; the trial route missed it with 22
+  registers at 70.5 ps.
+* **Hold repair on global-route parasitics at SS and FF.** The hold stage's
+  repair (placement parasitics, SS and FF, 6 ps) mended 3,472 endpoints with
+  1,266 buffers in about three minutes. The global-route stage's repair with
+  15 ps found 4,564 endpoints and had printed no pass after its first line
+  for 89 minutes when the run was stopped, so run tile 17 has no
+  global-routed database. Whether the margin, the second corner or the
+  global-route parasitics' updates make it slow was not found.

@@ -30,8 +30,9 @@ shorts and 18 clock pins over the clock slew limit at TT
 buffer of its own for each memory and the south macros' bands in their
 intended place (trial slice 12, `runs/slice_trial_12.rst`). Run slice 13 took
 that flow through detailed routing, which left 16 markers against run slice
-11's 87, and into the repair stage, which had not ended when the run was
-stopped (`runs/slice_13.rst`); run slice 11 stays the slice of record. The
+11's 87, and into the repair stage, whose routing stopped first on a pin
+without access point and then on a fault in the restart that mends it, since
+corrected (`runs/slice_13.rst`); run slice 11 stays the slice of record. The
 tile's trial route of run tile 16, two rounds finished by hand, had 11,549
 markers, 91% of them in the strip's middle, where placement had packed the
 strip to 0.6 to 0.8, and a partial `signoff run` on it read -115.2 ps of
