@@ -4,9 +4,10 @@ Spread placement of the tile (run tile 17)
 Run tile 17 is ``make tile THREADS=8`` with every slice file given to make's
 ``-o``, so that the tile is built on run slice 11's final views while the
 slice flow at the head of main differs from run slice 11's. It started from
-the tile's floorplan; the tile's synthesis ran again with the same result.
-Its stages were started three times from the changes below, each at the
-stage that changed.
+the tile's floorplan; the tile's synthesis ran again, because the slice
+views that it names changed from the early to the final ones. After each
+change below, the build was stopped and started again at the stage that
+changed.
 
 Changes from run tile 16, and why
 ---------------------------------
