@@ -48,6 +48,10 @@ The repair stage's routing stopped twice:
   its marker file's path. The command is now passed as a list; a stand-in
   command through the same call received the substituted path, and its
   DRT-1231 pin was read back from the log.
+* The repair stage was started once more with the mended script, at 8
+  threads. It stopped on the same pin, routed ``net705`` again, and reached
+  the same 21,717 and 6,811 markers after the first two rounds; this time the
+  second round's marker file was written. It was stopped in the third round.
 
 Not run: the rest of the repair stage, the final outputs, GDS, views and
 sign-off. Run slice 11 stays the slice of record.
