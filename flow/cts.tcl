@@ -162,7 +162,8 @@ foreach item $macro_pins {
   set buffer [$block findInst $buffer_name]
   if {$buffer eq "NULL"} {
     set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $buffer_name]
-    set macro_net [odb::dbNet_create $block $buffer_name]
+    # the net is named apart from the buffer: Verilog declares both in one scope
+    set macro_net [odb::dbNet_create $block [$macro getName]_clock]
     $macro_net setSigType CLOCK
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $macro_net

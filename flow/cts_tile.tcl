@@ -200,7 +200,9 @@ proc clone_clock_net {net} {
   set name clk_clone_$::clone_index
   incr ::clone_index
   set clone [odb::dbInst_create $block [$driver getMaster] $name]
-  set clone_net [odb::dbNet_create $block $name]
+  # A net may not share its name with an instance: Verilog declares both in
+  # one scope, and the tile's netlist of run tile 17 failed to compile there.
+  set clone_net [odb::dbNet_create $block ${name}_net]
   $clone_net setSigType CLOCK
   [$clone findITerm A] connect [[input_pin $driver] getNet]
   [$clone findITerm Y] connect $clone_net
@@ -681,7 +683,7 @@ proc build_trunk {net sinks} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::tree_cell] $name]
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output

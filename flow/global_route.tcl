@@ -44,6 +44,16 @@ if {$level eq "pmc_slice"} {
 } else {
   set congestion_iterations 10
 }
+proc stamp {what} {
+  puts "[clock format [clock seconds] -format %H:%M:%S] $what"
+}
+proc hold_parasitics {} {
+  if {$::level ne "pmc_slice"} {
+    est::set_parasitics_src placement
+  }
+}
+
+stamp "start"
 pin_access
 global_route \
   -congestion_iterations $congestion_iterations \
@@ -69,6 +79,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "port nets kept into kept repeaters: $kept_nets"
 
+stamp "global route"
 # repair on global-route parasitics
 # The routed wires are longer than placement estimated, and weak drivers on them
 # missed by up to 280 ps, so slew and load are repaired with a margin first.
@@ -78,7 +89,17 @@ restrict_cells slvt
 repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_pin_swap -repair_tns 50 -max_passes 40
 restrict_cells lvt
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+stamp "setup repaired"
+# The tile's global route keeps a few overflows under the M8 straps, and with
+# any overflow left every incremental update runs all the router's extra
+# iterations again over the whole grid. Hold repair updates the parasitics after
+# each buffer, and so found 4,564 endpoints and printed no pass in 89 minutes
+# (run tile 17). The tile therefore estimates the nets that hold repair adds or
+# changes from placement; all other nets keep their global-route parasitics, and
+# the incremental route below gives the new nets their wires once.
+hold_parasitics
 repair_timing -hold -hold_margin $hold_margin
+stamp "hold repaired"
 write_db $out/5_grt_repair.odb
 
 global_route -start_incremental
@@ -93,7 +114,10 @@ repair_design -slew_margin 20 -cap_margin 20
 restrict_cells slvt
 repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_pin_swap -repair_tns 50 -max_passes 40
 restrict_cells lvt
+stamp "second setup repair"
+hold_parasitics
 repair_timing -hold -hold_margin $hold_margin
+stamp "second hold repair"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/5_congestion_repair2.rpt
