@@ -47,10 +47,30 @@ if {$level eq "pmc_slice"} {
 proc stamp {what} {
   puts "[clock format [clock seconds] -format %H:%M:%S] $what"
 }
-proc hold_parasitics {} {
-  if {$::level ne "pmc_slice"} {
+# The tile's global route keeps a few overflows under the M8 straps, and with
+# any overflow left every incremental update runs all the router's extra
+# iterations again over the whole grid. Hold repair updates the parasitics after
+# each buffer, and so found 4,564 endpoints and printed no pass in 89 minutes
+# (run tile 17). The tile therefore repairs hold inside one incremental route,
+# with the nets that the repair adds or changes estimated from placement; all
+# other nets keep their global-route parasitics, and the new nets get their
+# wires once, when the incremental route ends. Outside such a route, detailed
+# placement then stopped on the new nets (signal 11 in the router's callback,
+# run tile 18).
+proc repair_hold_and_legalize {congestion_report} {
+  if {$::level eq "pmc_slice"} {
+    repair_timing -hold -hold_margin $::hold_margin
+    stamp "hold repaired"
+    global_route -start_incremental
+  } else {
+    global_route -start_incremental
     est::set_parasitics_src placement
+    repair_timing -hold -hold_margin $::hold_margin
+    stamp "hold repaired"
   }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::out/reports/$congestion_report
+  stamp "incremental route"
 }
 
 stamp "start"
@@ -90,37 +110,20 @@ repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_pin_swap -repair_t
 restrict_cells lvt
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 stamp "setup repaired"
-# The tile's global route keeps a few overflows under the M8 straps, and with
-# any overflow left every incremental update runs all the router's extra
-# iterations again over the whole grid. Hold repair updates the parasitics after
-# each buffer, and so found 4,564 endpoints and printed no pass in 89 minutes
-# (run tile 17). The tile therefore estimates the nets that hold repair adds or
-# changes from placement; all other nets keep their global-route parasitics, and
-# the incremental route below gives the new nets their wires once.
-hold_parasitics
-repair_timing -hold -hold_margin $hold_margin
-stamp "hold repaired"
+repair_hold_and_legalize 5_congestion_repair.rpt
 write_db $out/5_grt_repair.odb
-
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/5_congestion_repair.rpt
 
 # The first round's buffers get wires of their own only in the incremental route,
 # which took the worst path from -39 to -204 ps, so the repair runs again on them.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 repair_design -slew_margin 20 -cap_margin 20
 restrict_cells slvt
 repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_pin_swap -repair_tns 50 -max_passes 40
 restrict_cells lvt
 stamp "second setup repair"
-hold_parasitics
-repair_timing -hold -hold_margin $hold_margin
-stamp "second hold repair"
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/5_congestion_repair2.rpt
+repair_hold_and_legalize 5_congestion_repair2.rpt
 
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose
