@@ -26,14 +26,13 @@ global_connect
 # read while it goes on. Routing stops after ten rounds: beyond them each round
 # took 6 to 24 minutes for a few markers in the middle of the slice, and the
 # repair stage after routing routes the rest again with its new cells.
-# The tile stops after two rounds in its first routed pass: in its trial route
-# (run tile 16) each of the first two rounds took 45 minutes at 8 threads, and
-# the markers that remain are listed, since the tile has no repair stage on its
-# routed database yet.
+# The tile stops after six rounds: in its trial route (run tile 16) each of the
+# first two rounds took 45 minutes at 8 threads, and the markers that remain
+# are listed, since the tile has no repair stage on its routed database yet.
 if {$level eq "pmc_slice"} {
   set end_iter 10
 } else {
-  set end_iter 2
+  set end_iter 6
 }
 detailed_route \
   -output_drc $out/reports/5_route_drc.rpt \
