@@ -57,6 +57,41 @@ proc stamp {what} {
 # wires once, when the incremental route ends. Outside such a route, detailed
 # placement then stopped on the new nets (signal 11 in the router's callback,
 # run tile 18).
+#
+# Detailed placement sets the location of every cell that it legalizes, and the
+# router then takes each of their nets as changed: after run tile 18's first
+# hold repair, legalizing all 61,458 cells sent every net into the incremental
+# route, which then spent over an hour in its extra iterations. At the tile,
+# cells that the repair left as they were are therefore locked around detailed
+# placement, so that only new and resized cells move, as in the repair stage on
+# the routed database.
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $states
+}
+proc legalize_changed {} {
+  if {$::level eq "pmc_slice"} {
+    detailed_placement
+    return
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::unrepaired $name]
+        && [dict get $::unrepaired $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "cells locked around detailed placement: [llength $locked]"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
 proc repair_hold_and_legalize {congestion_report} {
   if {$::level eq "pmc_slice"} {
     repair_timing -hold -hold_margin $::hold_margin
@@ -68,9 +103,10 @@ proc repair_hold_and_legalize {congestion_report} {
     repair_timing -hold -hold_margin $::hold_margin
     stamp "hold repaired"
   }
-  detailed_placement
+  legalize_changed
   global_route -end_incremental -congestion_report_file $::out/reports/$congestion_report
   stamp "incremental route"
+  set ::unrepaired [cell_states]
 }
 
 stamp "start"
@@ -100,6 +136,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 puts "port nets kept into kept repeaters: $kept_nets"
 
 stamp "global route"
+set ::unrepaired [cell_states]
 # repair on global-route parasitics
 # The routed wires are longer than placement estimated, and weak drivers on them
 # missed by up to 280 ps, so slew and load are repaired with a margin first.
