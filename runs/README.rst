@@ -34,7 +34,11 @@ slice 13 is a ``make`` build of the head flow in a build folder of its own
 left by its detailed routing. Run tile 17 is a ``make`` build on run slice
 11's final views (``runs/tile_spread.rst``), taken from its global-route
 stage's log: the overflow after ten extra iterations, and setup after the
-first repair on global-route parasitics at SS.
+first repair on global-route parasitics at SS. Run tile 18 (``runs/tile_18.rst``)
+is taken the same way, with hold after the first hold repair (SS and FF, the
+repair's new nets estimated from placement). Run slice 14
+(``runs/slice_14.rst``) is taken from its ``signoff run`` as run slice 11 is;
+that run read no lock, since its build folder lay outside the project's tree.
 
 .. list-table::
    :header-rows: 1
@@ -355,6 +359,26 @@ first repair on global-route parasitics at SS.
      -
      -
      -
+   * - tile 18
+     - pmc_tile
+     - global route, stopped in its first incremental route
+     - -19.6
+     - -19.6
+     - +15.0
+     - 136
+     -
+     -
+     -
+   * - slice 14
+     - pmc_slice
+     - sign-off
+     - -2.7
+     - -7.4
+     - +3.2
+     - 0
+     - 17
+     - 5,359
+     - 37,659
 
 Records
 -------
@@ -446,3 +470,13 @@ Records
      - slice 13
      - 16 markers after detailed routing; the repair stage routes again
        after DRT-1231
+   * - Tile global route with its hold repair
+     - tile 18
+     - clock tree nets named apart from their buffers, the tile's hold repair
+       inside one incremental route, cells locked around its legalization;
+       the tile's incremental routes stay slow while overflow remains
+   * - The head flow's slice to the end
+     - slice 14
+     - the head flow's slice through sign-off: 17 markers and 3 clock pins
+       over the limit, but 2.7 ps short of setup; run slice 11 stays the slice
+       of record

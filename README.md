@@ -28,19 +28,22 @@ deck and the electrical checks, and leaves open 28 router markers with 4 LVS
 shorts and 18 clock pins over the clock slew limit at TT
 (`runs/slice_eco.rst`). The slice flow at the head of main adds a clock
 buffer of its own for each memory and the south macros' bands in their
-intended place (trial slice 12, `runs/slice_trial_12.rst`). Run slice 13 took
-that flow through detailed routing, which left 16 markers against run slice
-11's 87, and into the repair stage, whose routing stopped first on a pin
-without access point and then on a fault in the restart that mends it, since
-corrected (`runs/slice_13.rst`); run slice 11 stays the slice of record. The
-tile's trial route of run tile 16, two rounds finished by hand, had 11,549
-markers, 91% of them in the strip's middle, where placement had packed the
-strip to 0.6 to 0.8, and a partial `signoff run` on it read -115.2 ps of
-setup at SS and -36.0 ps of hold at FF (`runs/tile_trial_route.rst`). Run
-tile 17 places the strip at a density of 0.45, buffers the ports, ties the
-kept repeaters' supplies and holds the tree's clock slew under its limit; it
-had reached the hold repair of its global-route stage when it was
-stopped (`runs/tile_spread.rst`). The tile has no whole `signoff run` yet. The table
+intended place (trial slice 12, `runs/slice_trial_12.rst`), and names those
+buffers' nets apart from the buffers. Run slice 14 took that flow through
+the repair stage, GDS, views and a whole `signoff run`
+(`runs/slice_14.rst`): 17 router markers and 3 clock pins over the clock
+slew limit at TT, but 2.7 ps short of setup at SS and with 4 LVS shorts, so
+run slice 11 stays the slice of record. The tile's trial route of run tile
+16, two rounds finished by hand, had 11,549 markers and read -115.2 ps of
+setup at SS and -36.0 ps of hold at FF in a partial `signoff run`
+(`runs/tile_trial_route.rst`). Run tile 17 spread the strip's placement
+(`runs/tile_spread.rst`). Run tile 18 (`runs/tile_18.rst`) reached the
+tile's global route with its repairs: 136 overflows, 109 of them on M6 under
+the M8 straps over the west column of slices, and -19.6 ps of setup after
+the first repair; while that overflow remains, each incremental route of the
+stage takes most of an hour, and the run did not reach detailed routing. Its
+hold-stage netlist passes the project's gate-level scan shift through all
+ten chains and the four-state reset simulation. The tile has no whole `signoff run` yet. The table
 gives the specification's targets against the latest measured figures. Bench
 figures come from `make ci` on commit 9744b5e (`signoff run --only
 lock,design,bench,mutants`, runs named `test=NAME`), and the bench's coverage
@@ -61,7 +64,7 @@ Open items stand in `signoff/pending`.
 | pass-through latency, cycles | exactly 1 | 1 | tile bench `test=latency`, 9744b5e |
 | refresh of every bank once per `T_REFI`, down to the supported minimum | met | met at `T_REFI` = 512 with a tick shorter than a refresh | tile bench `test=registers`, 9744b5e |
 | WNS at SS, `pmc_slice` | 0 or better at sign-off | +0.001 ns setup at SS and +0.004 ns hold at FF in `signoff run` on the routed and repaired slice | run slice 11, 6b62982 |
-| WNS at SS, `pmc_tile` | 0 or better at sign-off | -0.015 ns after global route and its repair, global-route parasitics, on early slice views; -0.115 ns setup and -0.036 ns hold at FF in a partial `signoff run` on a trial route of two rounds with 11,549 markers | run tile 16 and its trial route, 045e9fe |
+| WNS at SS, `pmc_tile` | 0 or better at sign-off | -0.020 ns after the first repair at global route, global-route parasitics, on run slice 11's final views (the stage did not end); -0.115 ns setup and -0.036 ns hold at FF in a partial `signoff run` on a trial route of two rounds with 11,549 markers | run tile 18, 702c723; trial route of run tile 16, 045e9fe |
 | line and branch coverage | at least 90% | slice 100% and 100%, tile 100% and 100% | 099359b |
 | mutants caught, general and control | 26 of 30 and 14 of 20 | slice 28 and 19; tile 28 and 16, and 26 and 20 with `--seed 2` | `make ci` on 9744b5e; `--seed 2` on 099359b |
 | SLVT share of cells | at most 25% | slice 3.6% on the routed slice; tile not counted since SLVT was opened | run slice 10 |
