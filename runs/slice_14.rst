@@ -86,3 +86,17 @@ Run slice 11 stays the slice of record: run slice 14 clears 11 markers and
 for, but misses setup by 2.7 ps and keeps 4 LVS shorts. Its repair stage
 left setup at -2.7 ps where run slice 11's reached +0.9 ps; the 7 endpoints
 were not repaired further.
+
+Own checks
+----------
+
+``scripts/own_checks.sh slice`` on the sign-off run's netlist and
+parasitics, in the run's own checkout: every check passes.
+
+* Scan shift through the four chains and the four-state reset simulation
+  pass.
+* Clock slew at every clock tree pin, both modes: worst 77.4 ps at SS
+  (``clkbuf_leaf_17_clk_tree_regs/A``), 71.4 ps at TT and 70.5 ps at FF,
+  against 100 ps. Run slice 11 fails this check with 106.9 ps at FF on the
+  inputs of six leaf buffers.
+* Port skew: 26.8, 20.4 and 17.4 ps at SS, TT and FF, against 56 ps.
