@@ -39,11 +39,12 @@ Changes from run tile 17, and why
   the stage locked 56,569 cells and legalized 4,889 (largest move 62.2 um,
   1% more wire length), but its incremental route, begun at 19:11, was still
   running over half an hour later. A second stack trace found the router in
-  ``getOverflow2Dmaze`` and ``check2DEdgesUsage`` under ``FastRouteCore::run``:
-  each extra iteration walks every edge of the grid (0.57 um gcells over the
-  whole tile), however few nets are changed, so that with overflow left an
-  incremental route costs about as much as the ten extra iterations of the
-  full route or more. The run was stopped there.
+  ``getOverflow2Dmaze`` and ``check2DEdgesUsage`` under ``FastRouteCore::run``,
+  the router's count of overflow over the grid's edges (0.57 um gcells over
+  the whole tile). That the incremental route took longer than the full
+  route's ten extra iterations (17 minutes with the whole route) suggests
+  that each extra iteration works over the whole grid however few nets
+  changed; the router's source was not read to confirm it.
 
 Figures
 -------
