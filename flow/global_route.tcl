@@ -104,7 +104,11 @@ proc repair_hold_and_legalize {congestion_report} {
     stamp "hold repaired"
   }
   legalize_changed
-  global_route -end_incremental -congestion_report_file $::out/reports/$congestion_report
+  # The end of an incremental route accepts congestion only when told so in
+  # that call: without it, run tile 18's first incremental route stopped with
+  # GRT-0232 (routing congestion too high) after 36 minutes, on the overflow that
+  # the full route, given -allow_congestion, had accepted.
+  global_route -end_incremental -allow_congestion -congestion_report_file $::out/reports/$congestion_report
   stamp "incremental route"
   set ::unrepaired [cell_states]
 }

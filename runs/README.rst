@@ -361,7 +361,7 @@ that run read no lock, since its build folder lay outside the project's tree.
      -
    * - tile 18
      - pmc_tile
-     - global route, stopped in its first incremental route
+     - global route, ended by GRT-0232 in its first incremental route
      - -19.6
      - -19.6
      - +15.0
@@ -473,8 +473,8 @@ Records
    * - Tile global route with its hold repair
      - tile 18
      - clock tree nets named apart from their buffers, the tile's hold repair
-       inside one incremental route, cells locked around its legalization;
-       the tile's incremental routes stay slow while overflow remains
+       inside one incremental route, cells locked around its legalization,
+       and congestion accepted at the end of each incremental route
    * - The head flow's slice to the end
      - slice 14
      - the head flow's slice through sign-off: 17 markers and 3 clock pins

@@ -38,13 +38,19 @@ Changes from run tile 17, and why
   new and resized cells move. Restarted so (from the global route, at 18:27),
   the stage locked 56,569 cells and legalized 4,889 (largest move 62.2 um,
   1% more wire length), but its incremental route, begun at 19:11, was still
-  running over half an hour later. A second stack trace found the router in
+  running half an hour later. A second stack trace found the router in
   ``getOverflow2Dmaze`` and ``check2DEdgesUsage`` under ``FastRouteCore::run``,
   the router's count of overflow over the grid's edges (0.57 um gcells over
   the whole tile). That the incremental route took longer than the full
   route's ten extra iterations (17 minutes with the whole route) suggests
   that each extra iteration works over the whole grid however few nets
-  changed; the router's source was not read to confirm it.
+  changed; the router's source was not read to confirm it. The run then
+  ended by itself at 19:47, 36 minutes after the hold repair, with GRT-0232 (routing congestion too
+  high) from that incremental route: the route's end had been called
+  without ``-allow_congestion``, which only the full route had, so it had
+  kept re-routing congested nets before giving up. The stage now passes
+  ``-allow_congestion`` there too, as the repair stage on the routed
+  database always did; that change has not yet been run.
 
 Figures
 -------
@@ -66,8 +72,8 @@ Figures
        (``u_req_xbar.g_slice[5].returned_port[0]_reg/SI``); 60 hold buffers
        and +15.0 ps after the repair, in 3 minutes
    * - incremental route after the hold repair
-     - over an hour with every cell legalized, and over half an hour with
-       4,889; both stopped, so the stage wrote no database
+     - over an hour with every cell legalized (stopped), and 36 minutes with
+       4,889, ended by GRT-0232; the stage wrote no database
 
 That 60 buffers lift 4,580 endpoints from as low as -73.6 ps was not
 explained. A hold buffer serves one endpoint on a scan hop, so either most
@@ -131,9 +137,10 @@ places (x 49 to 58 um, y 212 to 249 um, and x 85 to 88 um, y 162 um).
 Next
 ----
 
-The tile's global-route stage needs either no overflow, so that its
-incremental routes end after their first pass, or a full global route in
-place of each incremental one (17 minutes in this run). The grid trial
+The tile's global-route stage is to run again with ``-allow_congestion`` at
+the end of its incremental routes. Should they stay slow, it needs either no
+overflow or a full global route in place of each incremental one (17
+minutes in this run). The grid trial
 shows that the via arrays over the west column cause most of the overflow;
 a grid that leaves M6 tracks under the straps has to be judged by
 sign-off's drop analysis before the flow takes it.
