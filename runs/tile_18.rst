@@ -50,7 +50,15 @@ Changes from run tile 17, and why
   without ``-allow_congestion``, which only the full route had, so it had
   kept re-routing congested nets before giving up. The stage now passes
   ``-allow_congestion`` there too, as the repair stage on the routed
-  database always did; that change has not yet been run.
+  database always did (7318c9f). Restarted so from the global route at
+  20:15, the stage reached the same route (136 overflows) and first repair
+  (-19.6 ps), locked the same 56,569 cells, and its incremental route after
+  the hold repair took under a minute. On global-route parasitics after it,
+  setup read -106.3 ps and hold -1.5 ps: the hold repair on placement
+  estimates for its new nets left hold within 2 ps of zero, and setup fell
+  as the first round's buffers got their wires, as on the slice. The run was
+  stopped in the second repair round, so the stage has still written no
+  database.
 
 Figures
 -------
@@ -137,10 +145,8 @@ places (x 49 to 58 um, y 212 to 249 um, and x 85 to 88 um, y 162 um).
 Next
 ----
 
-The tile's global-route stage is to run again with ``-allow_congestion`` at
-the end of its incremental routes. Should they stay slow, it needs either no
-overflow or a full global route in place of each incremental one (17
-minutes in this run). The grid trial
+The tile's global-route stage, with congestion accepted at the end of its
+incremental routes, is to run to the end and on into detailed routing. The grid trial
 shows that the via arrays over the west column cause most of the overflow;
 a grid that leaves M6 tracks under the straps has to be judged by
 sign-off's drop analysis before the flow takes it.

@@ -41,8 +41,9 @@ setup at SS and -36.0 ps of hold at FF in a partial `signoff run`
 tile's global route with its repairs: 136 overflows, 109 of them on M6 under
 the M8 straps over the west column of slices, and -19.6 ps of setup after
 the first repair; its first incremental route ran for 36 minutes and stopped
-with GRT-0232, since it was called without accepting congestion (now
-mended, not yet run), and the run did not reach detailed routing. Its
+with GRT-0232, since it was called without accepting congestion. Mended,
+that route took under a minute and left -106.3 ps of setup and -1.5 ps of
+hold on global-route parasitics; the run did not reach detailed routing. Its
 hold-stage netlist passes the project's gate-level scan shift through all
 ten chains and the four-state reset simulation. The tile has no whole `signoff run` yet. The table
 gives the specification's targets against the latest measured figures. Bench
