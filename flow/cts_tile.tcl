@@ -523,6 +523,97 @@ foreach item [lsort -index 0 -real $weighted] {
 }
 puts "top branches [llength $branches], target latency [format %.1f $target] ps"
 
+# late branches onto early nets
+# The tree builder places the level buffers of some of the strip's ungated
+# registers up to 150 um east of them, and the long-net repair then strings
+# repeaters back to them, so those branches end 50 to 65 ps after the target
+# and break the port skew limit. Delay cells cannot make a branch earlier, so
+# a branch more than 20 ps late is moved onto the input net of the nearest
+# early branch that no gate drives, and buffers left without loads are removed.
+proc gated {net} {
+  while {[$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    if {[is_gate $inst]} {
+      return 1
+    }
+    set input [input_pin $inst]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+proc remove_unloaded {net} {
+  set removed 0
+  while {[$net getFirstOutput] ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return $removed
+      }
+    }
+    set inst [[$net getFirstOutput] getInst]
+    if {![is_tree_buffer $inst]} {
+      return $removed
+    }
+    set upper [[input_pin $inst] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $upper
+  }
+  return $removed
+}
+
+set early {}
+foreach branch $branches mean $means {
+  set pin [lindex $branch 0]
+  if {$pin ne "" && $mean <= $target && ![gated [$pin getNet]]} {
+    lappend early $pin
+  }
+}
+set moved_branches 0
+set removed_cells 0
+foreach branch $branches mean $means {
+  lassign $branch pin registers
+  if {$mean <= $target + 20.0} {
+    continue
+  }
+  # a leaf net with a dummy load has no pin of its own, so its buffer moves
+  if {$pin eq ""} {
+    set driver [[[lindex $registers 0] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+      continue
+    }
+    set pin [input_pin [$driver getInst]]
+  }
+  set nearest ""
+  set nearest_distance 0.0
+  foreach other $early {
+    set length [distance $pin $other]
+    if {[$other getNet] ne [$pin getNet] && ($nearest eq "" || $length < $nearest_distance)} {
+      set nearest $other
+      set nearest_distance $length
+    }
+  }
+  if {$nearest eq ""} {
+    continue
+  }
+  puts [format "  %s at %.1f ps onto the net of %s/%s, %.1f um away" [[$pin getInst] getName] $mean [[$nearest getInst] getName] [[$nearest getMTerm] getName] $nearest_distance]
+  set old_net [$pin getNet]
+  $pin disconnect
+  $pin connect [$nearest getNet]
+  incr removed_cells [remove_unloaded $old_net]
+  incr moved_branches
+}
+puts "late branches: $moved_branches moved, $removed_cells tree buffers removed"
+if {$moved_branches > 0} {
+  estimate_parasitics -placement
+  incr long_net_cells [repair_long_clock_nets * clk]
+  set means [branch_means $branches]
+}
+
 # first pass on an estimated cell delay
 # The pass aims at nine tenths of each branch's lead, because the second pass
 # can only add delay and whole cells from it overshot by 10 to 15 ps. A branch

@@ -480,3 +480,8 @@ Records
      - the head flow's slice through sign-off: 17 markers and 3 clock pins
        over the limit, but 2.7 ps short of setup; run slice 11 stays the slice
        of record
+   * - Late branch at the tile's port registers
+     - trial on tile 18's placement
+     - late branches moved onto nearby early clock nets ahead of the trim,
+       and the slice instances no longer counted as the tile's port
+       registers by the port skew check

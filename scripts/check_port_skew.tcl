@@ -54,7 +54,12 @@ proc cell_of {pin} {
   get_property [get_cells -of_objects $pin] ref_name
 }
 
+# A slice instance is no register here: its clock pin arrives before the slice's
+# own tree, and its registers are measured in the flat run.
 proc clock_pin {pin} {
+  if {[cell_of $pin] eq "pmc_slice"} {
+    return ""
+  }
   foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
     if {[get_property $other is_register_clock]} {
       return $other
