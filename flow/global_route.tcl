@@ -166,7 +166,9 @@ restrict_cells lvt
 stamp "second setup repair"
 repair_hold_and_legalize 5_congestion_repair2.rpt
 
-repair_antennas -iterations 5 -ratio_margin 20
+# The kit has no antenna cell (GRT-0246), so repair_antennas inserts nothing; at
+# the tile, with congestion left, it also dropped the global routes (EST-0005 at
+# the next estimate). Antennas are only checked here.
 check_placement -verbose
 check_antennas -report_file $out/reports/5_grt_antennas.txt
 
