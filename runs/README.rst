@@ -485,3 +485,7 @@ Records
      - late branches moved onto nearby early clock nets ahead of the trim,
        and the slice instances no longer counted as the tile's port
        registers by the port skew check
+   * - Repair stage routing only its own nets
+     - slice 15 (not kept)
+     - clearing the guides of wired nets loses their wires (34,141 of 39,037
+       nets open at sign-off); the repair stage's routing stays as it was
