@@ -49,8 +49,14 @@ if {[catch {
   if {![ideal_clocks]} {
     set own {}
     foreach pin [all_registers -clock_pins] {
+      # in shift, case analysis leaves some clock pins without an arrival
+      set late [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      if {abs($late) > 1e20 || abs($early) > 1e20} {
+        continue
+      }
       if {![string match u_slice*/* [get_full_name $pin]] && [clock_names $pin] eq "clk"} {
-        lappend own [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+        lappend own [expr {($late + $early) / 2.0}]
       }
     }
     puts $file [format "clk mean arrival %.1f ps over every register, %.1f ps over the tile's own" \

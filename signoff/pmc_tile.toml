@@ -80,11 +80,10 @@ from = ["u_reg_file.read_data*"]
 modes = ["func"]
 reason = "read data, held in clk while the acknowledge level is up and captured in reg_clk after its synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n", "u_reg_port.request_reg", "u_reg_file.acknowledge_reg", "u_reg_port.hold_*", "u_reg_file.read_data*"]
-modes = ["shift"]
-reason = "in shift the synchronizer and holding flops are chain links and the clock gates are held open, so no functional crossing is used"
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[15]", "reg_rdata[31]"]
+reason = "bit 15 and bit 31 read as zero at every address of the register map, the identification value included (Interface, section Registers)"
 
 [[macro]]
 name = "pmc_slice"
