@@ -38,7 +38,12 @@ first repair on global-route parasitics at SS. Run tile 18 (``runs/tile_18.rst``
 is taken the same way, with hold after the first hold repair (SS and FF, the
 repair's new nets estimated from placement). Run slice 14
 (``runs/slice_14.rst``) is taken from its ``signoff run`` as run slice 11 is;
-that run read no lock, since its build folder lay outside the project's tree.
+that run read no lock, since its build folder lay outside the project's tree. Run tile 19
+(``runs/tile_19.rst``) is the first routed tile from a ``make`` build, taken
+from its ``signoff run`` (setup at SS, hold at FF), which the kernel ended
+for lack of memory before its deck, LVS and routing checks had reported;
+DRC there counts the router's markers, and area and cells are the standard
+cells without fill, decap and taps.
 
 .. list-table::
    :header-rows: 1
@@ -379,6 +384,16 @@ that run read no lock, since its build folder lay outside the project's tree.
      - 17
      - 5,359
      - 37,659
+   * - tile 19
+     - pmc_tile
+     - sign-off, ended for lack of memory
+     - -107.4
+     - -10,210
+     - -18.8
+     - 136
+     - 2,531
+     - 10,225
+     - 62,030
 
 Records
 -------
@@ -489,3 +504,8 @@ Records
      - slice 15 (not kept)
      - clearing the guides of wired nets loses their wires (34,141 of 39,037
        nets open at sign-off); the repair stage's routing stays as it was
+   * - First routed tile
+     - tile 19
+     - no antenna repair at global route, four rounds of detailed routing;
+       the slice clock trunk's late arrival and the markers at the west
+       column's edge are next
