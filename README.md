@@ -10,6 +10,8 @@ crossbars, the register port, the refresh stagger timer and the station of a
 
 ![pmc_slice routed and repaired on its frozen outline (run slice 11): queue macros to the west, write data and reorder-buffer macros toward the bond array at the east edge](runs/pmc_slice_final.png)
 
+![pmc_tile routed (run tile 19): the strip at the west edge, the eight slices in two columns with 12 um channels between them](runs/pmc_tile_final.png)
+
 The specification is in `doc/` (reStructuredText): `plan.rst` (the
 specification, floorplan and clocking), `interface.rst` (ports, registers,
 slice link, bond array), `top.rst`, `datapath.rst`, `scheduler.rst`,
@@ -33,19 +35,17 @@ buffers' nets apart from the buffers. Run slice 14 took that flow through
 the repair stage, GDS, views and a whole `signoff run`
 (`runs/slice_14.rst`): 17 router markers and 3 clock pins over the clock
 slew limit at TT, but 2.7 ps short of setup at SS and with 4 LVS shorts, so
-run slice 11 stays the slice of record. The tile's trial route of run tile
-16, two rounds finished by hand, had 11,549 markers and read -115.2 ps of
-setup at SS and -36.0 ps of hold at FF in a partial `signoff run`
-(`runs/tile_trial_route.rst`). Run tile 17 spread the strip's placement
-(`runs/tile_spread.rst`). Run tile 18 (`runs/tile_18.rst`) reached the
-tile's global route with its repairs: 136 overflows, 109 of them on M6 under
-the M8 straps over the west column of slices, and -19.6 ps of setup after
-the first repair; its first incremental route ran for 36 minutes and stopped
-with GRT-0232, since it was called without accepting congestion. Mended,
-that route took under a minute and left -106.3 ps of setup and -1.5 ps of
-hold on global-route parasitics; the run did not reach detailed routing. Its
-hold-stage netlist passes the project's gate-level scan shift through all
-ten chains and the four-state reset simulation. The tile has no whole `signoff run` yet. The table
+run slice 11 stays the slice of record. Run tile 19 (`runs/tile_19.rst`, flow of commit
+56ea558) is the first routed tile from a `make` build, on run slice 11's
+views: 136 overflows at global route, 2,531 router markers after four rounds
+of detailed routing, then GDS and views. Its `signoff run` read -107.4 ps of
+setup at SS and -18.8 ps of hold at FF, with 208 pins over the slew limit,
+before the kernel ended it for lack of memory; a second run was started.
+Flat timing of run tile 19 with run slice 11 finds six slices clocked 66 to
+110 ps after the tile's link registers, and the routed slice clock trunk
+breaks the clock slew limit. The tile's gate-level scan shift passes all ten
+chains on its global-route netlist, and the four-state reset simulation
+passes on its final netlist. The tile has no finished whole `signoff run` yet. The table
 gives the specification's targets against the latest measured figures. Bench
 figures come from `make ci` on commit 9744b5e (`signoff run --only
 lock,design,bench,mutants`, runs named `test=NAME`), and the bench's coverage
@@ -66,10 +66,10 @@ Open items stand in `signoff/pending`.
 | pass-through latency, cycles | exactly 1 | 1 | tile bench `test=latency`, 9744b5e |
 | refresh of every bank once per `T_REFI`, down to the supported minimum | met | met at `T_REFI` = 512 with a tick shorter than a refresh | tile bench `test=registers`, 9744b5e |
 | WNS at SS, `pmc_slice` | 0 or better at sign-off | +0.001 ns setup at SS and +0.004 ns hold at FF in `signoff run` on the routed and repaired slice | run slice 11, 6b62982 |
-| WNS at SS, `pmc_tile` | 0 or better at sign-off | -0.020 ns after the first repair at global route, global-route parasitics, on run slice 11's final views (the stage did not end); -0.115 ns setup and -0.036 ns hold at FF in a partial `signoff run` on a trial route of two rounds with 11,549 markers | run tile 18, 702c723; trial route of run tile 16, 045e9fe |
+| WNS at SS, `pmc_tile` | 0 or better at sign-off | -0.107 ns setup at SS and -0.019 ns hold at FF in a `signoff run` of the routed tile, ended for lack of memory after its slack check; flat with the slices, -0.140 ns setup at SS and -0.034 ns hold at FF | run tile 19, 56ea558 |
 | line and branch coverage | at least 90% | slice 100% and 100%, tile 100% and 100% | 099359b |
 | mutants caught, general and control | 26 of 30 and 14 of 20 | slice 28 and 19; tile 28 and 16, and 26 and 20 with `--seed 2` | `make ci` on 9744b5e; `--seed 2` on 099359b |
-| SLVT share of cells | at most 25% | slice 3.6% on the routed slice; tile not counted since SLVT was opened | run slice 10 |
+| SLVT share of cells | at most 25% | slice 1.8%, tile 0.6%, flat 1.6% on the final layouts | run tile 19 with run slice 11 |
 
 `WINDOW_DEPTH` is 6 (Specification, section Sizing parameter). The
 routed slice holds 37,509 standard cells, 51.7% of its core area with taps
