@@ -93,8 +93,40 @@ had reported:
        (203 endpoints, worst ``u_req_xbar.g_slice[2].ref_tick_reg`` to
        ``u_slice2/ref_tick``)
 
-The run was started again with the two configuration changes; its results
-are in the README's table where it ended in time.
+The run was started again with the two configuration changes and without
+the six passing pending rows. It repeated the figures above, passed
+structure, crossings, rtl, sdc, constrained and exceptions as well, and
+added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - routing
+     - 2,484 rule violations: 1,078 end-of-line keep-out, 692 shorts on M2
+       to M6, 261 metal spacing, 175 cut spacing, 40 cut shorts
+   * - lvs
+     - 131 shorts, VDD to VSS among them, at the router's markers
+   * - ir
+     - static drop 11.0% on VDD (69.5 mV at ``hold34988`` in the channel at
+       x 291.5 um, y 247.6 um) and 5.9% on VSS, against 2%
+   * - clocks
+     - port register skew 58.2 ps at SS, 63.3 ps at TT and 65.2 ps at FF
+       against 55.5 ps (6 of 5,136 port registers, worst
+       ``u_rsp_xbar.g_port[3].write_pointer[0]_reg``); clock slew passes
+   * - gatesim
+     - every run from a random start state (seeds 1 to 3) of the
+       synthesized and the final netlist stops at time 1000 on the
+       scheduler's age assertion (``pmc_scheduler.v`` line 415) in
+       ``u_slice0`` or ``u_slice3``; every run from the all-ones start
+       passes
+
+The assertion is qualified by the slice's reset alone. At the tile that
+reset comes from the tile's synchronizer, so before the first reset reaches a
+slice, the window's random valid bits trip it. The slice's own runs, whose
+reset comes straight from the bench, pass. The deck, mutants, levels and
+record checks had not reported when this record was written.
 
 Own checks
 ----------
