@@ -46,9 +46,8 @@ tile's gate-level runs from random start states stopping on a slice
 assertion before reset reaches the slice.
 Flat timing of run tile 19 with run slice 11 finds six slices clocked 66 to
 110 ps after the tile's link registers, and the routed slice clock trunk
-breaks the clock slew limit. The tile's gate-level scan shift passes all ten
-chains on its global-route netlist, and the four-state reset simulation
-passes on its final netlist. The tile has no finished whole `signoff run` yet. The table
+breaks the clock slew limit. The tile's gate-level scan shift through all ten
+chains and the four-state reset simulation pass on its final netlist. The tile has no finished whole `signoff run` yet. The table
 gives the specification's targets against the latest measured figures. Bench
 figures come from `make ci` on commit 9744b5e (`signoff run --only
 lock,design,bench,mutants`, runs named `test=NAME`), and the bench's coverage
