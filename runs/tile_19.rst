@@ -143,7 +143,7 @@ parasitics, with ``scripts/own_checks.sh``'s arguments:
      - pass on the final netlist
    * - scan shift
      - pass on the final netlist: all ten chains (eight of 6,752 or 6,753
-       flops through the slices, 1,352 and 76 flops), 87 minutes in Icarus
+       flops through the slices, 1,352 and 76 flops), 80 minutes in Icarus
    * - clock slew
      - fail: 8 pins over 100 ps at SS, 7 at TT and FF, worst 156.9 ps at
        ``clkbuf_0_u_req_xbar.g_slice[5].gated_clk/A`` behind
