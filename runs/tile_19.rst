@@ -125,8 +125,14 @@ added:
 The assertion is qualified by the slice's reset alone. At the tile that
 reset comes from the tile's synchronizer, so before the first reset reaches a
 slice, the window's random valid bits trip it. The slice's own runs, whose
-reset comes straight from the bench, pass. The deck, mutants, levels and
-record checks had not reported when this record was written.
+reset comes straight from the bench, pass. The deck ran on 324 of the die's
+1,617 windows and failed 15 of its 18 items, among them 892 pieces of M6
+wider than 640 nm from x 46.3 um, at the strip's east edge, and 264 M4
+width and 110 M4 spacing errors, most at x 46 to 60 um beside the channels.
+Mutants passed. The run ended in SIGNOFF FAIL only through the six pending
+rows that it found nothing under (rtl, structure, crossings, sdc,
+constrained, exceptions), which were then removed; everything else that
+failed is listed in the pending file.
 
 Own checks
 ----------

@@ -43,11 +43,13 @@ setup at SS and -18.8 ps of hold at FF, with 208 pins over the slew limit,
 before the kernel ended it for lack of memory. A second run added 2,484
 routing violations, 131 LVS shorts and 11.0% of static drop, and found the
 tile's gate-level runs from random start states stopping on a slice
-assertion before reset reaches the slice.
+assertion before reset reaches the slice. Its deck fails 15 of 18 items,
+and its only misses not in `signoff/pending` were six rows that it found
+nothing under, since removed.
 Flat timing of run tile 19 with run slice 11 finds six slices clocked 66 to
 110 ps after the tile's link registers, and the routed slice clock trunk
 breaks the clock slew limit. The tile's gate-level scan shift through all ten
-chains and the four-state reset simulation pass on its final netlist. The tile has no finished whole `signoff run` yet. The table
+chains and the four-state reset simulation pass on its final netlist. The tile's whole `signoff run` is not passed. The table
 gives the specification's targets against the latest measured figures. Bench
 figures come from `make ci` on commit 9744b5e (`signoff run --only
 lock,design,bench,mutants`, runs named `test=NAME`), and the bench's coverage
