@@ -17,6 +17,25 @@ define_pdn_grid -name core -voltage_domains Core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
+# East of the strip, where the slice columns and their channels lie, a second M5
+# pair halfway between: the station flops and clock leaves in the middle channels
+# dropped 6.1% on VDD and 5.3% on VSS with one pair every 10.8 um (run tile 20).
+# The strip keeps its M5 tracks for the crossbar's wires.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set column_left {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "pmc_slice"} {
+    set x [expr {double([[$inst getBBox] xMin] - [$core xMin]) / $dbu}]
+    if {$column_left eq {} || $x < $column_left} {
+      set column_left $x
+    }
+  }
+}
+set offset [expr {2.0 + 10.8 * ceil(($column_left - 2.0) / 10.8) + 5.4}]
+set count [expr {int(([$core dx] / double($dbu) - $offset) / 10.8) + 1}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset $offset -number_of_straps $count
 # The M8 pitch is an eighth of the slice row pitch (124.32 um), so that a VDD and
 # VSS pair lies in the middle of every channel. At 16 um the VDD strap overlapped
 # the middle channel row's M5 straps by 35 to 88 nm, pdngen dropped 7 of their 24
@@ -36,8 +55,10 @@ add_pdn_connect -grid core -layers {M2 M5} -ongrid {M3 M4}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# each slice's M5 straps, reached from M8 through M6 and M7
-define_pdn_grid -name slices -voltage_domains Core -macro -cells pmc_slice -halo {1.0 1.0 1.0 1.0}
+# each slice's M5 straps, reached from M8 through M6 and M7. The halo is kept
+# in x only: with 1 um in y the channels' VDD M5 straps stopped below the top
+# channel row's VDD rail, whose cells then dropped 12.3% (run tile 20).
+define_pdn_grid -name slices -voltage_domains Core -macro -cells pmc_slice -halo {1.0 0.0 1.0 0.0}
 add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 
 pdngen
