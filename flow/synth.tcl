@@ -24,7 +24,8 @@ foreach lib [concat $cell_libs $macro_libs] {
 }
 
 # rtl
-set slang_args [list --top $top --ignore-assertions]
+# SYNTHESIS keeps code that serves only assertions out of the netlist.
+set slang_args [list --top $top --ignore-assertions -D SYNTHESIS]
 foreach module $::env(BLACKBOXES) {
   lappend slang_args --blackboxed-module $module
 }

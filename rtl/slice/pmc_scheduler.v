@@ -91,12 +91,15 @@ module pmc_scheduler #(
     reg [N*W-1:0] waits;
     reg [N*6-1:0] count;
 
+`ifndef SYNTHESIS
     // The age assertion below starts with the first reset, because before it the
-    // window holds only an unknown start state.
+    // window holds only an unknown start state. The register serves only the
+    // assertion and is kept out of synthesis.
     reg age_checked = 1'b0;
     always @(posedge clk)
         if (reset)
             age_checked <= 1'b1;
+`endif
 
     // age matrix, older[a*N+b] is 1 when entry a is older than entry b
     wire [N*N-1:0] older;
@@ -417,8 +420,15 @@ module pmc_scheduler #(
             // A resident stamp more than 2^15 arrivals old would misorder the age matrix.
             wire [15:0] age = newest_stamp - entry_stamp[e*16 +: 16];
 
+            // Synthesis reads this check as it stood before the register above,
+            // because the register alone, though it drives nothing, changed the
+            // mapped netlist.
             always @(posedge clk) begin
+`ifdef SYNTHESIS
+                if (~reset & window_valid[e])
+`else
                 if (age_checked & ~reset & window_valid[e])
+`endif
                     assert (age[15] == 1'b0);
             end
         end
