@@ -91,16 +91,6 @@ module pmc_scheduler #(
     reg [N*W-1:0] waits;
     reg [N*6-1:0] count;
 
-`ifndef SYNTHESIS
-    // The age assertion below starts with the first reset, because before it the
-    // window holds only an unknown start state. The register serves only the
-    // assertion and is kept out of synthesis.
-    reg age_checked = 1'b0;
-    always @(posedge clk)
-        if (reset)
-            age_checked <= 1'b1;
-`endif
-
     // age matrix, older[a*N+b] is 1 when entry a is older than entry b
     wire [N*N-1:0] older;
     wire [N*N-1:0] same_bank;
@@ -420,17 +410,25 @@ module pmc_scheduler #(
             // A resident stamp more than 2^15 arrivals old would misorder the age matrix.
             wire [15:0] age = newest_stamp - entry_stamp[e*16 +: 16];
 
-            // Synthesis reads this check as it stood before the register above,
-            // because the register alone, though it drives nothing, changed the
-            // mapped netlist.
-            always @(posedge clk) begin
+            // The check starts with the first reset, because before it the window
+            // holds only an unknown start state. The register that records the
+            // reset serves only the check, so synthesis, which drops assertions,
+            // reads the check as it stood without it: the register alone, though
+            // it drives nothing, changed the slice's mapped netlist.
 `ifdef SYNTHESIS
+            always @(posedge clk) begin
                 if (~reset & window_valid[e])
-`else
-                if (age_checked & ~reset & window_valid[e])
-`endif
                     assert (age[15] == 1'b0);
             end
+`else
+            reg age_checked = 1'b0;
+            always @(posedge clk) begin
+                if (reset)
+                    age_checked <= 1'b1;
+                if (age_checked & ~reset & window_valid[e])
+                    assert (age[15] == 1'b0);
+            end
+`endif
         end
     endgenerate
 
