@@ -60,7 +60,11 @@ ordered by load, because the queue is read in order. Across ports, the 16-bit
 arrival stamps decide. Entry a is older than entry b when the stamp of b minus
 the stamp of a, taken modulo 2^16, lies between 1 and 2^15 - 1. An assertion
 checks in every cycle that each resident stamp is fewer than 2^15 arrivals
-older than ``newest_stamp``.
+older than ``newest_stamp``. It starts with the first reset, since before it
+the window holds only an unknown start state. The register that records that
+reset serves only the assertion and stands outside synthesis, which reads the
+check as it stood without it, so that the slice's mapped netlist does not
+depend on checking code.
 
 Readiness
 ---------

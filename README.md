@@ -26,9 +26,13 @@ Floorplan): the slice is 129.6 x 112.32 um (14,557 um2) and the tile 321.2 x
 485.28 um (155,872 um2). One RTL change followed the freeze, for a failing
 test: the scheduler's age assertion starts with the first reset (b906e2d),
 because the tile's gate-level runs from random start states stopped on it
-before the reset had reached the slices. Synthesis ignores the assertion, but
-it maps the changed source afresh, so the routed slice of record predates the
-change.
+before the reset had reached the slices. The register that records the reset
+changed the slice's mapped netlist though it drives nothing, and the slice
+then missed setup at global route by 64 to 109 ps where the earlier netlist
+missed by 55 ps at most (`runs/slice_17.rst`). The register now stands with
+the assertion inside a switch that synthesis reads as the check stood before
+(994ba08, ab6a246), and the slice's synthesized netlist is again byte for
+byte that of run slice 11.
 
 The slice of record is run slice 11 (flow of commit 6b62982,
 `runs/slice_eco.rst`). It has been routed, repaired on its routed database,
