@@ -61,18 +61,25 @@ repair, and at its end.
 With either flow, the earlier netlist starts global route with 10.3 to 12.3
 ns of negative slack in all and its first repair ends between +4.5 and
 -55.2 ps; the netlist of b906e2d starts with 15.2 to 18.0 ns and its first
-repair ends between -63.6 and -109.1 ps. The spread within each group (60
-ps) comes from placement, which each change moves; the gap between the groups
-comes from the netlist. A trial with run slice 14's global-route script on
+repair ends between -63.6 and -109.1 ps. Each change moves the placement,
+which would explain the spread within each group (60 ps); the gap between
+the groups goes with the netlist. A trial with run slice 14's global-route script on
 trial E1's placement (E5) gave the same figures as E1 (+4.5 ps after the
 first repair, -114.5 ps after the first incremental route), so the
 global-route stage's changes since run slice 14 play no part.
 
 The register that b906e2d added drives only an assertion, which synthesis
-drops, yet its presence changed the order in which the design reached ABC
-and so the mapping of the whole slice. Commit 994ba08 keeps it out of
-synthesis (``ifndef SYNTHESIS``; ``flow/synth.tcl`` defines ``SYNTHESIS``),
-with the check's text under ``SYNTHESIS`` as it stood before. The slice's
-synthesized netlist is then byte for byte the one of run slice 11 and run
-slice 14, and the tile's is unchanged. Simulation reads the assertion with
-its start register as before.
+drops, yet its presence changed the mapping of the whole slice. How was not
+traced; Yosys removes the register before ABC runs, and the likely path is
+the numbering of the netlist's internal names, which shifts with it. Commit 994ba08 kept it out of
+synthesis (``flow/synth.tcl`` defines ``SYNTHESIS``), and ab6a246 moved it
+into the assertion's own switch, since the design check accepts a tool switch
+around assertions only: each window entry's check reads, under
+``SYNTHESIS``, as it stood before b906e2d, and otherwise holds its own start
+register. The slice's synthesized netlist is then byte for byte the one of
+run slice 11 and run slice 14, and the tile's is unchanged. ``signoff run
+--only design,bench`` and ``--only coverage,mutants`` pass at the slice with
+it (100% of lines and branches; 28 of 30 and 19 of 20 mutants caught, as
+before; the survivors are the refresh
+controller's ``idle_found`` select, the bond interface's ``cmd_valid`` term
+of ``cmd_read``, and the scoreboard's ``rrd_wait`` reset).
