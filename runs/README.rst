@@ -45,7 +45,13 @@ for lack of memory before its deck, LVS and routing checks had reported;
 DRC there counts the router's markers, and area and cells are the standard
 cells without fill, decap and taps. Run tile 20 (``runs/tile_20.rst``) is
 taken the same way from its whole ``signoff run``. Run slice 16
-(``runs/slice_16.rst``) is taken from ``reports/5_grt.txt``.
+(``runs/slice_16.rst``) is taken from ``reports/5_grt.txt``, and run slice
+17 (``runs/slice_17.rst``) from its repair stage's ``reports/5_eco.txt``
+(extracted parasitics, SS and FF) with the markers of that stage's last
+routing round. Run tile 22
+(``runs/tile_22.rst``) is taken from a ``signoff run`` of the layout, timing
+and logic checks (setup at SS, hold at SS, its worst corner), with area and
+cells taken as for run tile 20.
 
 .. list-table::
    :header-rows: 1
@@ -396,6 +402,16 @@ taken the same way from its whole ``signoff run``. Run slice 16
      -
      -
      -
+   * - slice 17
+     - pmc_slice
+     - repair stage, routing not converged
+     - -9.5
+     - -23.8
+     - +2.6
+     - 0
+     - 4,543
+     -
+     -
    * - tile 19
      - pmc_tile
      - sign-off, ended for lack of memory
@@ -416,6 +432,16 @@ taken the same way from its whole ``signoff run``. Run slice 16
      - 392
      - 10,282
      - 61,783
+   * - tile 22
+     - pmc_tile
+     - sign-off, partial
+     - -66.4
+     - -189
+     - -26.4
+     - 0
+     - 17
+     - 10,375
+     - 61,561
 
 Records
 -------
@@ -543,6 +569,19 @@ Records
      - M4 derated to 0.33 overflows the slice's global route and was taken
        out; with the on-grid stacks, the new clock buffers and the newly
        mapped netlist the stage ends at -132.1 ps, so the run was not routed
+   * - The slice's netlist and the head flow
+     - slice 16 and 17, trials E1 to E7
+     - the newly mapped netlist, not the flow, cost run slice 16's slack;
+       the scheduler's start register stands in the assertion's own switch,
+       so the slice maps as before; run slice 17's repair stage routed at 12
+       threads without converging, and run slice 11 stays the slice of
+       record
+   * - The head flow's tile
+     - tile 22
+     - scan ports at their rows, on-grid stacks, extracted capacitance at
+       global route, eight routing rounds, the channels' M5 to their top
+       rows: setup from -125.2 to -66.4 ps, markers from 392 to 17, drop
+       from 12.3% to 2.47%; run tile 22 becomes the tile of record
    * - Static drop of the tile's grid
      - trials on tile 20's layout
      - no slice halo in y, channel M5 pairs every 2.7 um, a denser M8 placed

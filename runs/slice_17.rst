@@ -83,3 +83,65 @@ it (100% of lines and branches; 28 of 30 and 19 of 20 mutants caught, as
 before; the survivors are the refresh
 controller's ``idle_found`` select, the bond interface's ``cmd_valid`` term
 of ``cmd_read``, and the scoreboard's ``rrd_wait`` reset).
+
+The run
+-------
+
+Run slice 17 is trial E1 carried on: ``make slice`` in a checkout of commit
+994ba08 (the slice flow of 5cbef3a and 73ec53e, with the synthesized netlist
+of run slice 11), in a build folder of its own. The floorplan, placement,
+clock tree and global route ran at 2 threads, detailed routing at 6 and the
+repair stage at 12, so a ``make`` at one thread count would not repeat it
+exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run slice 14
+     - run slice 17
+   * - hold stage (placement parasitics, SS and FF)
+     - setup +5.5 ps, hold +6.0 ps
+     - setup +6.5 ps, hold +6.0 ps
+   * - first repair at global route
+     - from -249.0 to -36.5 ps
+     - from -242.0 to +4.5 ps, 49 buffers and 720 resizes
+   * - after the first incremental route
+     - setup -57.8 ps
+     - setup -114.5 ps, hold +6.8 ps
+   * - end of the global route stage
+     - setup -21.2 ps, hold +11.8 ps
+     - setup -12.7 ps (TNS -46.5 ps), hold +6.8 ps, no overflow
+   * - markers after each round of detailed routing
+     - 21,452, 6,829, 5,596, 933, 358, 199, 126, 93, 56, 44, 16
+     - 20,092, 6,245, 5,632, 1,104, 571, 184, 126, 107, 71, 41, 32 (1
+       hour 48 minutes at 6 threads, 16.5 GB)
+   * - routed, from its extracted SPEF (SS and FF)
+     - setup -27.8 ps, hold -5.3 ps
+     - setup -38.0 ps (TNS -2,882.5 ps), hold -9.2 ps
+   * - repair, before its routing
+     - setup +3.3 ps, hold +6.0 ps
+     - setup -0.0 ps, hold +6.0 ps; 486 cells added, resized or moved and
+       1,097 nets routed again
+   * - repair stage's routing
+     - 21,158 markers after the first round, 17 after the last
+     - 24,592 after the first round, then 11,138, 10,412, 5,855, 5,031,
+       4,870, 4,686, 4,667, 4,644, 4,551 and 4,543 after the last (1 hour
+       3 minutes at 12 threads, 21.1 GB); one retry after DRT-1231 on
+       ``u_slice_in.write_pointer[3][2]_reg/SE``
+   * - after the repair, from its extracted SPEF
+     - setup -2.7 ps, hold +2.8 ps
+     - setup -9.5 ps (TNS -23.8 ps), hold +2.6 ps
+
+The repair stage's routing did not converge: from the fourth round on it
+removed only a few hundred markers a round. Of the 3,698 markers in the
+ninth round's report, 1,821 are shorts and 1,448 end-of-line keep-out, on
+M2 (1,561), M3 (1,372) and M4 (547); 1,689 of them lie at x 50 to 80 um, y
+30 to 60 um, by the pin side of the south write-data macro, where run slice
+14's last markers also stood, and 235 at x 20 to 30 um, y 20 to 30 um. Why
+this routing failed where run slice 14's repair stage (6 threads, 5 ps of
+setup margin) converged was not found; the thread count and the margin both
+differ. The run's final layout is therefore not kept as the slice of
+record, and it had no ``signoff run``; run slice 11 stays the slice of
+record. The routed database before the repair stage (32 markers, -38.0 ps)
+is the place to start from.

@@ -10,7 +10,7 @@ crossbars, the register port, the refresh stagger timer and the station of a
 
 ![pmc_slice routed and repaired on its frozen outline (run slice 11): queue macros to the west, write data and reorder-buffer macros toward the bond array at the east edge](runs/pmc_slice_final.png)
 
-![pmc_tile routed (run tile 20): the strip at the west edge, the eight slices in two columns with 12 um channels between them](runs/pmc_tile_final.png)
+![pmc_tile routed (run tile 22): the strip at the west edge, the eight slices in two columns with 12 um channels between them](runs/pmc_tile_22.png)
 
 The specification is in `doc/` (reStructuredText): `plan.rst` (the
 specification, floorplan and clocking), `interface.rst` (ports, registers,
@@ -44,27 +44,32 @@ with 17 markers but missed setup by 2.7 ps. The slice flow at the head of
 main puts the rails' via stacks on the routing grid, gives registers across a
 macro from their leaf a clock buffer of their own, and keeps 12 ps of setup
 margin in the repair stage (5cbef3a). Run slice 16 (`runs/slice_16.rst`)
-took it, with the changed scheduler, to global route, which ended at -132.1
-ps of setup against run slice 14's -21.2 ps, so it was not routed.
+took it, with the newly mapped netlist, to global route, which ended at
+-132.1 ps of setup. Run slice 17 (`runs/slice_17.rst`) took it with run slice
+11's netlist to -12.7 ps at global route and 32 markers after detailed
+routing, but its repair stage's routing, at 12 threads, did not converge
+(4,543 markers after ten rounds), so it was not signed off.
 
-The tile of record is run tile 20 (flow of commit ff50ab0,
-`runs/tile_20.rst`), built on run slice 11's views. Its global route left 1
-overflow and its detailed routing 392 markers (run tile 19: 136 and 2,531),
-after the link flops were placed beside their pins, the west channels were
-kept free of logic, and the grid's M8 straps and via stacks were changed. Its
-whole `signoff run` passes the bench and the gate-level runs, coverage,
-equivalence, crossings, clocks and the structural checks, and leaves open
-setup of -125.2 ps at SS and hold of -26.1 ps at FF, 383 routing violations,
-41 LVS shorts, 229 pins over the slew limit, a static drop of 12.3% on VDD
-and 5.3% on VSS, and 7 of 10 deck items failing, most of them at the
-router's markers. Trial grids on its layout bring the drop under 2%
-(`runs/tile_grid_trials.rst`), but are not yet in the flow. Flat timing with
-run slice 11 still finds the west column's slices clocked 75 to 84 ps after
-the tile's link registers. The head of main places the tile's scan ports at
-their slices' rows (16798ec), puts the rails' via stacks on the grid,
-estimates the tile's wires at global route with the extracted capacitance
-(b349720) and routes the tile in eight rounds (7d8e59b); no tile has been
-built with those changes.
+The tile of record is run tile 22 (flow of commit 179819c,
+`runs/tile_22.rst`), built on run slice 11's views with the scan ports at
+their slices' rows, the rails' via stacks on the grid, the extracted
+capacitance at global route, eight routing rounds and the channels' grid
+mended. Its global route left no overflow and its detailed routing 17
+markers (run tile 20: 1 and 392). A `signoff run` of its layout, timing and
+logic checks, and of gatesim and the deck apart, passes size,
+placement, structure, grid, equivalence, crossings, macros, power, corners,
+parasitics, sdc, constrained and exceptions, and leaves open setup of -66.4
+ps at SS on 5 endpoints (run tile 20: -125.2 ps on 371), hold of -26.4 ps at
+SS from the acc3 write-data inputs, 17 routing violations, 5 LVS shorts,
+40 pins over the slew limit, one clock pin over the clock slew limit at TT,
+and a static drop of 2.47% on VDD and 2.24% on VSS (run tile 20: 12.3% and
+5.3%). The worst setup path runs from `u_slice1`'s responses into port 0's
+arrival registers, whose select logic stands 220 um south of the registers.
+Of the project's own checks on it, clock slew, port skew, Vt share and
+outline pass; flat timing with run slice 11 reads -72.1 ps of setup and
+-12.9 ps of hold at SS and still finds the west column's slices clocked 58 to
+66 ps after the tile's link registers. The scan shift and reset simulations
+were last run on run tile 20.
 
 The table gives the specification's targets against the latest measured
 figures. Bench figures come from `make ci` on commit 9744b5e (`signoff run
@@ -89,10 +94,10 @@ views, so it is an estimate. Open items stand in `signoff/pending`.
 | pass-through latency, cycles | exactly 1 | 1 | tile bench `test=latency`, 9744b5e |
 | refresh of every bank once per `T_REFI`, down to the supported minimum | met | met at `T_REFI` = 512 with a tick shorter than a refresh | tile bench `test=registers`, 9744b5e |
 | WNS at SS, `pmc_slice` | 0 or better at sign-off | +0.001 ns setup at SS and +0.004 ns hold at FF in `signoff run` on the routed and repaired slice | run slice 11, 6b62982 |
-| WNS at SS, `pmc_tile` | 0 or better at sign-off | -0.125 ns setup at SS and -0.026 ns hold at FF in `signoff run` on the routed tile; flat with the slices, -0.339 ns setup at SS (-0.131 ns on a functional path) and -0.034 ns hold at FF | run tile 20, ff50ab0 |
+| WNS at SS, `pmc_tile` | 0 or better at sign-off | -0.066 ns setup at SS and -0.026 ns hold at SS in `signoff run` on the routed tile (layout, timing and logic checks); flat with the slices, -0.072 ns setup at SS and -0.013 ns hold at SS | run tile 22, 179819c |
 | line and branch coverage | at least 90% | slice 100% and 100%, tile 100% and 100% | 099359b |
 | mutants caught, general and control | 26 of 30 and 14 of 20 | slice 28 and 19; tile 28 and 16, and 26 and 20 with `--seed 2` | `make ci` on 9744b5e; `--seed 2` on 099359b |
-| SLVT share of cells | at most 25% | slice 1.8%, tile 1.4%, flat 1.8% on the final layouts | run tile 20 with run slice 11 |
+| SLVT share of cells | at most 25% | slice 1.8%, tile 2.4%, flat 1.9% on the final layouts | run tile 22 with run slice 11 |
 
 `WINDOW_DEPTH` is 6 (Specification, section Sizing parameter). The
 routed slice holds 37,509 standard cells, 51.7% of its core area with taps
