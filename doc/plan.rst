@@ -327,7 +327,11 @@ own rows. The M8 pitch is 15.54 um, an eighth of the slice row pitch, so that
 a ``VDD`` and ``VSS`` pair lies in the middle of every channel. Each stack from
 M8 down to M5 has four rows of cuts, whose M6 landing (288 nm) is a width of
 M6's table, under its 640 nm maximum, and leaves the M6 tracks under the rest
-of the strap free. There is one supply pair, ``VDD`` and ``VSS``.
+of the strap free. The top's own rows have M5 strap pairs every 10.8 um, and
+every 5.4 um east of the strip, where the channels' station flops and clock
+leaves stand; the slices keep no halo from them in y, so that they reach
+the rails of the channel rows next to each slice. There is one supply pair, ``VDD`` and
+``VSS``.
 
 Sizing parameter
 ----------------
