@@ -81,7 +81,9 @@ Sign-off
 crossings,placement,macros,grid,routing,antenna,power,ir,lvs,corners,
 parasitics,slack,clocks,electrical,sdc,constrained,exceptions`` in the run's
 own checkout (36 minutes), then ``--only drc,gatesim`` with an output folder
-of its own. The function group's other checks (design, bench, coverage,
+of its own. Gatesim passed in 14 minutes; the deck had drawn about 200
+windows after 80 minutes (run tile 20's drew 324 in 72) and was stopped
+unfinished, so run tile 22 has no DRC figures. The function group's other checks (design, bench, coverage,
 mutants), ``rtl`` and the project group were not run on this layout; the
 tile's RTL and bench are those that ``make ci`` passed on a6a5309. The build
 folder lay outside the project's tree, so no lock was compared.
@@ -160,4 +162,6 @@ run on this layout.
   passes (setup +865.2 ps, hold +15.1 ps).
 * Flat port skew at SS fails: the west column's slices 0, 2 and 6 are clocked
   57.7 to 66.0 ps after the mean of the tile's link registers (run tile 20:
-  61 to 84 ps), and the ports' clk group spreads over 81.9 ps.
+  61 to 84 ps), and the ports' clk group spreads over 81.9 ps. At FF it
+  fails too: 49.1 to 55.3 ps at the same slices, and 64.4 ps over the
+  ports' clk group.

@@ -56,9 +56,11 @@ their slices' rows, the rails' via stacks on the grid, the extracted
 capacitance at global route, eight routing rounds and the channels' grid
 mended. Its global route left no overflow and its detailed routing 17
 markers (run tile 20: 1 and 392). A `signoff run` of its layout, timing and
-logic checks, and of gatesim and the deck apart, passes size,
-placement, structure, grid, equivalence, crossings, macros, power, corners,
-parasitics, sdc, constrained and exceptions, and leaves open setup of -66.4
+logic checks passes size, placement, structure, grid, equivalence,
+crossings, macros, power, corners, parasitics, sdc, constrained and
+exceptions, and gatesim passes apart; the deck's run on it was stopped
+unfinished, so the deck's figures in `signoff/pending` are still run tile
+20's. It leaves open setup of -66.4
 ps at SS on 5 endpoints (run tile 20: -125.2 ps on 371), hold of -26.4 ps at
 SS from the acc3 write-data inputs, 17 routing violations, 5 LVS shorts,
 40 pins over the slew limit, one clock pin over the clock slew limit at TT,
