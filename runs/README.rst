@@ -570,7 +570,7 @@ Records
        out; with the on-grid stacks, the new clock buffers and the newly
        mapped netlist the stage ends at -132.1 ps, so the run was not routed
    * - The slice's netlist and the head flow
-     - slice 16 and 17, trials E1 to E7
+     - slice 16 and 17, trials E1 to E3 and E5 to E7
      - the newly mapped netlist, not the flow, cost run slice 16's slack;
        the scheduler's start register stands in the assertion's own switch,
        so the slice maps as before; run slice 17's repair stage routed at 12
