@@ -44,6 +44,24 @@ define run
 	@$(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
+# The repair stage on a routed database: extraction, the repair (flow/eco.tcl),
+# then the routing of the changed nets (flow/eco_route.tcl), each attempt in a
+# session of its own. An attempt that stops on a pin without access point
+# leaves the file 5_eco_retry and a database with that pin's net to be routed
+# again; after the fourth the stage fails.
+define eco
+	$(call run,$(2) CORNER=SS STAGE=5_route $(OPENROAD) flow/extract.tcl,$(1)/logs/5_extract.log)
+	$(call run,$(2) CORNER="SS FF" $(OPENROAD) flow/eco.tcl,$(1)/logs/5_eco.log)
+	@rm -f $(1)/5_eco_retry
+	@for attempt in 1 2 3 4; do \
+	  echo "$(1)/logs/5_eco_route_$$attempt.log"; \
+	  if $(2) CORNER="SS FF" ATTEMPT=$$attempt $(OPENROAD) flow/eco_route.tcl > $(1)/logs/5_eco_route_$$attempt.log 2>&1; then exit 0; fi; \
+	  if [ ! -f $(1)/5_eco_retry ]; then tail -40 $(1)/logs/5_eco_route_$$attempt.log; exit 1; fi; \
+	  rm -f $(1)/5_eco_retry; \
+	done; \
+	echo "routing of the repair stopped on pins without access point four times"; exit 1
+endef
+
 .PHONY: all slice tile slice-views tile-views synth floorplan place ci model clean-slice clean-tile FORCE
 all: slice tile
 
@@ -126,10 +144,9 @@ $(SLICE)/5_route.odb: $(SLICE)/5_route.stamp
 	$(call run,$(SLICE_ENV) CORNER=SS $(OPENROAD) flow/detail_route.tcl,$(SLICE)/logs/5_route.log)
 
 $(SLICE)/5_eco.stamp: $(SLICE)/5_route.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/extract.tcl flow/scan_timing.tcl flow/eco.tcl $(CONSTRAINTS),$(SLICE_ENV))
+	$(call stamp,$< flow/setup.tcl flow/extract.tcl flow/scan_timing.tcl flow/eco.tcl flow/eco_route.tcl $(CONSTRAINTS),$(SLICE_ENV))
 $(SLICE)/5_eco.odb: $(SLICE)/5_eco.stamp
-	$(call run,$(SLICE_ENV) CORNER=SS STAGE=5_route $(OPENROAD) flow/extract.tcl,$(SLICE)/logs/5_extract.log)
-	$(call run,$(SLICE_ENV) CORNER="SS FF" $(OPENROAD) flow/eco.tcl,$(SLICE)/logs/5_eco.log)
+	$(call eco,$(SLICE),$(SLICE_ENV))
 
 $(SLICE)/6_final.stamp: $(SLICE)/5_eco.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/finish.tcl,$(SLICE_ENV))
@@ -224,10 +241,15 @@ $(TILE)/5_route.stamp: $(TILE)/5_grt.odb FORCE
 $(TILE)/5_route.odb: $(TILE)/5_route.stamp
 	$(call run,$(TILE_ENV) CORNER=SS $(OPENROAD) flow/detail_route.tcl,$(TILE)/logs/5_route.log)
 
-$(TILE)/6_final.stamp: $(TILE)/5_route.odb FORCE
+$(TILE)/5_eco.stamp: $(TILE)/5_route.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/extract.tcl flow/scan_timing.tcl flow/eco.tcl flow/eco_route.tcl $(CONSTRAINTS),$(TILE_ENV))
+$(TILE)/5_eco.odb: $(TILE)/5_eco.stamp
+	$(call eco,$(TILE),$(TILE_ENV))
+
+$(TILE)/6_final.stamp: $(TILE)/5_eco.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/finish.tcl,$(TILE_ENV))
 $(TILE)/6_final.odb: $(TILE)/6_final.stamp
-	$(call run,$(TILE_ENV) CORNER=SS ROUTED=5_route $(OPENROAD) flow/finish.tcl,$(TILE)/logs/6_final.log)
+	$(call run,$(TILE_ENV) CORNER=SS ROUTED=5_eco $(OPENROAD) flow/finish.tcl,$(TILE)/logs/6_final.log)
 $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef: $(TILE)/6_final.odb
 
 $(TILE)/6_final.gds: $(TILE)/6_final.odb $(SLICE)/6_final.gds

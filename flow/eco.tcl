@@ -35,13 +35,17 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-# The resizer estimates each net that it changes from placement. Setup repair
+# Slew, capacitance and fanout first, with buffers where sizing is not enough
+# (run tile 22: one BUFx3 drove 220 um with 723 ps of slew at SS). The resizer
+# estimates each net that it changes from placement. Setup repair
 # sizes and swaps Vt only: buffering and buffer removal rebuild trees from the
 # global route, which fails on routed nets (RSZ-0074). Its 12 ps margin covers
 # the 6 ps that run slice 14 lost once the changed nets were routed.
 remove_fillers
 global_route -start_incremental
 est::set_parasitics_src placement
+repair_design -slew_margin 5 -cap_margin 5
+figures "slew repaired"
 restrict_cells slvt
 repair_timing -setup -setup_margin 12 -skip_gate_cloning -skip_pin_swap -skip_buffering -skip_buffer_removal -repair_tns 100 -max_passes 40
 restrict_cells lvt
@@ -102,66 +106,10 @@ filler_placement $fill
 check_placement
 global_connect
 
-# The router can stop with DRT-1231 on a pin that has no access point, on a net
-# that the repair did not touch (run slice 13: u_queue1's SE pin of a flop
-# beside a resized cell). The wires of each such pin's net are destroyed, the
-# net gets new guides, and routing starts again, at most three times.
-proc route_eco {} {
-  for {set attempt 0} {1} {incr attempt} {
-    set command [list detailed_route \
-      -output_drc $::out/reports/5_eco_drc.rpt \
-      -drc_report_iter_step 1 \
-      -droute_end_iter 10 \
-      -verbose 1]
-    set failed [catch {tee -variable ::route_log $command} message]
-    if {!$failed} {
-      return
-    }
-    set pins {}
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $::route_log] {
-      lappend pins $pin
-    }
-    if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt >= 3} {
-      error "detailed routing of the repair failed: $message"
-    }
-    global_route -start_incremental
-    foreach pin $pins {
-      set slash [string last / $pin]
-      set inst_name [string range $pin 0 [expr {$slash - 1}]]
-      set inst [$::block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$::block findInst [string map {\\ {}} $inst_name]]
-      }
-      if {$inst eq "NULL"} {
-        error "no instance for the pin $pin without access point"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "pin $pin has no access point: the wires of [$net getName] are routed again"
-    }
-    global_route -end_incremental -allow_congestion
-  }
-}
-route_eco
-
-set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas
-  route_eco
-  incr round
-}
-check_antennas -report_file $out/reports/5_eco_antennas.txt
-
-write_db $out/5_eco.odb
-
-# The extractor drops the router's patches, so it runs after the database is
-# written, and its results reach the timer only through a SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_eco.spef
-read_spef $out/5_eco.spef
-figures "after the repair"
+# The database goes to the routing step, flow/eco_route.tcl, which runs in a
+# session of its own so that a restart after DRT-1231 begins from this database
+# and not from the router's state of the failed attempt (run slice 17: a retry in
+# the same session began with the first attempt's 4,504 markers and stuck at
+# about 4,600 after ten rounds).
+write_db $out/5_eco_grt.odb
 close $report
-tee -quiet -file $out/reports/5_eco_paths.txt {report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1}

@@ -1,0 +1,98 @@
+# Routing of the repair stage: detailed routing of the nets that flow/eco.tcl
+# changed, antenna repair, the database, and the figures from an extracted SPEF.
+#
+# The router can stop with DRT-1231 on a pin that has no access point, on a net
+# that the repair did not touch (run slice 13: u_queue1's SE pin of a flop
+# beside a resized cell). The wires of each such pin's net are then destroyed,
+# the net gets new guides, the database 5_eco_grt.odb is written again with
+# them, and the file 5_eco_retry asks the Makefile to start this step again in
+# a new session, at most three times.
+source flow/setup.tcl
+
+read_db $out/5_eco_grt.odb
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+
+set ::clock_tree_built 1
+read_sdc $::env(PLACE_SDC)
+source flow/scan_timing.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+if {$level eq "pmc_slice"} {
+  set top_layer M5
+} else {
+  set top_layer M7
+}
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.15
+
+set report [open $out/reports/5_eco.txt a]
+proc figures {label} {
+  puts $::report "$label: wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+  flush $::report
+}
+
+proc route_eco {} {
+  set command [list detailed_route \
+    -output_drc $::out/reports/5_eco_drc.rpt \
+    -drc_report_iter_step 1 \
+    -droute_end_iter 10 \
+    -verbose 1]
+  set failed [catch {tee -variable ::route_log $command} message]
+  if {!$failed} {
+    return
+  }
+  set pins {}
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $::route_log] {
+    lappend pins $pin
+  }
+  if {$message ne "DRT-1231" || [llength $pins] == 0} {
+    error "detailed routing of the repair failed: $message"
+  }
+  global_route -start_incremental
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$::block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "no instance for the pin $pin without access point"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts $::report "attempt $::env(ATTEMPT): pin $pin has no access point, the wires of [$net getName] are routed again"
+  }
+  global_route -end_incremental -allow_congestion
+  write_db $::out/5_eco_grt.odb
+  close $::report
+  set retry [open $::out/5_eco_retry w]
+  puts $retry [join $pins \n]
+  close $retry
+  exit 1
+}
+route_eco
+
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas
+  route_eco
+  incr round
+}
+check_antennas -report_file $out/reports/5_eco_antennas.txt
+
+write_db $out/5_eco.odb
+
+# The extractor drops the router's patches, so it runs after the database is
+# written, and its results reach the timer only through a SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/5_eco.spef
+read_spef $out/5_eco.spef
+figures "after the repair"
+close $report
+tee -quiet -file $out/reports/5_eco_paths.txt {report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1}
