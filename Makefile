@@ -44,14 +44,17 @@ define run
 	@$(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 endef
 
-# The repair stage on a routed database: extraction, the repair (flow/eco.tcl),
-# then the routing of the changed nets (flow/eco_route.tcl), each attempt in a
-# session of its own. An attempt that stops on a pin without access point
-# leaves the file 5_eco_retry and a database with that pin's net to be routed
-# again; after the fourth the stage fails.
-define eco
+# The repair stage on a routed database: extraction and the repair
+# (flow/eco.tcl), which writes 5_eco_grt.odb, then the routing of the changed
+# nets (flow/eco_route.tcl), each attempt in a session of its own. An attempt
+# that stops on a pin without access point leaves the file 5_eco_retry and a
+# database with that pin's net to be routed again; after the fourth the stage
+# fails.
+define eco_repair
 	$(call run,$(2) CORNER=SS STAGE=5_route $(OPENROAD) flow/extract.tcl,$(1)/logs/5_extract.log)
 	$(call run,$(2) CORNER="SS FF" $(OPENROAD) flow/eco.tcl,$(1)/logs/5_eco.log)
+endef
+define eco_route
 	@rm -f $(1)/5_eco_retry
 	@for attempt in 1 2 3 4; do \
 	  echo "$(1)/logs/5_eco_route_$$attempt.log"; \
@@ -61,7 +64,6 @@ define eco
 	done; \
 	echo "routing of the repair stopped on pins without access point four times"; exit 1
 endef
-
 .PHONY: all slice tile slice-views tile-views synth floorplan place ci model clean-slice clean-tile FORCE
 all: slice tile
 
@@ -144,9 +146,13 @@ $(SLICE)/5_route.odb: $(SLICE)/5_route.stamp
 	$(call run,$(SLICE_ENV) CORNER=SS $(OPENROAD) flow/detail_route.tcl,$(SLICE)/logs/5_route.log)
 
 $(SLICE)/5_eco.stamp: $(SLICE)/5_route.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/extract.tcl flow/scan_timing.tcl flow/eco.tcl flow/eco_route.tcl $(CONSTRAINTS),$(SLICE_ENV))
-$(SLICE)/5_eco.odb: $(SLICE)/5_eco.stamp
-	$(call eco,$(SLICE),$(SLICE_ENV))
+	$(call stamp,$< flow/setup.tcl flow/extract.tcl flow/scan_timing.tcl flow/eco.tcl $(CONSTRAINTS),$(SLICE_ENV))
+$(SLICE)/5_eco_grt.odb: $(SLICE)/5_eco.stamp
+	$(call eco_repair,$(SLICE),$(SLICE_ENV))
+$(SLICE)/5_eco_route.stamp: $(SLICE)/5_eco_grt.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/scan_timing.tcl flow/eco_route.tcl $(CONSTRAINTS),$(SLICE_ENV))
+$(SLICE)/5_eco.odb: $(SLICE)/5_eco_route.stamp
+	$(call eco_route,$(SLICE),$(SLICE_ENV))
 
 $(SLICE)/6_final.stamp: $(SLICE)/5_eco.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/finish.tcl,$(SLICE_ENV))
@@ -242,9 +248,13 @@ $(TILE)/5_route.odb: $(TILE)/5_route.stamp
 	$(call run,$(TILE_ENV) CORNER=SS $(OPENROAD) flow/detail_route.tcl,$(TILE)/logs/5_route.log)
 
 $(TILE)/5_eco.stamp: $(TILE)/5_route.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/extract.tcl flow/scan_timing.tcl flow/eco.tcl flow/eco_route.tcl $(CONSTRAINTS),$(TILE_ENV))
-$(TILE)/5_eco.odb: $(TILE)/5_eco.stamp
-	$(call eco,$(TILE),$(TILE_ENV))
+	$(call stamp,$< flow/setup.tcl flow/extract.tcl flow/scan_timing.tcl flow/eco.tcl $(CONSTRAINTS),$(TILE_ENV))
+$(TILE)/5_eco_grt.odb: $(TILE)/5_eco.stamp
+	$(call eco_repair,$(TILE),$(TILE_ENV))
+$(TILE)/5_eco_route.stamp: $(TILE)/5_eco_grt.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/scan_timing.tcl flow/eco_route.tcl $(CONSTRAINTS),$(TILE_ENV))
+$(TILE)/5_eco.odb: $(TILE)/5_eco_route.stamp
+	$(call eco_route,$(TILE),$(TILE_ENV))
 
 $(TILE)/6_final.stamp: $(TILE)/5_eco.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/finish.tcl,$(TILE_ENV))

@@ -4,6 +4,12 @@ read_db $out/5_route.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# The extracted parasitics come before the SDC: its port budgets take as reference
+# the register clocked nearest the mean arrival, chosen when the SDC is read, and
+# with estimated wires that was another register than sign-off's (run tile 22:
+# acc3_req_wdata[2] held by +8.3 ps at SS here and missed by 26.4 ps at sign-off).
+read_spef $out/5_route.spef
+
 set ::clock_tree_built 1
 read_sdc $::env(PLACE_SDC)
 source flow/scan_timing.tcl
@@ -25,7 +31,6 @@ proc figures {label} {
   flush $::report
 }
 puts $report "mode func with scan_en free, corners $corners, extracted parasitics, propagated clocks"
-read_spef $out/5_route.spef
 figures "routed"
 
 # cells before the repair

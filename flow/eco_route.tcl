@@ -4,19 +4,18 @@
 # The router can stop with DRT-1231 on a pin that has no access point, on a net
 # that the repair did not touch (run slice 13: u_queue1's SE pin of a flop
 # beside a resized cell). The wires of each such pin's net are then destroyed,
-# the net gets new guides, the database 5_eco_grt.odb is written again with
-# them, and the file 5_eco_retry asks the Makefile to start this step again in
+# the net gets new guides, the database is written with them as
+# 5_eco_grt_retry.odb, and the file 5_eco_retry asks the Makefile to start this step again in
 # a new session, at most three times.
 source flow/setup.tcl
 
-read_db $out/5_eco_grt.odb
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-
-set ::clock_tree_built 1
-read_sdc $::env(PLACE_SDC)
-source flow/scan_timing.tcl
-set_propagated_clock [all_clocks]
+# The first attempt reads the repair's database, a later one the database that
+# the attempt before it wrote.
+if {$::env(ATTEMPT) == 1} {
+  read_db $out/5_eco_grt.odb
+} else {
+  read_db $out/5_eco_grt_retry.odb
+}
 set block [ord::get_db_block]
 
 if {$level eq "pmc_slice"} {
@@ -62,13 +61,16 @@ proc route_eco {} {
       error "no instance for the pin $pin without access point"
     }
     set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {$net eq "NULL"} {
+      error "the pin $pin without access point is on no net"
+    }
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     puts $::report "attempt $::env(ATTEMPT): pin $pin has no access point, the wires of [$net getName] are routed again"
   }
   global_route -end_incremental -allow_congestion
-  write_db $::out/5_eco_grt.odb
+  write_db $::out/5_eco_grt_retry.odb
   close $::report
   set retry [open $::out/5_eco_retry w]
   puts $retry [join $pins \n]
@@ -92,7 +94,15 @@ write_db $out/5_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/5_eco.spef
+
+# timing from the extracted parasitics, which come before the SDC (see flow/eco.tcl)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
 read_spef $out/5_eco.spef
+set ::clock_tree_built 1
+read_sdc $::env(PLACE_SDC)
+source flow/scan_timing.tcl
+set_propagated_clock [all_clocks]
 figures "after the repair"
 close $report
 tee -quiet -file $out/reports/5_eco_paths.txt {report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1}
