@@ -80,6 +80,57 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# The register files' supply pins are M4 bars 0.096 um tall, and the macro
+# grid's vias onto them get an M4 enclosure of the same height: an even multiple
+# of M4's minimum width of 0.024 um, which the deck's M4.W.3 forbids. Neither
+# macro has a layout, so those enclosures are the only M4 there in the GDS (the
+# tile's deck found 264 of them on run tile 22's windows over run slice 11).
+# Each via whose M4 height is an even multiple of 0.024 um is replaced by a copy
+# whose M4 is one minimum width taller, centred as before, which still encloses
+# its cuts and covers the pin.
+set odd_block [ord::get_db_block]
+set odd_vias [dict create]
+set odd_swapped 0
+foreach net [$odd_block getNets] {
+  if {![$net isSpecial]} continue
+  foreach sw [$net getSWires] {
+    foreach box [$sw getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} continue
+      if {![dict exists $odd_vias [$via getName]]} {
+        set copy NULL
+        foreach b [$via getBoxes] {
+          if {[[$b getTechLayer] getName] ne "M4"} continue
+          set height [expr {[$b yMax] - [$b yMin]}]
+          if {$height % 24 == 0 && ($height / 24) % 2 == 0} {
+            set copy [odb::dbVia_create $odd_block [$via getName]_m4odd]
+            foreach c [$via getBoxes] {
+              set y0 [$c yMin]
+              set y1 [$c yMax]
+              if {[[$c getTechLayer] getName] eq "M4"} {
+                set y0 [expr {$y0 - 12}]
+                set y1 [expr {$y1 + 12}]
+              }
+              odb::dbBox_create $copy [$c getTechLayer] [$c xMin] $y0 [$c xMax] $y1
+            }
+          }
+        }
+        dict set odd_vias [$via getName] $copy
+      }
+      set copy [dict get $odd_vias [$via getName]]
+      if {$copy eq "NULL"} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $sw $copy $x $y $shape
+      incr odd_swapped
+    }
+  }
+}
+puts "vias with an odd M4 height: $odd_swapped"
+
 source flow/supply_check.tcl
 
 write_db $out/2_pdn.odb
