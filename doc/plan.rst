@@ -321,7 +321,10 @@ pins. Over each 32x46 column two more strap pairs of 0.216 um stand in each
 2.976 um pitch, and over each 128x64 column one more pair of 0.12 um, all
 full height, so that the top feeds them too: the macros' current reaches the
 core straps only through 0.12 um of M5 from feed points 16 um apart, which
-alone gave 2.6% of drop at the queue macros. The top grid is M8 and M9 straps fed at a regular array of feed points
+alone gave 2.6% of drop at the queue macros. The straps reach the register
+files' M4 supply pins, 0.096 um bars, through vias whose M4 is 0.120 um tall:
+M4 widths may not be an even multiple of the 0.024 um minimum, and the
+register files bring no M4 of their own into the layout. The top grid is M8 and M9 straps fed at a regular array of feed points
 on M9, with M6 and M7 only as via stacks onto the slice straps and the top's
 own rows. The M8 pitch is 15.54 um, an eighth of the slice row pitch, so that
 a ``VDD`` and ``VSS`` pair lies in the middle of every channel. Each stack from
