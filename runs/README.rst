@@ -51,7 +51,14 @@ taken the same way from its whole ``signoff run``. Run slice 16
 routing round. Run tile 22
 (``runs/tile_22.rst``) is taken from a ``signoff run`` of the layout, timing
 and logic checks (setup at SS, hold at SS, its worst corner), with area and
-cells taken as for run tile 20.
+cells taken as for run tile 20. Run tile 23 (``runs/tile_23.rst``) is run
+tile 22 with the repair stage on its routed database, taken from its whole
+``signoff run`` (setup at SS, hold at FF, its worst corner), with the
+markers of the repair stage's last routing round and area and cells taken as
+for run tile 20. Run slice 18 (``runs/slice_17.rst``) is run slice 17's
+routed database through the head flow's repair stage, whose routing was
+stopped; its slack is the stage's figure before routing, and its markers
+those of the first round of the routing's second attempt.
 
 .. list-table::
    :header-rows: 1
@@ -442,6 +449,26 @@ cells taken as for run tile 20.
      - 17
      - 10,375
      - 61,561
+   * - slice 18
+     - pmc_slice
+     - repair stage, routing stopped
+     - -0.0
+     - -0.0
+     - +6.0
+     - 0
+     - 19,959
+     -
+     -
+   * - tile 23
+     - pmc_tile
+     - sign-off
+     - -53.3
+     - -422
+     - +4.7
+     - 0
+     - 0
+     - AREA23
+     - CELLS23
 
 Records
 -------
@@ -582,6 +609,16 @@ Records
        global route, eight routing rounds, the channels' M5 to their top
        rows: setup from -125.2 to -66.4 ps, markers from 392 to 17, drop
        from 12.3% to 2.47%; run tile 22 becomes the tile of record
+   * - The tile's repair stage
+     - tile 23
+     - hold repaired at every corner, routing and LVS clean, setup from
+       -66.4 to -53.3 ps; the slices' own power counted, the drop reads
+       5.28%; the repair's buffers drive long wires after legalization, and
+       run tile 23 becomes the tile of record
+   * - The slice's repair stage in sessions of its own
+     - slice 18
+     - the second attempt's routing, in a new session, began at 19,959
+       markers, so a fresh session does not cure the retry after DRT-1231
    * - Static drop of the tile's grid
      - trials on tile 20's layout
      - no slice halo in y, channel M5 pairs every 2.7 um, a denser M8 placed

@@ -145,3 +145,38 @@ differ. The run's final layout is therefore not kept as the slice of
 record, and it had no ``signoff run``; run slice 11 stays the slice of
 record. The routed database before the repair stage (32 markers, -38.0 ps)
 is the place to start from.
+
+Run slice 18: the repair stage again, in sessions of its own
+------------------------------------------------------------
+
+Run slice 18 is ``make slice THREADS=6`` in a checkout of commit 753ab5d
+with a build folder that held a copy of run slice 17's, up to and including
+its routed database, with the slice's synthesized netlist given to make's
+``-o``; the stamps of every stage through detailed routing equalled run slice
+17's. At that commit the repair stage reads the extracted parasitics before
+the SDC, repairs slew and load first, and routes in a session of its own
+that, after DRT-1231, starts again in a new session from a database with the
+pin's net to be routed again (519c90b, 753ab5d). The thread count was 6, as
+in run slice 14.
+
+* The repair reached -0.0 ps of setup and +6.0 ps of hold before its routing
+  (the slew and load repair found nothing), with 481 cells added, resized or
+  moved and 1,087 nets to route again.
+* A first start at commit 519c90b was stopped in its routing to free
+  memory for run tile 23's. The stage then ran at 753ab5d, its repair first
+  and its routing once run tile 23's had ended. The first attempt stopped
+  with DRT-1231 on ``u_slice_in.write_pointer[3][2]_reg/SE``, the
+  same pin as in run slice 17, at 90% of its first round, with 4,485
+  markers counted so far.
+* The stage destroyed the wires of that pin's net (``net599``, 16 pins,
+  driven by the buffer ``load_slew599``), routed it globally again and
+  started the second attempt in a new session. Its first round ended with
+  19,959 markers, as run slice 17's retry in the same session had ended
+  with 24,592, so the session was not the cause. The run was stopped in the
+  second attempt's second round, at 17,131 markers.
+
+No cell within 1 um of that flop differs between the routed database and
+the repaired one, fill included, so the lost access point does not come
+from a new neighbour; why the pin has none, and why the second attempt
+starts with five times the markers of the first, were not found. Run slice
+11 stays the slice of record.

@@ -10,7 +10,7 @@ crossbars, the register port, the refresh stagger timer and the station of a
 
 ![pmc_slice routed and repaired on its frozen outline (run slice 11): queue macros to the west, write data and reorder-buffer macros toward the bond array at the east edge](runs/pmc_slice_final.png)
 
-![pmc_tile routed (run tile 22): the strip at the west edge, the eight slices in two columns with 12 um channels between them](runs/pmc_tile_22.png)
+![pmc_tile routed and repaired (run tile 23): the strip at the west edge, the eight slices in two columns with 12 um channels between them](runs/pmc_tile_23.png)
 
 The specification is in `doc/` (reStructuredText): `plan.rst` (the
 specification, floorplan and clocking), `interface.rst` (ports, registers,
@@ -48,30 +48,38 @@ took it, with the newly mapped netlist, to global route, which ended at
 -132.1 ps of setup. Run slice 17 (`runs/slice_17.rst`) took it with run slice
 11's netlist to -12.7 ps at global route and 32 markers after detailed
 routing, but its repair stage's routing, at 12 threads, did not converge
-(4,543 markers after ten rounds), so it was not signed off.
+(4,543 markers after ten rounds), so it was not signed off. Run slice 18
+took run slice 17's routed database through the head flow's repair stage,
+which routes in sessions of its own and starts a new one after DRT-1231; the
+new session began with 19,959 markers, and the run was stopped. The slice
+grid at the head of main (8ab0b20) also gives the vias onto the register
+files' supply pins an M4 of odd height, which the tile's deck found in run
+slice 11's layout (M4.W.3); no slice has been built with it yet.
 
-The tile of record is run tile 22 (flow of commit 179819c,
-`runs/tile_22.rst`), built on run slice 11's views with the scan ports at
-their slices' rows, the rails' via stacks on the grid, the extracted
-capacitance at global route, eight routing rounds and the channels' grid
-mended. Its global route left no overflow and its detailed routing 17
-markers (run tile 20: 1 and 392). A `signoff run` of its layout, timing and
-logic checks passes size, placement, structure, grid, equivalence,
-crossings, macros, power, corners, parasitics, sdc, constrained and
-exceptions, and gatesim passes apart; the deck's run on it was stopped
-unfinished, so the deck's figures in `signoff/pending` are still run tile
-20's. It leaves open setup of -66.4
-ps at SS on 5 endpoints (run tile 20: -125.2 ps on 371), hold of -26.4 ps at
-SS from the acc3 write-data inputs, 17 routing violations, 5 LVS shorts,
-40 pins over the slew limit, one clock pin over the clock slew limit at TT,
-and a static drop of 2.47% on VDD and 2.24% on VSS (run tile 20: 12.3% and
-5.3%). The worst setup path runs from `u_slice1`'s responses into port 0's
-arrival registers, whose select logic stands 220 um south of the registers.
-Of the project's own checks on it, clock slew, port skew, Vt share and
-outline pass; flat timing with run slice 11 reads -72.1 ps of setup and
--12.9 ps of hold at SS and still finds the west column's slices clocked 58 to
-66 ps after the tile's link registers. The scan shift and reset simulations
-were last run on run tile 20.
+The tile of record is run tile 23 (flow of commit 753ab5d,
+`runs/tile_23.rst`): run tile 22 (`runs/tile_22.rst`), built on run slice
+11's views, with the tile's new repair stage on its routed database, which
+repairs slew, setup by sizing and hold, reads the extracted parasitics
+before the SDC so that its port budgets take sign-off's reference register,
+and routes the changed nets. The routing ended with no marker. A whole
+`signoff run` on it passes design, bench, coverage, rtl, size, placement,
+structure, grid, equivalence, crossings, macros, power, corners, parasitics,
+sdc, constrained, exceptions, routing, LVS and gatesim, and hold at every
+corner (+4.7 ps at FF). It leaves open setup of -53.3 ps at SS on 21
+endpoints (run tile 22: -66.4 ps on 5), 34 pins over the slew limit, one
+clock pin over the clock slew limit at TT, one deck rule (M4.W.3, 264
+markers at the slice grid's vias onto the register files' supply pins, the
+case that 8ab0b20 mends in the slice), and a static drop of
+5.28% on VDD and 4.27% on VSS. The drop now counts each slice at the 56.38
+mW of its own sign-off run, 483 mW in all, where run tile 22's partial run
+counted 31.4 mW and read 2.47%; the top grid is far from its 2% share. The
+repair's setup and slew misses come from its own buffers, which drive long
+wires once legalized: the stage has no second repair after legalization yet.
+Of the project's own checks, clock slew, Vt share, outline and the four-state
+reset simulation pass; port skew misses by 0.5 ps at SS (56.5 ps in
+`u_slice4`); flat timing with run slice 11 reads -56.6 ps of setup and +9.9
+ps of hold at SS and still finds the west column's slices clocked late. The
+scan shift simulation passes on run tile 22's netlist.
 
 The table gives the specification's targets against the latest measured
 figures. Bench figures come from `make ci` on commit 9744b5e (`signoff run
@@ -96,10 +104,10 @@ views, so it is an estimate. Open items stand in `signoff/pending`.
 | pass-through latency, cycles | exactly 1 | 1 | tile bench `test=latency`, 9744b5e |
 | refresh of every bank once per `T_REFI`, down to the supported minimum | met | met at `T_REFI` = 512 with a tick shorter than a refresh | tile bench `test=registers`, 9744b5e |
 | WNS at SS, `pmc_slice` | 0 or better at sign-off | +0.001 ns setup at SS and +0.004 ns hold at FF in `signoff run` on the routed and repaired slice | run slice 11, 6b62982 |
-| WNS at SS, `pmc_tile` | 0 or better at sign-off | -0.066 ns setup at SS and -0.026 ns hold at SS in `signoff run` on the routed tile (layout, timing and logic checks); flat with the slices, -0.072 ns setup at SS and -0.013 ns hold at SS | run tile 22, 179819c |
+| WNS at SS, `pmc_tile` | 0 or better at sign-off | -0.053 ns setup at SS, and hold met at every corner (+0.005 ns at FF), in a whole `signoff run` on the routed and repaired tile; flat with the slices, -0.057 ns setup and +0.010 ns hold at SS | run tile 23, 753ab5d |
 | line and branch coverage | at least 90% | slice 100% and 100%, tile 100% and 100% | 099359b |
 | mutants caught, general and control | 26 of 30 and 14 of 20 | slice 28 and 19; tile 28 and 16, and 26 and 20 with `--seed 2` | `make ci` on 9744b5e; `--seed 2` on 099359b |
-| SLVT share of cells | at most 25% | slice 1.8%, tile 2.4%, flat 1.9% on the final layouts | run tile 22 with run slice 11 |
+| SLVT share of cells | at most 25% | slice 1.8%, tile 2.5%, flat 2.0% on the final layouts | run tile 23 with run slice 11 |
 
 `WINDOW_DEPTH` is 6 (Specification, section Sizing parameter). The
 routed slice holds 37,509 standard cells, 51.7% of its core area with taps
