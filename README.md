@@ -52,7 +52,7 @@ routing, but its repair stage's routing, at 12 threads, did not converge
 took run slice 17's routed database through the head flow's repair stage,
 which routes in sessions of its own and starts a new one after DRT-1231; the
 new session began with 19,959 markers, and the run was stopped. The slice
-grid at the head of main (8ab0b20) also gives the vias onto the register
+grid of commit 8ab0b20 also gives the vias onto the register
 files' supply pins an M4 of odd height, which the tile's deck found in run
 slice 11's layout (M4.W.3); no slice has been built with it yet.
 
@@ -60,7 +60,8 @@ The tile of record is run tile 23 (flow of commit 753ab5d,
 `runs/tile_23.rst`): run tile 22 (`runs/tile_22.rst`), built on run slice
 11's views, with the tile's new repair stage on its routed database, which
 repairs slew, setup by sizing and hold, reads the extracted parasitics
-before the SDC so that its port budgets take sign-off's reference register,
+before the SDC so that its port budgets choose their reference register
+from the extracted wires, as sign-off does,
 and routes the changed nets. The routing ended with no marker. A whole
 `signoff run` on it passes design, bench, coverage, rtl, size, placement,
 structure, grid, equivalence, crossings, macros, power, corners, parasitics,
