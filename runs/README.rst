@@ -612,9 +612,9 @@ Records
    * - The tile's repair stage
      - tile 23
      - hold repaired at every corner, routing and LVS clean, setup from
-       -66.4 to -53.3 ps; the slices' own power counted, the drop reads
-       5.28%; the repair's buffers drive long wires after legalization, and
-       run tile 23 becomes the tile of record
+       -66.4 to -53.3 ps; with the slices' power counted again the drop
+       reads 5.28%, as the grid trial predicted; the repair's buffers drive
+       long wires after legalization; run tile 23 becomes the tile of record
    * - The slice's repair stage in sessions of its own
      - slice 18
      - the second attempt's routing, in a new session, began at 19,959

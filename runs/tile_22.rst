@@ -120,6 +120,12 @@ folder lay outside the project's tree, so no lock was compared.
    * - gatesim (pass)
      - 24 of 24 (24 of 24)
 
+The drop figures understate: this partial run's power check noted that the
+slices drew only what their Liberty states, and it carried 31.4 mW, where
+runs tile 19 and 20 had counted each slice at the 56.38 mW of its own run.
+Run tile 23's whole run, on the same grid with the slices counted, read
+5.28% and 4.27% (``runs/tile_23.rst``).
+
 Size, placement, structure, grid, equivalence, crossings, macros, power
 (31.4 mW), corners, parasitics, sdc, constrained and exceptions pass. The
 placed instances number 61,561 with 10,374.6 um2 of cells, at 82.5% of the

@@ -92,7 +92,7 @@ build folder lay outside the project's tree, so no lock was compared.
    * - ir (open)
      - 5.28% on VDD (33.3 mV in ``u_slice3``, x 254.6 um, y 304.8 um) and
        4.27% on VSS (26.9 mV in ``u_slice7``, x 254.4 um, y 56.2 um), with
-       483 mW drawn (2.47% and 2.24% with 31.4 mW)
+       483 mW drawn (2.47% and 2.24% with 31.4 mW, the slices left out)
    * - clocks (open)
      - clock pin slew 74.0 ps at TT at
        ``u_rsp_xbar.grant_port[12]_reg/CLK``, 1 of 12,237 pins over 60 ps
@@ -115,12 +115,13 @@ exceptions pass.
 
 The drop rose because this run counted the slices' power: the power check
 took each ``pmc_slice`` at the 56.38 mW of the slice's own sign-off run (run
-slice 11), 483 mW in all. Run tile 22's partial run had noted that the
-slices drew only what their Liberty states, and the analysis then carried
-31.4 mW. The worst drops now lie inside the slices' outlines, at the top
-grid's feed to their straps, so the top grid's 2% share is missed by more
-than twice and the grid trials of ``runs/tile_grid_trials.rst``, which
-counted no slice power either, no longer measure it.
+slice 11), 483 mW in all, as runs tile 19 and 20 and the grid trials of
+``runs/tile_grid_trials.rst`` had. Run tile 22's partial run had noted that
+the slices drew only what their Liberty states, and its analysis carried
+31.4 mW, so its 2.47% and 2.24% understated the drop. The new figures match
+the trial of run tile 22's grid changes on run tile 20's layout (5.3% and
+4.3%); the trials that reached 1.72% and 1.80% add a denser M8 on the slices'
+mid-height rows and wider M9, which are not in the flow.
 
 Why the repair's setup came back
 --------------------------------

@@ -71,9 +71,11 @@ endpoints (run tile 22: -66.4 ps on 5), 34 pins over the slew limit, one
 clock pin over the clock slew limit at TT, one deck rule (M4.W.3, 264
 markers at the slice grid's vias onto the register files' supply pins, the
 case that 8ab0b20 mends in the slice), and a static drop of
-5.28% on VDD and 4.27% on VSS. The drop now counts each slice at the 56.38
-mW of its own sign-off run, 483 mW in all, where run tile 22's partial run
-counted 31.4 mW and read 2.47%; the top grid is far from its 2% share. The
+5.28% on VDD and 4.27% on VSS. The drop counts each slice at the 56.38 mW
+of its own sign-off run, 483 mW in all, as runs tile 19 and 20 did; run tile
+22's partial run had left the slices out (31.4 mW) and read 2.47%. The grid
+trials that reached 1.72% and 1.80% (`runs/tile_grid_trials.rst`) are not in
+the flow yet. The
 repair's setup and slew misses come from its own buffers, which drive long
 wires once legalized: the stage has no second repair after legalization yet.
 Of the project's own checks, clock slew, Vt share, outline and the four-state
