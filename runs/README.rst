@@ -608,7 +608,8 @@ Records
      - scan ports at their rows, on-grid stacks, extracted capacitance at
        global route, eight routing rounds, the channels' M5 to their top
        rows: setup from -125.2 to -66.4 ps, markers from 392 to 17, drop
-       from 12.3% to 2.47%; run tile 22 becomes the tile of record
+       from 12.3% to 2.47% with the slices' power left out (5.28% with it,
+       run tile 23); run tile 22 becomes the tile of record
    * - The tile's repair stage
      - tile 23
      - hold repaired at every corner, routing and LVS clean, setup from
