@@ -139,8 +139,15 @@ kinds of added cell then drove long wires:
 * Hold buffers (HB4xp67, ``hold39208`` and others) drive the pass-through
   station's ``pass_out`` registers with up to 431 ps of slew.
 
-A second slew, setup and hold repair after legalization, with its own
-legalization, would see these wires; the stage does not have one yet.
+The scan enable net behind ``wire38832`` is routed over 215 um, where a
+Steiner tree over its pins is about 120 um, and the hold buffer's net into
+``pass_out[195]`` over 102 um. A trial of the repair alone on the same
+database, with flow/eco.tcl changed to run its repair and legalization
+twice (4 threads, not routed and not committed), reached -7.1 ps (TNS -9.9
+ps) and +6.0 ps before routing; its second slew repair found nothing, since
+the estimates, legalized or not, do not see the router's detours. A second
+repair on the routed and extracted database, with its own routing, would see
+them; the stage does not have one yet.
 
 Own checks
 ----------
