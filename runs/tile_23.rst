@@ -139,8 +139,8 @@ kinds of added cell then drove long wires:
 * Hold buffers (HB4xp67, ``hold39208`` and others) drive the pass-through
   station's ``pass_out`` registers with up to 431 ps of slew.
 
-The scan enable net behind ``wire38832`` is routed over 215 um, where a
-Steiner tree over its pins is about 120 um, and the hold buffer's net into
+The scan enable net behind ``wire38832`` is routed over 215 um, where the
+half-perimeter of its 14 cells' origins is 129 um, and the hold buffer's net into
 ``pass_out[195]`` over 102 um. A trial of the repair alone on the same
 database, with flow/eco.tcl changed to run its repair and legalization
 twice (4 threads, not routed and not committed), reached -7.1 ps (TNS -9.9
