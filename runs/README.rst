@@ -467,8 +467,8 @@ those of the first round of the routing's second attempt.
      - +4.7
      - 0
      - 0
-     - AREA23
-     - CELLS23
+     - 10,427
+     - 62,008
 
 Records
 -------

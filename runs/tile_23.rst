@@ -109,9 +109,17 @@ build folder lay outside the project's tree, so no lock was compared.
    * - gatesim (pass)
      - 24 of 24 (24 of 24)
 
-Design, bench, coverage, rtl, size, placement, structure, grid, equivalence,
-crossings, macros, power, corners, parasitics, sdc, constrained and
-exceptions pass.
+Design, bench, coverage (100% of 839 lines and 354 branches), mutants (28 of
+30 and 16 of 20 control mutants), rtl, size, placement, structure, grid,
+equivalence, crossings, macros, power (482.6 mW, 451.1 mW of it in the
+slices), corners, parasitics, sdc, constrained, exceptions and goals pass.
+``levels`` stays open, since run slice 11's whole run predates the
+scheduler's change after the freeze, and ``record``, since
+``runs/signoff.csv`` has no row for the tile. The verdict was SIGNOFF FAIL:
+beyond the open items it failed only the pending rows of routing and LVS,
+under which nothing failed any more; those rows have since been removed, so
+every miss now stands in ``signoff/pending``. The placed instances number
+62,008 with 10,426.9 um2 of cells, at 82.5% of the core with the slices.
 
 The drop rose because this run counted the slices' power: the power check
 took each ``pmc_slice`` at the 56.38 mW of the slice's own sign-off run (run

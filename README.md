@@ -63,10 +63,12 @@ repairs slew, setup by sizing and hold, reads the extracted parasitics
 before the SDC so that its port budgets choose their reference register
 from the extracted wires, as sign-off does,
 and routes the changed nets. The routing ended with no marker. A whole
-`signoff run` on it passes design, bench, coverage, rtl, size, placement,
-structure, grid, equivalence, crossings, macros, power, corners, parasitics,
-sdc, constrained, exceptions, routing, LVS and gatesim, and hold at every
-corner (+4.7 ps at FF). It leaves open setup of -53.3 ps at SS on 21
+`signoff run` on it passes design, bench, coverage, mutants, rtl, size,
+placement, structure, grid, equivalence, crossings, macros, power, corners,
+parasitics, sdc, constrained, exceptions, goals, routing, LVS and gatesim,
+and hold at every corner (+4.7 ps at FF); its verdict was SIGNOFF FAIL only
+for the routing and LVS rows of `signoff/pending`, which nothing failed
+under any more and which were then removed. It leaves open setup of -53.3 ps at SS on 21
 endpoints (run tile 22: -66.4 ps on 5), 34 pins over the slew limit, one
 clock pin over the clock slew limit at TT, one deck rule (M4.W.3, 264
 markers at the slice grid's vias onto the register files' supply pins, the
@@ -92,8 +94,8 @@ mutants` on the bench of commit 099359b, which the RTL freeze left unchanged;
 the slice's whole run of run slice 11 repeats them (100% of lines and
 branches, 93% and 95% of mutants). The tile bench changed since (cacf3c2)
 only in that it passes no response to its model before the reset reaches the
-ports, and run tile 20's whole sign-off passed its bench, coverage and
-mutants with it. Slack comes from the runs named in
+ports, and run tile 23's whole sign-off passed its bench, coverage (100% and
+100%) and mutants (28 of 30, 16 of 20) with it. Slack comes from the runs named in
 `runs/README.rst`, at SS, and rests on the register files' typical-only
 views, so it is an estimate. Open items stand in `signoff/pending`.
 
