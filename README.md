@@ -141,9 +141,10 @@ fakeregfile macros. `make model` needs Rumur (Debian package `rumur`).
 | `make checks` | the project's own checks on the sign-off runs' netlists and parasitics: scan shift and four-state reset simulations, clock slew, port skew, Vt share, outline, flat timing and latencies |
 
 Build results go to `build/`, which may be a link to a cache folder. A
-stage is redone when the content of its inputs changes. The slice's flow ends
-with a repair stage on the routed database (`flow/eco.tcl`): sizing and Vt
-swaps for setup and hold buffers, timed from an extracted SPEF, and routing of
-the changed nets. The own checks cover what the sign-off command does not
+stage is redone when the content of its inputs changes. Both levels' flows end
+with a repair stage on the routed database: `flow/eco.tcl` repairs slew and
+load, setup by sizing and Vt swaps, and hold with buffers, timed from an
+extracted SPEF that is read before the SDC, and `flow/eco_route.tcl` routes
+the changed nets in a session of its own, starting a new one after DRT-1231. The own checks cover what the sign-off command does not
 measure. They have run on both routed levels, and `signoff/pending` records
 their results.
