@@ -185,4 +185,6 @@ run's own checkout.
   clocked 57.9 to 66.4 ps after the mean of the tile's link registers, and
   the ports' clk group spreads over 82.7 ps; at FF 49.3 to 55.7 ps and 64.7
   ps.
-* The four-state reset simulation passes on the run's netlist.
+* The four-state reset simulation passes on the run's netlist, and the scan
+  shift simulation passes all ten chains (12,237 of 12,237 tile scan flops,
+  eight chains of 6,752 or 6,753 flops through the slices).
