@@ -78,8 +78,10 @@ of its own sign-off run, 483 mW in all, as runs tile 19 and 20 did; run tile
 22's partial run had left the slices out (31.4 mW) and read 2.47%. The grid
 trials that reached 1.72% and 1.80% (`runs/tile_grid_trials.rst`) are not in
 the flow yet. The
-repair's setup and slew misses come from its own buffers, which drive long
-wires once legalized: the stage has no second repair after legalization yet.
+repair's setup and slew misses come from its own buffers, whose nets the
+router laid out much longer than the placement estimates that the repair
+used (215 um for a half-perimeter of 129 um on one): the stage has no second
+repair on the routed and extracted database yet.
 Of the project's own checks, clock slew, Vt share, outline, the scan shift
 simulation (all ten chains) and the four-state reset simulation pass; port skew misses by 0.5 ps at SS (56.5 ps in
 `u_slice4`); flat timing with run slice 11 reads -56.6 ps of setup and +9.9
