@@ -46,16 +46,16 @@ endef
 
 # The repair stage on a routed database: extraction and the repair
 # (flow/eco.tcl), which writes 5_eco_grt.odb, then the routing of the changed
-# nets (flow/eco_route.tcl), each attempt in a session of its own. An attempt
-# that stops on a pin without access point leaves the file 5_eco_retry and a
-# database with that pin's net to be routed again; after the fourth the stage
-# fails.
+# nets (flow/eco_route.tcl), each attempt in a session of its own from
+# 5_eco_grt.odb. An attempt that stops on a pin without access point adds it to
+# 5_eco_retry_pins, whose nets the next attempt routes again, and leaves the
+# file 5_eco_retry; after the fourth the stage fails.
 define eco_repair
 	$(call run,$(2) CORNER=SS STAGE=5_route $(OPENROAD) flow/extract.tcl,$(1)/logs/5_extract.log)
 	$(call run,$(2) CORNER="SS FF" $(OPENROAD) flow/eco.tcl,$(1)/logs/5_eco.log)
 endef
 define eco_route
-	@rm -f $(1)/5_eco_retry
+	@rm -f $(1)/5_eco_retry $(1)/5_eco_retry_pins
 	@for attempt in 1 2 3 4; do \
 	  echo "$(1)/logs/5_eco_route_$$attempt.log"; \
 	  if $(2) CORNER="SS FF" ATTEMPT=$$attempt $(OPENROAD) flow/eco_route.tcl > $(1)/logs/5_eco_route_$$attempt.log 2>&1; then exit 0; fi; \

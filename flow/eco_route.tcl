@@ -3,19 +3,17 @@
 #
 # The router can stop with DRT-1231 on a pin that has no access point, on a net
 # that the repair did not touch (run slice 13: u_queue1's SE pin of a flop
-# beside a resized cell). The wires of each such pin's net are then destroyed,
-# the net gets new guides, the database is written with them as
-# 5_eco_grt_retry.odb, and the file 5_eco_retry asks the Makefile to start this step again in
-# a new session, at most three times.
+# beside a resized cell). A router that stops so has already taken every wire
+# out of the database (run slice 18: none of 37,896 nets kept a wire), so no
+# attempt goes on from its own session's database. The attempt adds its pins to
+# the file 5_eco_retry_pins and leaves the file 5_eco_retry, which asks the
+# Makefile to start this step again in a new session, at most three times.
+# Each attempt reads the repair's database 5_eco_grt.odb and, before routing,
+# destroys the wires of the nets of every pin in 5_eco_retry_pins and gives
+# those nets new guides.
 source flow/setup.tcl
 
-# The first attempt reads the repair's database, a later one the database that
-# the attempt before it wrote.
-if {$::env(ATTEMPT) == 1} {
-  read_db $out/5_eco_grt.odb
-} else {
-  read_db $out/5_eco_grt_retry.odb
-}
+read_db $out/5_eco_grt.odb
 set block [ord::get_db_block]
 
 if {$level eq "pmc_slice"} {
@@ -30,6 +28,39 @@ set report [open $out/reports/5_eco.txt a]
 proc figures {label} {
   puts $::report "$label: wns [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
   flush $::report
+}
+
+proc pin_net {pin} {
+  set slash [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$slash - 1}]]
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "no instance for the pin $pin without access point"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+  if {$net eq "NULL"} {
+    error "the pin $pin without access point is on no net"
+  }
+  return $net
+}
+
+# the nets of the pins that earlier attempts found without access point
+if {[file exists $out/5_eco_retry_pins]} {
+  set file [open $out/5_eco_retry_pins]
+  set pins [split [string trim [read $file]] \n]
+  close $file
+  global_route -start_incremental
+  foreach pin $pins {
+    set net [pin_net $pin]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts $report "attempt $::env(ATTEMPT): pin $pin had no access point, the wires of [$net getName] are routed again"
+  }
+  global_route -end_incremental -allow_congestion
 }
 
 proc route_eco {} {
@@ -49,32 +80,14 @@ proc route_eco {} {
   if {$message ne "DRT-1231" || [llength $pins] == 0} {
     error "detailed routing of the repair failed: $message"
   }
-  global_route -start_incremental
   foreach pin $pins {
-    set slash [string last / $pin]
-    set inst_name [string range $pin 0 [expr {$slash - 1}]]
-    set inst [$::block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$::block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "no instance for the pin $pin without access point"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {$net eq "NULL"} {
-      error "the pin $pin without access point is on no net"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts $::report "attempt $::env(ATTEMPT): pin $pin has no access point, the wires of [$net getName] are routed again"
+    pin_net $pin
   }
-  global_route -end_incremental -allow_congestion
-  write_db $::out/5_eco_grt_retry.odb
   close $::report
-  set retry [open $::out/5_eco_retry w]
-  puts $retry [join $pins \n]
-  close $retry
+  set file [open $::out/5_eco_retry_pins a]
+  puts $file [join $pins \n]
+  close $file
+  close [open $::out/5_eco_retry w]
   exit 1
 }
 route_eco
