@@ -51,7 +51,10 @@ routing, but its repair stage's routing, at 12 threads, did not converge
 (4,543 markers after ten rounds), so it was not signed off. Run slice 18
 took run slice 17's routed database through the head flow's repair stage,
 which routes in sessions of its own and starts a new one after DRT-1231; the
-new session began with 19,959 markers, and the run was stopped. The slice
+new session began with 19,959 markers, and the run was stopped. The router
+had taken every wire out of the database before it stopped, so the retry
+routed the whole slice; from 4104aa7 each attempt starts from the repair's
+database and routes again only the nets of the listed pins. The slice
 grid of commit 8ab0b20 also gives the vias onto the register
 files' supply pins an M4 of odd height, which the tile's deck found in run
 slice 11's layout (M4.W.3); no slice has been built with it yet.
