@@ -618,8 +618,10 @@ Records
        long wires after legalization; run tile 23 becomes the tile of record
    * - The slice's repair stage in sessions of its own
      - slice 18
-     - the second attempt's routing, in a new session, began at 19,959
-       markers, so a fresh session does not cure the retry after DRT-1231
+     - a router stopped by DRT-1231 has taken every wire out of the
+       database, so the retry routed the whole slice (19,959 markers after
+       its first round); each attempt now starts from the repair's database,
+       and a trial so got past the pin (5,275 markers after its first round)
    * - Static drop of the tile's grid
      - trials on tile 20's layout
      - no slice halo in y, channel M5 pairs every 2.7 um, a denser M8 placed

@@ -177,6 +177,22 @@ in run slice 14.
 
 No cell within 1 um of that flop differs between the routed database and
 the repaired one, fill included, so the lost access point does not come
-from a new neighbour; why the pin has none, and why the second attempt
-starts with five times the markers of the first, were not found. Run slice
-11 stays the slice of record.
+from a new neighbour; why the pin has none was not found.
+
+The second attempt's five times as many markers have a plain cause: the
+database that the first attempt wrote after DRT-1231 held no wire on any of
+its 37,896 signal nets, where the repair's database had wires on 36,789 of
+them. The router had taken every wire out of the database before it stopped,
+so the retry routed the whole slice from its guides, in run slice 17's
+session as in run slice 18's new one. From commit 4104aa7 every attempt
+starts from the repair's database and routes again only the nets of the
+pins that earlier attempts listed. A trial of that second attempt alone was
+started by hand with the Makefile's environment at commit 4104aa7, on run
+slice 18's repaired database with the pin listed; its first start was ended
+by the kernel for lack of memory while a sign-off of the tile ran beside it.
+It routed past the point where DRT-1231 had stopped both earlier attempts,
+ended its first round with 5,275 markers (run slice 11's repair stage:
+4,503) and counted 3,450 at 70% of its second round, when it was stopped
+at the end of the working session. Whether it converges is not known.
+
+Run slice 11 stays the slice of record.
