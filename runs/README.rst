@@ -621,7 +621,8 @@ Records
      - a router stopped by DRT-1231 has taken every wire out of the
        database, so the retry routed the whole slice (19,959 markers after
        its first round); each attempt now starts from the repair's database,
-       and a trial so got past the pin (5,275 markers after its first round)
+       and a trial so got past the pin (5,275 and 1,739 markers after its
+       first two rounds)
    * - Static drop of the tile's grid
      - trials on tile 20's layout
      - no slice halo in y, channel M5 pairs every 2.7 um, a denser M8 placed

@@ -191,8 +191,8 @@ started by hand with the Makefile's environment at commit 4104aa7, on run
 slice 18's repaired database with the pin listed; its first start was ended
 by the kernel for lack of memory while a sign-off of the tile ran beside it.
 It routed past the point where DRT-1231 had stopped both earlier attempts,
-ended its first round with 5,275 markers (run slice 11's repair stage:
-4,503) and counted 3,450 at 70% of its second round, when it was stopped
-at the end of the working session. Whether it converges is not known.
+ended its first two rounds with 5,275 and 1,739 markers (run slice 11's
+repair stage: 4,503 and 1,471), and was stopped in its third round at the
+end of the working session. Whether it converges is not known.
 
 Run slice 11 stays the slice of record.
