@@ -248,7 +248,11 @@ The register port is a four-phase handshake on ``reg_clk``:
 ``reg_rdata`` is zero whenever ``reg_ack`` is low. While ``rst_n`` is low or
 any slice is initializing, an access is held without acknowledgement and is
 performed when initialization ends, so that a write always reaches the top and
-every slice.
+every slice. Once initialization has ended, ``reg_ack`` rises at most four
+``reg_clk`` edges after the edge that first samples ``reg_req``: the two
+stages of the acknowledge synchronizer and the acknowledge register take
+three, and one more is needed where a synchronizer resolves late. ``reg_clk``
+may stop while ``reg_req`` and ``reg_ack`` are low.
 
 Registers
 ---------
@@ -431,12 +435,14 @@ From the fourth ``clk`` edge after ``rst_n`` falls and until the ports are
 opened again, ``accN_req_ready`` and ``accN_rsp_valid`` are low. The three edges
 before are the reset synchronizer and the first register of the reset
 pipeline. A request accepted before
-the reset gets no response. A register access in progress is held and
+the fourth edge gets no response, and a response transferred before it is
+valid. A register access in progress is held and
 completes once initialization ends. A write acknowledged before the reset is
 lost with the other registers.
 
 From the third ``reg_clk`` edge after ``reg_rst_n`` falls and while it stays
-low, ``reg_ack`` is low and ``reg_req`` is ignored. Because the handshake's
+low, ``reg_ack`` is low and ``reg_req`` is ignored. ``reg_ack`` and ``reg_rdata`` are
+not valid from the fall of ``reg_rst_n`` until that edge. Because the handshake's
 ``clk`` half is reset through a synchronizer in ``clk``, ``clk`` must run
 while ``reg_rst_n`` is low. An
 access in progress is abandoned: a read returns nothing, and a write has either

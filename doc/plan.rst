@@ -344,7 +344,8 @@ at the first synthesis to the value nearest 22,000 cells per slice, which is
 depth 4 (24,951 cells). At depth 4 a slice makes 0.419 bursts per cycle on
 random rows with 40% writes, below the 0.45 that the specification requires,
 and depth 5 makes 0.449 to 0.455. The depth is therefore 6, the smallest
-depth that meets the random-row target with margin (0.466 to 0.471), at
+depth that meets the random-row target with margin (0.466 to 0.471 for one
+slice fed by all four ports), at
 31,434 cells per slice. The reorder buffer's tag array and slot state (about
 6,900 cells) and the scheduler's readiness and age matrix over 24 candidates
 account for most of the growth over the plan's estimate. The top is planned

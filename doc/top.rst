@@ -321,8 +321,8 @@ response that the slice sent after the top had left reset. The specified 8
 cycles leave at least 5 edges of margin, counting the synchronizer's
 uncertainty of one edge at each end.
 
-``reg_rst_n`` resets the front end from the third ``reg_clk`` edge after it is
-first sampled low, and the ``clk`` half within three ``clk`` edges, so the
+``reg_rst_n`` resets the front end from the third ``reg_clk`` edge after it
+falls, counting the edge that first samples it low, and the ``clk`` half within three ``clk`` edges, so the
 acknowledge level is low and the acknowledge synchronizer has flushed before
 the front end leaves reset. Tests passed at 1, 2 and 4 ``reg_clk`` cycles. The
 ``clk`` half is reset through a ``clk`` synchronizer, so ``clk`` must run
