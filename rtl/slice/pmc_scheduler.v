@@ -94,7 +94,9 @@ module pmc_scheduler #(
     // age matrix, older[a*N+b] is 1 when entry a is older than entry b
     wire [N*N-1:0] older;
     wire [N*N-1:0] same_bank;
+    wire [N*N-1:0] same_word;
     wire [N-1:0]   load_younger;
+    wire [N-1:0]   load_same;
 
     generate
         for (e = 0; e < N; e = e + 1) begin : g_row
@@ -111,12 +113,30 @@ module pmc_scheduler #(
 
                     assign older[e*N+f] = pair;
                     assign same_bank[e*N+f] = (entry_bank[e*4 +: 4] == entry_bank[f*4 +: 4]);
+
+                    // entries of one port to one word are kept apart by waits
+                    if (e / W != f / W) begin : g_word
+                        reg word;
+
+                        always @(posedge clk) begin
+                            if (window_load[e])
+                                word <= load_same[f];
+                            else if (window_load[f])
+                                word <= load_same[e];
+                        end
+
+                        assign same_word[e*N+f] = word;
+                    end else begin : g_port
+                        assign same_word[e*N+f] = 1'b0;
+                    end
                 end else if (e > f) begin : g_mirror
                     assign older[e*N+f] = ~older[f*N+e];
                     assign same_bank[e*N+f] = same_bank[f*N+e];
+                    assign same_word[e*N+f] = same_word[f*N+e];
                 end else begin : g_self
                     assign older[e*N+f] = 1'b0;
                     assign same_bank[e*N+f] = 1'b1;
+                    assign same_word[e*N+f] = 1'b0;
                 end
             end
         end
@@ -177,6 +197,10 @@ module pmc_scheduler #(
     endgenerate
 
     wire entry_fire = |ready;
+
+    // entries between their two bursts
+    wire [N-1:0] owed = window_valid & burst;
+    wire [N-1:0] owed_next = owed ^ (grant & hit);
 
     // loaded entry
     // The entry loaded in this cycle passes its bank state through the same
@@ -286,8 +310,8 @@ module pmc_scheduler #(
     wire column_global = is_column ? ccd_one : column_allowed_hold;
     wire activate_global = is_activate ? activate_allowed_after : activate_allowed_hold;
 
-    wire [N-1:0] load_same;
     wire [N-1:0] load_behind;
+    wire [N-1:0] load_busy;
     wire [N-1:0] load_kept;
 
     generate
@@ -296,6 +320,7 @@ module pmc_scheduler #(
             wire        same_port = (load_port == f / W);
             assign load_younger[f] = ~difference[15];
             assign load_same[f] = (loaded_address == window_entry[f*43 +: 21]);
+            assign load_busy[f] = ~same_port & load_same[f] & owed_next[f];
             wire        older_same_bank = (same_port | load_younger[f]) & (entry_bank[f*4 +: 4] == loaded_bank);
             assign load_behind[f] = starving[f] & older_same_bank;
             assign load_kept[f] = keeping[f] & older_same_bank;
@@ -332,7 +357,7 @@ module pmc_scheduler #(
     wire load_held = hold[loaded_bank];
     wire load_blocked = (|load_behind) | load_held;
     wire load_ready = ~(|load_waits) &
-                      (load_hit ? (load_column_ok & column_global & ~load_blocked) :
+                      (load_hit ? (load_column_ok & column_global & ~load_blocked & ~(|load_busy)) :
                        load_open ? (load_precharge_ok & ~(|load_kept)) :
                        (load_activate_ok & activate_global & ~load_held));
 
@@ -367,8 +392,14 @@ module pmc_scheduler #(
                 assign kept[f] = keeping[f] & older[f*N+e] & same_bank[f*N+e];
             end
 
+            // Burst 0 waits while another entry of the word owes its burst 1, even
+            // with the bank closed in between, so that no word is torn. A starving
+            // miss holds back only burst 0. Otherwise an older hit waiting for an
+            // owed burst 1 keeps the bank from the miss that holds that burst back.
+            wire        word_busy = |(same_word[e*N +: N] & owed_next);
+            wire        first = ~burst[e] & ~(grant[e] & hit[e]);
             wire        held = hold[my_bank];
-            wire        blocked = (|behind) | held;
+            wire        blocked = (first & ((|behind) | word_busy)) | held;
             wire        valid_next = window_valid[e] & ~leave[e];
             wire        ready_next = valid_next & ~(|waits_next) &
                                      (hit_next ? (column_next & column_global & ~blocked) :
