@@ -466,6 +466,32 @@ a write of the same burst, the data of that write, so read after write, write
 after read and write after write of one port all take effect in order. Requests
 of different ports to one address are not ordered by the scheduler.
 
+Every request still reads or writes its word whole. Each pair of window entries
+of different ports holds a same-word bit, which is set when the later of the
+two is loaded and their bank, row and column match. The burst 0 of an entry is
+not ready while another entry of its word has issued its burst 0 but not its
+burst 1. The readiness register counts a burst 0 that issues in the decision
+cycle, and the load bypass applies the same rule to the entry that it loads, so
+no cycle is left in which a second entry can start on the word.
+
+The rule follows the two entries and not the bank. An entry leaves the window
+only with its burst 1, so the word stays reserved however the bank is closed
+between the two bursts, by an overdue refresh, by a starving miss or by a miss
+of another row, and whatever rows are opened before the bank returns to the
+word. Entries of one port are kept apart by their ``waits`` bits, and a request
+that is not yet in a window issues nothing. The column commands of a word
+therefore come in pairs, burst 0 then burst 1 of one entry, so a read returns
+the whole word of one write, or the word before it, and of two writes the array
+keeps the whole word of one.
+
+The entry that owes its burst 1 is a hit whenever an entry waiting for it is,
+because both use one row. Its burst 1 waits only for the column timers and for
+an overdue refresh, and the refresh controller closes the bank without regard
+to the window. A starving miss holds back only the burst 0 of younger hits for
+this reason. If it also held back a burst 1 owed by a younger entry, an older
+hit waiting for that burst would keep the bank from the miss, and the three
+entries would wait for each other until a refresh closed the bank.
+
 An entry leaves the window when its burst 1 issues, but its slot (port and
 sequence number) stays taken until its response leaves the slice. A write is
 announced on ``done`` only after its burst 1 data has been read from ``wd1``,
