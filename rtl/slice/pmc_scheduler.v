@@ -283,6 +283,31 @@ module pmc_scheduler #(
     wire is_refresh = issue_valid & (issue_code == CODE_REFRESH);
     wire is_column = is_read | is_write;
 
+    // hold passed by the oldest entry, once per hold
+    // The oldest entry of the slice still takes its column commands in a held
+    // bank until a last burst has issued there, so that an activate made just
+    // before the bank became a target is not spent without its bursts.
+    wire [N-1:0] oldest;
+    reg  [15:0]  hold_spent;
+    wire [15:0]  last_burst = {15'd0, is_column & issue_burst} << issue_bank;
+
+    generate
+        for (e = 0; e < N; e = e + 1) begin : g_oldest
+            wire [N-1:0] elder;
+            for (f = 0; f < N; f = f + 1) begin : g_elder
+                assign elder[f] = window_valid[f] & older[f*N+e];
+            end
+            assign oldest[e] = ~(|elder);
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (reset)
+            hold_spent <= 16'd0;
+        else
+            hold_spent <= (hold_spent | (hold & last_burst)) & ~hold_done;
+    end
+
     wire column_global = is_column ? ccd_one : column_allowed_hold;
     wire activate_global = is_activate ? activate_allowed_after : activate_allowed_hold;
 
@@ -368,7 +393,8 @@ module pmc_scheduler #(
             end
 
             wire        held = hold[my_bank];
-            wire        blocked = (|behind) | held;
+            wire        held_column = held & ~(oldest[e] & ~hold_spent[my_bank]);
+            wire        blocked = (|behind) | held_column;
             wire        valid_next = window_valid[e] & ~leave[e];
             wire        ready_next = valid_next & ~(|waits_next) &
                                      (hit_next ? (column_next & column_global & ~blocked) :
