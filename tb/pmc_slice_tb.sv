@@ -315,6 +315,8 @@ module pmc_slice_tb;
   longint bank_open_since [16];
   longint bank_last_read [16];
   longint bank_last_write [16];
+  longint bank_column_edges [16][$];
+  request_c bank_column_owners [16][$];
   longint last_command_edge = 0;
 
   // bond array commands
@@ -579,12 +581,16 @@ module pmc_slice_tb;
       bank_last_read[bank] = at;
     else
       bank_last_write[bank] = at;
+    bank_column_edges[bank].push_back(at);
+    bank_column_owners[bank].push_back(owner);
     check_starvation(at, owner);
   endfunction
 
   // F of the Interface manual, section Refresh
   function automatic int refresh_allowance(timing_t t);
-    return max_of(t.rfc, max_of(t.ras, t.cwl + 1 + t.wr) + t.rp) + 3;
+    int request;
+    request = max_of(t.ras, t.rcd + t.ccd + 2 + max_of(t.rtp, t.cwl + 1 + t.wr));
+    return max_of(t.rfc, request + max_of(t.rp, t.rc - t.ras)) + 3;
   endfunction
 
   // a refresh owed by a tick sampled at edge s is decided from the cycle after
@@ -631,14 +637,28 @@ module pmc_slice_tb;
     round_banks[bank] = 1'b1;
     last_refresh[bank] = at;
 
-    // once the next tick made this refresh overdue, its bank takes no column
-    // command; the tick reaches the ready registers three edges after its
-    // sample edge and the array two edges later
+    // once the next tick made this refresh overdue, its bank takes column
+    // commands of one request at most, the oldest one's; the tick reaches the
+    // ready registers three edges after its sample edge and the array two
+    // edges later
     if (ambiguous_ticks == 0 && refresh_count < counted_ticks.size()
-        && at > counted_ticks[refresh_count] + 8
-        && max_of(int'(bank_last_read[bank]), int'(bank_last_write[bank])) >= counted_ticks[refresh_count] + 8)
-      fail($sformatf("column command of bank %0d at edge %0d while its refresh was overdue from the tick sampled at edge %0d",
-                     bank, max_of(int'(bank_last_read[bank]), int'(bank_last_write[bank])), counted_ticks[refresh_count]));
+        && at > counted_ticks[refresh_count] + 8) begin
+      request_c held_owner;
+      int held_columns;
+      held_owner = null;
+      held_columns = 0;
+      foreach (bank_column_edges[bank][i])
+        if (bank_column_edges[bank][i] >= counted_ticks[refresh_count] + 8) begin
+          held_columns++;
+          if (held_owner == null)
+            held_owner = bank_column_owners[bank][i];
+          else if (bank_column_owners[bank][i] != held_owner || held_columns > 2)
+            fail($sformatf("column command of bank %0d at edge %0d for %s while its refresh was overdue from the tick sampled at edge %0d, after one for %s",
+                           bank, bank_column_edges[bank][i], bank_column_owners[bank][i].describe(), counted_ticks[refresh_count], held_owner.describe()));
+        end
+    end
+    bank_column_edges[bank].delete();
+    bank_column_owners[bank].delete();
   endfunction
 
   function automatic void take_init_command(longint at, int code, int bank);

@@ -286,7 +286,8 @@ module pmc_scheduler #(
     // hold passed by the oldest entry, once per hold
     // The oldest entry of the slice still takes its column commands in a held
     // bank until a last burst has issued there, so that an activate made just
-    // before the bank became a target is not spent without its bursts.
+    // before the bank became a target is not spent without its bursts. A burst
+    // in the first cycle of the hold was chosen before it and does not count.
     wire [N-1:0] oldest;
     reg  [15:0]  hold_spent;
     wire [15:0]  last_burst = {15'd0, is_column & issue_burst} << issue_bank;
@@ -305,7 +306,7 @@ module pmc_scheduler #(
         if (reset)
             hold_spent <= 16'd0;
         else
-            hold_spent <= (hold_spent | (hold & last_burst)) & ~hold_done;
+            hold_spent <= (hold_spent | (refresh_hold & last_burst)) & ~hold_done;
     end
 
     wire column_global = is_column ? ccd_one : column_allowed_hold;
