@@ -370,8 +370,9 @@ writes, and are acknowledged as usual. Unused bits read as zero.
 
 All registers are reset by ``rst_n``. The timing fields are counts of ``clk``
 cycles. The supported values are 1 or more for every field, 2 to 31 for
-``CL`` and ``CWL``, ``CL`` at least ``CWL``, and ``T_REFI`` at least 256 and at least the bound of section Refresh.
-Values outside that range give undefined DRAM timing.
+``CL`` and ``CWL``, ``CL`` at least ``CWL``, and ``T_REFI`` at least the bound
+of section Refresh. Values outside that range give undefined DRAM timing, and a
+``T_REFI`` below the bound can leave requests without a response.
 
 A write to a timing register is broadcast to every slice in one cycle and
 applies to commands issued after it. Timing registers must be written only
@@ -393,12 +394,27 @@ Refresh
 Every bank of every slice is refreshed once in every ``T_REFI`` cycles. Slice k
 receives a refresh tick every T = floor(``T_REFI`` / 16) cycles, at the phase
 floor(k * T / 8) of the top's tick counter, and issues one per-bank refresh for
-each tick. A refresh issues within D cycles of its tick. With F =
-max(``T_RFC``, max(``T_RAS``, ``CWL`` + 1 + ``T_WR``) + max(``T_RP``, ``T_RC`` -
-``T_RAS``)) + 3, D = T + F while F is less than T, and D = max(T, F + 61) + F
-+ 61 while 16 T is at least F + 61. ``T_REFI`` must therefore be at least
-16 ceil((F + 61) / 16), which is 208 at the reset values, so the smallest
-supported ``T_REFI`` of 256 holds only while F is at most 195.
+each tick. The bounds use these sums of timing fields:
+
+* P = max(``T_RP``, ``T_RC`` - ``T_RAS``), from a precharge to the next
+  activate or refresh of the bank
+* S = max(``T_RAS``, ``T_RCD`` + ``T_CCD`` + 2 + max(``T_RTP``, ``CWL`` + 1 +
+  ``T_WR``)), from an activate to the precharge after one request
+* F = max(``T_RFC``, S + P) + 3
+
+``T_REFI`` must be at least
+
+   16 ceil((``T_RFC`` + max(``T_RRD``, ``T_FAW``) + S + P + 64) / 16),
+
+so that every round of 16 ticks leaves each bank, besides its refresh, the time
+to open a row, serve one request and close the row again. The bound is 288 at
+the reset values. With ``T_RCD`` 63, ``T_RP`` 63, ``T_RAS`` 127, ``T_RRD`` 15,
+``T_RC`` 255, ``T_FAW`` 63, ``T_CCD`` 7, ``T_RTP`` 15, ``T_WR`` 63, ``CL`` 14
+and ``CWL`` 4, S is 140 and P is 128, and the bound is 912 with ``T_RFC`` 511
+and 704 with ``T_RFC`` 300.
+
+A refresh issues within D cycles of its tick, with D = T + F while F is less
+than T, and D = max(T, F + 61) + F + 61 otherwise.
 
 Resets
 ------

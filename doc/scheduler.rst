@@ -103,7 +103,8 @@ its command meets every rule below.
    * - hit
      - the bank's column timer is zero, ``T_CCD`` has passed since the last
        column command of the slice, no older window entry of the bank is
-       starving, and no overdue refresh holds the bank
+       starving, and no overdue refresh holds the bank against the entry
+       (section Refresh)
    * - miss
      - the bank's three precharge timers are zero, and no older window entry of
        the bank is a hit or is waiting for an activate
@@ -260,7 +261,11 @@ D = (128 x (144 + 224) + 224) / (1 - 224 / 3,504), about 50,600 cycles, of its
 arrival. A request takes two column commands, so at most 128 + D / 2, about
 25,400, requests arrive meanwhile. This is below 2^15, which keeps the age
 matrix correct. The figures hold for the default timings. For other timings,
-the same sums apply with the programmed values.
+the same sums apply with the programmed values. The round then is 16 x T, and
+with the default timings the arrivals stay below 2^15 only for a round of at
+least 815 cycles (``T_REFI`` of 816 or more). Between the smallest supported
+``T_REFI`` (288) and 816 this sum does not bound the arrivals, and only the
+stamp assertion checks the age matrix.
 
 A narrower case is a request to a bank whose open row older requests keep
 busy, as in the hammer test (three ports hitting one row, a fourth port
@@ -298,6 +303,13 @@ may overlap.
   ready for a column command or an activate. The controller precharges the
   bank once its precharge timers allow, and refreshes it once it is closed
   with its activate timer at zero.
+* The oldest window entry of the slice is still ready for column commands in
+  a target bank until an entry has issued its last burst there since the
+  bank's refresh was offered. Without this, a bank chosen just after an
+  activate for a waiting entry is precharged for the refresh once ``T_RAS``
+  allows, with no column command in between, and with long timings near the
+  smallest ``T_REFI`` this can repeat in every round. A burst issued in the
+  cycle of the first offer was chosen before the hold and does not count.
 * The controller offers one command a cycle, ranked above every window entry.
   A new target is offered in the cycle after it is chosen. Otherwise the
   targets are offered in turn, in rising bank order from the one offered last,
@@ -312,14 +324,24 @@ which their banks were chosen.
 Bounds
 ~~~~~~
 
-The bounds below use the tick interval T = floor(``T_REFI`` / 16) and
+The bounds below use the tick interval T = floor(``T_REFI`` / 16),
+P = max(``T_RP``, ``T_RC`` - ``T_RAS``), the spacing that the activate timer
+takes after a precharge,
 
-F = max(``T_RFC``, max(``T_RAS``, ``CWL`` + 1 + ``T_WR``) + P) + 3,
+S = max(``T_RAS``, ``T_RCD`` + ``T_CCD`` + 2 + max(``T_RTP``, ``CWL`` + 1 + ``T_WR``)),
 
-with P = max(``T_RP``, ``T_RC`` - ``T_RAS``), the spacing that the activate
-timer takes after a precharge. F is 147 with the default timings.
+the time from an activate to the precharge after the two bursts of one request
+with two commands ranked above them, and
 
-A single target issues its refresh within F cycles of being chosen. With
+F = max(``T_RFC``, S + P) + 3.
+
+S is 36 and F is 147 with the default timings.
+
+A single target issues its refresh within F cycles of being chosen. A closed
+target waits for its activate timer, at most ``T_RFC``. An open target waits
+for its precharge timers, which the oldest entry can extend by the two bursts
+of a request that it has just activated, and then for P. The remaining 3
+cycles are the registered choice, offer and readiness. With
 several targets, each of its two commands can also wait for up to 15 other
 targets, and up to 15 other banks of the round can be offered as new targets
 in between. Every target therefore issues its refresh within G = F + 45 cycles
@@ -359,15 +381,30 @@ are owed.
      - at most 2
      - at most D / T + 2
 
-The smallest ``T_REFI`` for which every bank is refreshed once in every round
-of 16 ticks is therefore 16 x ceil((F + 61) / 16). With the default timings
-this is 208, below the lower limit of 256 in the Interface manual, section
-Registers. At ``T_REFI`` = 256 (T = 16) with the default timings, D is 416
-cycles and at most 28 refreshes are owed. Timings with F above 195, for
-example ``T_RFC`` of 193 or more, need a ``T_REFI`` above 256, so the limit of
-256 does not hold for every supported timing set. Programmed timings with
-16 x T below F + 61 leave refresh behind. The owed count then saturates at 63
-and the refresh rate falls below one a tick.
+Keeping up with the ticks is not enough for the requests. Between two of its
+refreshes a bank must also serve one request: ``T_RFC`` after the refresh, an
+activate that can wait for ``T_RRD`` or the four-activate window, S up to the
+precharge and P before the next refresh. The choice of a target moves by up to
+G + 16 - F = 61 cycles against the ticks, and the choice, the offer and the
+readiness are registered (3 cycles). The smallest supported ``T_REFI`` of the
+Interface manual, section Refresh, is therefore
+
+16 x ceil((``T_RFC`` + max(``T_RRD``, ``T_FAW``) + S + P + 64) / 16),
+
+which also makes 16 x T at least F + 61. It is 288 with the default timings.
+At that ``T_REFI`` (T = 18), D is 416 cycles and at most 25 refreshes are
+owed. With ``T_RCD`` 63, ``T_RP`` 63, ``T_RAS`` 127, ``T_RRD`` 15, ``T_RC``
+255, ``T_FAW`` 63, ``T_CCD`` 7, ``T_RTP`` 15, ``T_WR`` 63, ``CL`` 14 and
+``CWL`` 4, S is 140 and P is 128. The bound is then 912 with ``T_RFC`` 511
+(F is 514, D is 1,150 cycles at T = 57) and 704 with ``T_RFC`` 300 (F is 303,
+D is 728 cycles at T = 44). The largest bound over all supported timings is
+1,072, for example with ``T_RAS`` 1, ``CL`` and ``CWL`` 31, ``T_RFC`` 511 and
+the other fields at their largest.
+
+Programmed timings with 16 x T below F + 61 leave refresh behind. The owed
+count then saturates at 63 and the refresh rate falls below one a tick. Between
+F + 61 and the bound, refresh keeps up, but a bank need not have the time for a
+request between two of its refreshes, so its requests can wait without end.
 
 Initialization
 --------------
@@ -561,8 +598,13 @@ tick sampled at edge s is decided from the cycle after edge s + 1.
        max(T, F + 61) + F + 61 while 16 x T is at least F + 61
    * - owed refreshes
      - at most 2 while F is less than T, at most D / T + 2 otherwise
-   * - smallest ``T_REFI`` that refresh keeps up with
-     - 16 x ceil((F + 61) / 16), 208 with the default timings
+   * - smallest supported ``T_REFI``
+     - 16 x ceil((``T_RFC`` + max(``T_RRD``, ``T_FAW``) + S + P + 64) / 16),
+       288 with the default timings, 912 and 704 with the largest timings of
+       section Bounds and ``T_RFC`` 511 and 300
+   * - target bank, column commands
+     - none from the cycle after it is chosen, but for the oldest entry of the
+       slice until a last burst issues there
    * - stamp assertion
      - every resident stamp fewer than 2^15 arrivals older than
        ``newest_stamp``

@@ -116,8 +116,9 @@ Checks in every run
        out, 4 edges have passed since its last read or write, and 3 more
        edges of margin (not checked for 600 edges after a register write)
    * - overdue refresh
-     - no read or write of a bank from 8 edges after the tick that makes its
-       refresh overdue (the second owed) until that refresh
+     - from 8 edges after the tick that makes the refresh of a bank overdue
+       (the second owed) until that refresh, reads or writes of the bank for
+       one request at most
    * - reset
      - from the second edge after ``rst_n`` is first sampled low, ``done``,
        ``rsp_valid`` and ``init_done`` are low, and from the fourth no

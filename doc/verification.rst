@@ -53,9 +53,9 @@ and sets the new values 64 cycles after the last acknowledgement, because a
 refresh may still be under way with the old values. ``CL`` and ``CWL`` take
 their new values at once, since no read or write is in flight while the
 registers change. Every timing set that the bench programs has a supported
-``T_REFI``, at least 16 ceil((F + 61) / 16) and 256 as the Refresh section of
-the Interface manual requires, and the refresh checks use the bound D of that
-section for the gap and the owed count. Eight cycles after ``rst_n`` falls, when the timing
+``T_REFI``, at least the bound of the Refresh section of the Interface manual,
+and the refresh checks use the bound D of that section for the gap and the
+owed count. Eight cycles after ``rst_n`` falls, when the timing
 registers have returned to their defaults, the package returns to the
 defaults as well. The one exception is the array of the core reset run that
 needs ``T_RP`` = 18, whose values stay in the package through the reset.
@@ -283,7 +283,7 @@ figures lie closest to their targets, measure over 6,000 cycles.
      - a register write raised while ``rst_n`` is low; every register read
        and written with ones and zeros; unmapped addresses; random legal
        timings with ``T_REFI`` = 512, or the smallest supported value where
-       F needs more, and ``T_CCD`` of 6 or 7, under random traffic and then row-hit reads
+       the timings need more, and ``T_CCD`` of 6 or 7, under random traffic and then row-hit reads
        on every slot of every slice; ``PORT_EN`` set, cleared and set again
        with the short spacings of section Spacings reached and random traffic
      - reset values, masks of unused bits, ``ID``, read-only ``STATUS`` and
