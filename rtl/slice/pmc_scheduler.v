@@ -307,6 +307,32 @@ module pmc_scheduler #(
     wire is_refresh = issue_valid & (issue_code == CODE_REFRESH);
     wire is_column = is_read | is_write;
 
+    // hold passed by the oldest entry, once per hold
+    // The oldest entry of the slice still takes its column commands in a held
+    // bank until a last burst has issued there, so that an activate made just
+    // before the bank became a target is not spent without its bursts. A burst
+    // in the first cycle of the hold was chosen before it and does not count.
+    wire [N-1:0] oldest;
+    reg  [15:0]  hold_spent;
+    wire [15:0]  last_burst = {15'd0, is_column & issue_burst} << issue_bank;
+
+    generate
+        for (e = 0; e < N; e = e + 1) begin : g_oldest
+            wire [N-1:0] elder;
+            for (f = 0; f < N; f = f + 1) begin : g_elder
+                assign elder[f] = window_valid[f] & older[f*N+e];
+            end
+            assign oldest[e] = ~(|elder);
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (reset)
+            hold_spent <= 16'd0;
+        else
+            hold_spent <= (hold_spent | (refresh_hold & last_burst)) & ~hold_done;
+    end
+
     wire column_global = is_column ? ccd_one : column_allowed_hold;
     wire activate_global = is_activate ? activate_allowed_after : activate_allowed_hold;
 
@@ -399,7 +425,8 @@ module pmc_scheduler #(
             wire        word_busy = |(same_word[e*N +: N] & owed_next);
             wire        first = ~burst[e] & ~(grant[e] & hit[e]);
             wire        held = hold[my_bank];
-            wire        blocked = (first & ((|behind) | word_busy)) | held;
+            wire        held_column = held & ~(oldest[e] & ~hold_spent[my_bank]);
+            wire        blocked = (first & ((|behind) | word_busy)) | held_column;
             wire        valid_next = window_valid[e] & ~leave[e];
             wire        ready_next = valid_next & ~(|waits_next) &
                                      (hit_next ? (column_next & column_global & ~blocked) :
