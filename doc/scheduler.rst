@@ -102,9 +102,10 @@ its command meets every rule below.
      - ready when
    * - hit
      - the bank's column timer is zero, ``T_CCD`` has passed since the last
-       column command of the slice, no older window entry of the bank is
-       starving, and no overdue refresh holds the bank against the entry
-       (section Refresh)
+       column command of the slice, and no overdue refresh holds the bank
+       against the entry (section Refresh); for burst 0 also no older window
+       entry of the bank is starving and no entry of another port owes the
+       burst 1 of the same word (section Ordering and the write done rule)
    * - miss
      - the bank's three precharge timers are zero, and no older window entry of
        the bank is a hit or is waiting for an activate
@@ -202,7 +203,7 @@ Starvation limit and wait bound
 An entry that stays a miss for 63 cycles is starving. Its count stops at 63
 and returns to 0 while its bank is closed. From the cycle after the count
 reaches 63, no window entry that is younger than a starving entry of the same
-bank is ready for a column command. The younger hits then drain, the starving
+bank is ready for its burst 0. The younger hits then drain, the starving
 entry precharges the bank, and as the oldest entry of the bank it activates
 first. The count restarts at every closure, so two rows that compete for one
 bank each keep the bank for at least 63 cycles of column commands. A shorter
