@@ -33,7 +33,9 @@
       "+test=init",
       "+test=order",
       "+test=throughput",
-      "+test=cfg"
+      "+test=cfg",
+      "+test=shared_word",
+      "+test=refresh_bound"
     ]
   },
   "spec": "doc/plan.rst",

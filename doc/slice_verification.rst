@@ -40,13 +40,16 @@ the loop:
   ``cfg_valid`` and ``grant_valid`` are low, their fields carry random values.
 
 The tag of a request counts the requests of its port. The memory model keeps,
-for each address (bank, row and column), the data of the last write sent, and
-a read expects the value held when it is sent. This is exact because in every
-run the ports use separate addresses, so only the order within a port decides
-what a read returns. An address that was never written holds the bond array's
-pattern {~K1, K1, ~K0, K0}, with Kb = {10'b0, b, bank, row, column}. After a
-reset, an address with a write in flight holds unknown data until it is
-written again.
+for each address (bank, row and column), the writes that a read may still
+return under the Interface manual, section Ordering. A write comes before a
+request of its own port that was sent after it, and before any request
+sampled after the write's response. A read must return the whole 128-bit word
+of a write that is not followed by another write before the read, where a
+later write of the read's own port does not count. With one port on an
+address this is exactly the last write of that port sent before the read.
+An address that was never written holds the bond array's pattern {~K1, K1,
+~K0, K0}, with Kb = {10'b0, b, bank, row, column}. After a reset, an address
+with a write in flight holds unknown data until it is written again.
 
 Timing values for the bond array
 --------------------------------
@@ -93,7 +96,13 @@ Checks in every run
      - every read and write command matches a request in flight with the
        same bank, row, column and burst and of the same kind, issued after its
        queue write; of two requests of a port to one address, the older takes
-       it
+       it; on a word that several ports use, the command is matched to a
+       request by the ``wd0`` or ``wd1`` read of a write, which follows the
+       write commands in order, and by the done of a read
+   * - array words
+     - the write whose data each burst of the array holds follows from the
+       ``wd0`` and ``wd1`` reads; once both writes that the two bursts of a
+       word come from have had both bursts read, they are one write
    * - wait bound
      - with the reset timing set, the oldest request that has not issued its
        last burst issues it within 146 edges of the later of its sample edge
@@ -239,6 +248,27 @@ Runs
        reads), random banks and rows (60% reads), and reads of aligned
        buffers from word address p x 2^12 that fall into this slice
      - the row-hit and random figures against their targets
+   * - ``+test=shared_word``
+     - reads and writes, half each, of several ports on words of one bank
+       while other requests use other rows of that bank, without gaps and
+       then with 30% gaps and 70% of grants, with ticks of ``T_REFI`` 3510
+       and then of the smallest supported ``T_REFI`` (Interface manual,
+       section Refresh), which makes the bank a refresh target often: four
+       ports over two words two rows apart, two ports on one word, three
+       ports on one word, and three ports writing one word with 85% writes;
+       each followed by a read of every shared word from every port
+     - every read returns the whole word of one write that it may return,
+       and the array keeps whole words; the wait bound is not checked
+   * - ``+test=refresh_bound``
+     - every timing field at its largest value with ``CL`` 14 and ``CWL`` 4,
+       with ``T_RFC`` 511 and then 300, ticks at the smallest supported
+       ``T_REFI``, reads and writes of four ports, half each, over 48 words
+       (twelve per port, three rows of each of banks 0 to 3) for 12,000
+       cycles, then nothing new
+     - every request answered within its wait bound of Slice scheduling,
+       section Starvation limit and wait bound, with the programmed values,
+       plus ``CL`` and 16 cycles; a setting for which that section gives no
+       bound fails, and its requests are then given 60,000 cycles
    * - ``+test=cfg``
      - one timing field at a time changed and a small pattern sent with the
        ticks off
@@ -310,10 +340,11 @@ Not checked
 * ``T_REFI`` is not copied by the slice, and the tick interval is the bench's
   own choice. The refresh bound is not checked while F is T or more, which the
   largest timing set reaches.
-* Requests of different ports to one address are not sent, so the free order
-  between ports is covered only by the tile testbench.
+* Requests of different ports to one address are sent only in the
+  shared_word run, and the starvation check leaves out the requests to the
+  shared words, because their commands are matched to them only later.
 * The wait bound is checked only with the reset timing set, for which Slice
-  scheduling states its figures.
+  scheduling states its figures, and not in the shared_word run.
 * No reset shorter than the minimum length of the Interface manual, section
   Resets, is applied, so a fault that shows only after a reset of one cycle
   (a read tag pushed for the command that the reset cleared, for example) is

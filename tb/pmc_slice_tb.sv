@@ -108,14 +108,14 @@ module pmc_slice_tb;
   class request_c;
     int port;
     longint number;
+    longint order;
     bit [7:0] tag;
     bit write;
     bit [3:0] bank;
     bit [11:0] row;
     bit [4:0] col;
     bit [127:0] wdata;
-    bit [127:0] expected;
-    bit known;
+    bit unknown;
     int seq;
     int stamp;
     longint sampled;
@@ -124,6 +124,8 @@ module pmc_slice_tb;
     longint wd1_at;
     longint done_at;
     longint eligible_at;
+    longint answered;
+    bit shared;
 
     function new();
       burst_at[0] = -1;
@@ -133,6 +135,10 @@ module pmc_slice_tb;
       wd1_at = -1;
       done_at = -1;
       eligible_at = -1;
+      answered = -1;
+      shared = 1'b0;
+      port = -1;
+      order = -1;
     endfunction
 
     function string describe();
@@ -214,7 +220,8 @@ module pmc_slice_tb;
   );
 
   // run state
-  string run_names [9] = '{"timings", "load_bypass", "hammer", "refresh", "write_stream", "init", "order", "throughput", "cfg"};
+  string run_names [11] = '{"timings", "load_bypass", "hammer", "refresh", "write_stream", "init", "order", "throughput", "cfg",
+                             "shared_word", "refresh_bound"};
   string test_name = "";
   int errors = 0;
   int printed_errors = 0;
@@ -238,6 +245,10 @@ module pmc_slice_tb;
   // timing
   timing_t timing_now;
   longint timing_written = 0;
+
+  // T_REFI as written to the register; the slice keeps no copy, and the ticks
+  // follow tick_period
+  int refresh_interval = 3510;
 
   // traffic
   gen_t generator [4];
@@ -305,9 +316,19 @@ module pmc_slice_tb;
   longint refresh_edges [$];
   int refresh_bank_log [$];
 
-  // memory model, keyed by {bank, row, column}
-  bit [127:0] memory [int unsigned];
-  bit unknown_data [int unsigned];
+  // memory model, keyed by {bank, row, column}: the writes that a read may
+  // still return, after a record of the content before them (port -1)
+  request_c history [int unsigned][$];
+  longint order_next = 0;
+
+  // the write whose data each burst of the array holds, keyed by
+  // {bank, row, column, burst}
+  request_c array_writer [int unsigned];
+
+  // words that several ports use at once, and their column commands not yet
+  // matched to a request, keyed by {bank, row, column, burst, write}
+  bit shared_key [int unsigned];
+  longint column_pool [int unsigned][$];
 
   // bank state seen at the array
   bit bank_open_now [16];
@@ -381,6 +402,126 @@ module pmc_slice_tb;
     return {~k1, k1, ~k0, k0};
   endfunction
 
+  function automatic int unsigned burst_key(int unsigned key, int burst);
+    return key * 2 + int'(burst != 0);
+  endfunction
+
+  function automatic request_c content_record(bit [3:0] bank, bit [11:0] row, bit [4:0] col, bit unknown);
+    request_c c;
+    bit [127:0] content;
+    content = never_written(bank, row, col);
+    c = new();
+    c.write = 1'b1;
+    c.bank = bank;
+    c.row = row;
+    c.col = col;
+    c.wdata = content;
+    c.unknown = unknown;
+    return c;
+  endfunction
+
+  function automatic void ensure_history(bit [3:0] bank, bit [11:0] row, bit [4:0] col);
+    int unsigned key;
+    key = key_of(bank, row, col);
+    if (!history.exists(key) || history[key].size() == 0)
+      history[key].push_back(content_record(bank, row, col, 1'b0));
+  endfunction
+
+  // Interface manual, section Ordering: requests of one port to one address
+  // keep their order, and a request sampled after the response of a write
+  // comes after that write
+  function automatic bit precedes(request_c first, request_c second);
+    if (second.port < 0)
+      return 1'b0;
+    if (first.port < 0)
+      return 1'b1;
+    if (first.port == second.port && first.order < second.order)
+      return 1'b1;
+    return first.answered >= 0 && first.answered < second.sampled;
+  endfunction
+
+  // a read returns the whole word of a write whose order with it is free, or
+  // of the last write before them
+  function automatic bit read_allowed(request_c r, bit [127:0] data, bit describe, output string allowed_text);
+    int unsigned key;
+    request_c w;
+    bit superseded;
+    bit allowed;
+    key = key_of(r.bank, r.row, r.col);
+    allowed = 1'b0;
+    allowed_text = "";
+    if (!history.exists(key))
+      return 1'b0;
+    foreach (history[key][i]) begin
+      w = history[key][i];
+      if ((w.port == r.port && w.order > r.order) || (!describe && !w.unknown && w.wdata != data))
+        continue;
+      superseded = 1'b0;
+      foreach (history[key][j])
+        if (!superseded && j != i && precedes(history[key][j], r) && precedes(w, history[key][j]))
+          superseded = 1'b1;
+      if (superseded)
+        continue;
+      if (w.unknown || w.wdata == data)
+        allowed = 1'b1;
+      if (!describe)
+        continue;
+      if (w.unknown)
+        allowed_text = {allowed_text, " unknown"};
+      else if (w.port < 0)
+        allowed_text = {allowed_text, $sformatf(" %032h (before the writes in flight)", w.wdata)};
+      else
+        allowed_text = {allowed_text, $sformatf(" %032h (port %0d request %0d)", w.wdata, w.port, w.number)};
+    end
+    return allowed;
+  endfunction
+
+  // A write that was answered, and that every read in flight to its address
+  // comes after, replaces every write before it.
+  function automatic void prune(int unsigned key);
+    request_c reads [$];
+    request_c kept [$];
+    bit covering [$];
+    bit replaced;
+    if (!history.exists(key))
+      return;
+    for (int p = 0; p < 4; p++)
+      foreach (inflight[p][i])
+        if (!inflight[p][i].write && key_of(inflight[p][i].bank, inflight[p][i].row, inflight[p][i].col) == key)
+          reads.push_back(inflight[p][i]);
+    foreach (history[key][j]) begin
+      covering.push_back(history[key][j].answered >= 0);
+      foreach (reads[k])
+        if (!precedes(history[key][j], reads[k]))
+          covering[j] = 1'b0;
+    end
+    foreach (history[key][i]) begin
+      replaced = 1'b0;
+      foreach (history[key][j])
+        if (!replaced && j != i && covering[j] && precedes(history[key][i], history[key][j]))
+          replaced = 1'b1;
+      if (!replaced)
+        kept.push_back(history[key][i]);
+    end
+    history[key] = kept;
+  endfunction
+
+  // once both writes whose bursts the array holds have landed whole, they
+  // must be one write
+  function automatic void check_array_word(request_c w);
+    int unsigned key;
+    request_c low;
+    request_c high;
+    key = key_of(w.bank, w.row, w.col);
+    if (!array_writer.exists(burst_key(key, 0)) || !array_writer.exists(burst_key(key, 1)))
+      return;
+    low = array_writer[burst_key(key, 0)];
+    high = array_writer[burst_key(key, 1)];
+    if (low != high && low.wd_reads[1] > 0 && high.wd_reads[0] > 0)
+      fail($sformatf("bank %0d row %0d column %0d holds burst 0 of port %0d request %0d and burst 1 of port %0d request %0d",
+                     w.bank, w.row, w.col, low.port, low.number, high.port, high.number));
+  endfunction
+
   function automatic stimulus_t word_request(bit [23:0] address, bit write);
     stimulus_t s;
     s.bank = address[11:8] ^ address[15:12] ^ address[19:16] ^ address[23:20];
@@ -427,7 +568,7 @@ module pmc_slice_tb;
       reg_timing0: return {4'b0, 4'(t.rrd), 1'b0, 7'(t.ras), 2'b0, 6'(t.rp), 2'b0, 6'(t.rcd)};
       reg_timing1: return {4'b0, 4'(t.rtp), 5'b0, 3'(t.ccd), 2'b0, 6'(t.faw), 8'(t.rc)};
       reg_timing2: return {10'b0, 6'(t.wr), 3'b0, 5'(t.cwl), 3'b0, 5'(t.cl)};
-      reg_refresh: return {2'b0, 14'(3510), 7'b0, 9'(t.rfc)};
+      reg_refresh: return {2'b0, 14'(refresh_interval), 7'b0, 9'(t.rfc)};
       default: return 32'b0;
     endcase
   endfunction
@@ -532,11 +673,43 @@ module pmc_slice_tb;
     return best;
   endfunction
 
+  // A column command to a word that several ports use cannot be told apart
+  // from the commands of the other ports' requests, so it waits in a pool
+  // until the write data read (exact, since the macro is read in command
+  // order) or the done of a read names its request.
+  function automatic int unsigned pool_key(int unsigned key, int burst, bit write);
+    return key * 4 + burst * 2 + int'(write);
+  endfunction
+
+  function automatic void take_shared_column(longint at, int unsigned key, int burst, bit write, int bank, int row, int col);
+    int waiting;
+    waiting = 0;
+    for (int p = 0; p < 4; p++)
+      foreach (inflight[p][i])
+        if (inflight[p][i].write == write && key_of(inflight[p][i].bank, inflight[p][i].row, inflight[p][i].col) == key
+            && inflight[p][i].burst_at[burst] < 0 && at > inflight[p][i].sampled + 1)
+          waiting++;
+    if (column_pool[pool_key(key, burst, write)].size() >= waiting)
+      fail($sformatf("%s command at edge %0d to bank %0d row %0d column %0d burst %0d matches no request in flight",
+                     write ? "write" : "read", at, bank, row, col, burst));
+    else
+      column_pool[pool_key(key, burst, write)].push_back(at);
+  endfunction
+
+  function automatic void settle_shared(request_c r, int burst);
+    int unsigned index;
+    if (!r.shared || r.burst_at[burst] >= 0)
+      return;
+    index = pool_key(key_of(r.bank, r.row, r.col), burst, r.write);
+    if (column_pool.exists(index) && column_pool[index].size() > 0)
+      r.burst_at[burst] = column_pool[index].pop_front();
+  endfunction
+
   // no column command of a bank for a request younger than a miss of that
   // bank that has been in its window for the starvation limit
   function automatic void check_starvation(longint at, request_c owner);
     longint start;
-    if (!bank_open_now[owner.bank])
+    if (!bank_open_now[owner.bank] || owner.shared)
       return;
     for (int p = 0; p < 4; p++)
       foreach (inflight[p][i]) begin
@@ -544,7 +717,8 @@ module pmc_slice_tb;
         r = inflight[p][i];
         if (r.sampled >= owner.sampled)
           break;
-        if (r.bank != owner.bank || r.row == bank_row_now[owner.bank] || r.burst_at[1] >= 0 || r.eligible_at < 0)
+        if (r.bank != owner.bank || r.row == bank_row_now[owner.bank] || r.burst_at[1] >= 0 || r.eligible_at < 0
+            || r.shared)
           continue;
         start = max_of(int'(bank_open_since[owner.bank]), int'(r.eligible_at) + load_margin);
         if (at > start + starve_edges) begin
@@ -564,6 +738,14 @@ module pmc_slice_tb;
     column_total++;
     if (window_start >= 0 && at >= window_start && at < window_end)
       window_columns++;
+    if (code == cmd_read)
+      bank_last_read[bank] = at;
+    else
+      bank_last_write[bank] = at;
+    if (shared_key.exists(key_of(bank, row, col))) begin
+      take_shared_column(at, key_of(bank, row, col), burst, code == cmd_write, bank, row, col);
+      return;
+    end
     owner = find_column_owner(bank, row, col, burst);
     if (owner == null) begin
       fail($sformatf("%s command at edge %0d to bank %0d row %0d column %0d burst %0d matches no request in flight",
@@ -575,16 +757,51 @@ module pmc_slice_tb;
     if (at <= owner.sampled + 1)
       fail($sformatf("column command at edge %0d before %s reached its queue", at, owner.describe()));
     owner.burst_at[burst] = at;
-    if (code == cmd_read)
-      bank_last_read[bank] = at;
-    else
-      bank_last_write[bank] = at;
     check_starvation(at, owner);
+  endfunction
+
+  // spacing from a precharge to the next activate of the bank
+  function automatic int precharge_spacing(timing_t t);
+    return max_of(t.rp, t.rc - t.ras);
   endfunction
 
   // F of the Interface manual, section Refresh
   function automatic int refresh_allowance(timing_t t);
-    return max_of(t.rfc, max_of(t.ras, t.cwl + 1 + t.wr) + t.rp) + 3;
+    return max_of(t.rfc, max_of(t.ras, t.cwl + 1 + t.wr) + precharge_spacing(t)) + 3;
+  endfunction
+
+  // smallest supported T_REFI, Interface manual, sections Registers and
+  // Refresh
+  function automatic int smallest_refresh_interval(timing_t t);
+    return max_of(256, 16 * ((refresh_allowance(t) + 61 + 15) / 16));
+  endfunction
+
+  // Slice scheduling, section Starvation limit and wait bound, with the
+  // programmed values: an oldest entry without and with a refresh of its
+  // bank, and from them the push to the last burst, or -1 where refresh
+  // leaves no bound
+  function automatic int oldest_wait(timing_t t);
+    int miss;
+    miss = max_of(t.ras, 63 + 1 + max_of(t.cwl + 1 + t.wr, t.rtp)) + 3;
+    return 5 + miss + precharge_spacing(t) + t.faw + 1 + t.rcd + t.ccd + 3 + 4;
+  endfunction
+
+  function automatic int oldest_wait_refresh(timing_t t);
+    int recovery;
+    recovery = max_of(t.ras, max_of(t.cwl + 1 + t.wr, t.rtp));
+    return recovery + precharge_spacing(t) + t.rfc + t.faw + t.rcd + t.ccd + 3 + 2;
+  endfunction
+
+  function automatic longint push_to_last_burst(timing_t t, int interval);
+    longint round;
+    longint plain;
+    longint refreshed;
+    round = 16 * (interval / 16);
+    plain = oldest_wait(t);
+    refreshed = oldest_wait_refresh(t);
+    if (refreshed >= round)
+      return -1;
+    return ((128 * (plain + refreshed) + refreshed) * round + round - refreshed - 1) / (round - refreshed);
   endfunction
 
   // a refresh owed by a tick sampled at edge s is decided from the cycle after
@@ -786,6 +1003,7 @@ module pmc_slice_tb;
       fail($sformatf("wd%0d read at edge %0d of slot %0d, which holds %s", burst, at, address, r.describe()));
       return;
     end
+    settle_shared(r, burst);
     r.wd_reads[burst]++;
     if (r.wd_reads[burst] > 1)
       fail($sformatf("wd%0d read %0d times for %s", burst, r.wd_reads[burst], r.describe()));
@@ -796,6 +1014,8 @@ module pmc_slice_tb;
                      burst == 1 ? r.wdata[127:64] : r.wdata[63:0]));
     if (burst == 1)
       r.wd1_at = at;
+    array_writer[burst_key(key_of(r.bank, r.row, r.col), burst)] = r;
+    check_array_word(r);
   endfunction
 
   // the array and the macros act on the rising edges of clk
@@ -931,7 +1151,7 @@ module pmc_slice_tb;
       oldest = find_oldest();
       if (oldest != null) begin
         oldest_since = oldest.sampled > cycle ? oldest.sampled : cycle;
-        oldest_measured = timing_is_default();
+        oldest_measured = timing_is_default() && shared_key.size() == 0;
       end
     end
   endfunction
@@ -976,12 +1196,15 @@ module pmc_slice_tb;
   endfunction
 
   function automatic void check_data(request_c r, bit [127:0] data);
+    string allowed_text;
     if (r.write) begin
       if (data !== '0)
         fail($sformatf("write response with data %032h for %s", data, r.describe()));
     end
-    else if (r.known && data !== r.expected)
-      fail($sformatf("read data %032h for %s, expected %032h", data, r.describe(), r.expected));
+    else if (!read_allowed(r, data, 1'b0, allowed_text)) begin
+      void'(read_allowed(r, data, 1'b1, allowed_text));
+      fail($sformatf("read data %032h for %s, allowed%s", data, r.describe(), allowed_text));
+    end
   endfunction
 
   function automatic void take_response();
@@ -1015,6 +1238,9 @@ module pmc_slice_tb;
     if (rsp_tag !== r.tag)
       fail($sformatf("response tag %02h, expected %s", rsp_tag, r.describe()));
     check_data(r, rsp_data);
+    if (r.write)
+      r.answered = cycle;
+    prune(key_of(r.bank, r.row, r.col));
     if (!r.write && (rob_read_edge[0][p * 32 + r.seq] != granted + 1 || rob_read_edge[1][p * 32 + r.seq] != granted + 1))
       fail($sformatf("reorder buffer of %s read at edges %0d and %0d, expected %0d", r.describe(),
                      rob_read_edge[0][p * 32 + r.seq], rob_read_edge[1][p * 32 + r.seq], granted + 1));
@@ -1032,6 +1258,10 @@ module pmc_slice_tb;
       return;
     end
     r = inflight[p][index];
+    if (!r.write) begin
+      settle_shared(r, 0);
+      settle_shared(r, 1);
+    end
     done_count[p]++;
     r.done_at = cycle;
     if (r.write) begin
@@ -1132,8 +1362,10 @@ module pmc_slice_tb;
     r = new();
     r.port = p;
     r.number = sent_count[p];
+    r.order = order_next;
     r.seq = int'(sent_count[p] % slots_per_port);
     r.tag = 8'(tag_count[p]);
+    r.shared = shared_key.exists(key_of(s.bank, s.row, s.col));
     r.write = s.write;
     r.bank = s.bank;
     r.row = s.row;
@@ -1143,20 +1375,10 @@ module pmc_slice_tb;
     if (first_sample < 0)
       first_sample = r.sampled;
     key = key_of(s.bank, s.row, s.col);
-    if (s.write) begin
-      r.wdata = s.data;
-      memory[key] = s.data;
-      if (unknown_data.exists(key))
-        unknown_data.delete(key);
-    end
-    else begin
-      r.wdata = '0;
-      r.known = !unknown_data.exists(key);
-      if (memory.exists(key))
-        r.expected = memory[key];
-      else
-        r.expected = never_written(s.bank, s.row, s.col);
-    end
+    ensure_history(s.bank, s.row, s.col);
+    r.wdata = s.write ? s.data : '0;
+    if (s.write)
+      history[key].push_back(r);
     if (slot_owner[p * 32 + r.seq] != null)
       fail($sformatf("bench sends into slot %0d of port %0d, still held by %s", r.seq, p, slot_owner[p * 32 + r.seq].describe()));
     slot_owner[p * 32 + r.seq] = r;
@@ -1165,6 +1387,7 @@ module pmc_slice_tb;
     credits[p]--;
     sent_count[p]++;
     tag_count[p]++;
+    order_next++;
     stamp_next = (stamp_next + 1) % 65536;
 
     req_valid = 1'b1;
@@ -1333,10 +1556,18 @@ module pmc_slice_tb;
   endfunction
 
   function automatic void clear_port_state();
-    for (int p = 0; p < 4; p++) begin
+    // an address with a write in flight holds unknown data until written again
+    for (int p = 0; p < 4; p++)
       foreach (inflight[p][i])
-        if (inflight[p][i].write)
-          unknown_data[key_of(inflight[p][i].bank, inflight[p][i].row, inflight[p][i].col)] = 1'b1;
+        if (inflight[p][i].write) begin
+          int unsigned key;
+          key = key_of(inflight[p][i].bank, inflight[p][i].row, inflight[p][i].col);
+          history[key].delete();
+          history[key].push_back(content_record(inflight[p][i].bank, inflight[p][i].row, inflight[p][i].col, 1'b1));
+          array_writer.delete(burst_key(key, 0));
+          array_writer.delete(burst_key(key, 1));
+        end
+    for (int p = 0; p < 4; p++) begin
       inflight[p].delete();
       queue_expect[p].delete();
       credit_return[p].delete();
@@ -1353,6 +1584,7 @@ module pmc_slice_tb;
     end
     grant_due_port.delete();
     grant_due_edge.delete();
+    column_pool.delete();
     oldest = null;
     first_sample = -1;
     cfg_address_queue.delete();
@@ -2081,6 +2313,176 @@ module pmc_slice_tb;
     grant_percent = 100;
   endtask
 
+  // words shared by several ports while other requests use other rows of the
+  // same bank
+  function automatic bit [20:0] word_at(int bank, int row, int col);
+    return {4'(bank), 12'(row), 5'(col)};
+  endfunction
+
+  task automatic shared_trial(int setup, int bank, int length);
+    int row;
+    bit [20:0] words [$];
+    row = 200 + 16 * setup + bank;
+    for (int p = 0; p < 4; p++)
+      own_set[p].delete();
+    case (setup)
+      // four ports over two words of one bank two rows apart
+      0: begin
+        words.push_back(word_at(bank, row, 3));
+        words.push_back(word_at(bank, row + 2, 3));
+        for (int p = 0; p < 4; p++)
+          own_set[p] = words;
+      end
+      // two ports on one word, two on another row of the bank
+      1: begin
+        words.push_back(word_at(bank, row, 5));
+        for (int p = 0; p < 2; p++)
+          own_set[p] = words;
+        for (int p = 2; p < 4; p++)
+          for (int k = 0; k < 4; k++)
+            own_set[p].push_back(word_at(bank, row + 1, 8 + 4 * p + k));
+      end
+      // three ports on one word, the fourth on two other rows
+      2: begin
+        words.push_back(word_at(bank, row, 7));
+        for (int p = 0; p < 3; p++)
+          own_set[p] = words;
+        for (int k = 0; k < 4; k++) begin
+          own_set[3].push_back(word_at(bank, row + 1, k));
+          own_set[3].push_back(word_at(bank, row + 3, k));
+        end
+      end
+      // mostly writes from three ports on one word, so that two writes can
+      // leave a word of both in the array
+      default: begin
+        words.push_back(word_at(bank, row, 9));
+        for (int p = 0; p < 3; p++)
+          own_set[p] = words;
+        for (int k = 0; k < 4; k++)
+          own_set[3].push_back(word_at(bank, row + 2, k));
+      end
+    endcase
+    foreach (words[w])
+      shared_key[key_of(words[w][20:17], words[w][16:5], words[w][4:0])] = 1'b1;
+    set_traffic(gen_own_set, 50);
+    if (setup == 3)
+      for (int p = 0; p < 3; p++)
+        read_percent[p] = 15;
+    request_gap_percent = 0;
+    grant_percent = 100;
+    wait_cycles(length);
+    request_gap_percent = 30;
+    grant_percent = 70;
+    wait_cycles(length / 2);
+    drain();
+    request_gap_percent = 0;
+    grant_percent = 100;
+
+    // read back from every port once nothing is in flight
+    foreach (words[w])
+      for (int p = 0; p < 4; p++)
+        push(p, words[w][20:17], words[w][16:5], words[w][4:0], 1'b0);
+    drain();
+    shared_key.delete();
+    column_pool.delete();
+  endtask
+
+  task automatic run_shared_word();
+    int shared_ticks [2];
+
+    // ticks of the reset T_REFI and of the smallest supported one, which
+    // makes the bank a refresh target often
+    shared_ticks[0] = default_tick;
+    shared_ticks[1] = smallest_refresh_interval(default_timing()) / 16;
+    foreach (shared_ticks[t]) begin
+      tick_period = shared_ticks[t];
+      next_tick = cycle + 9;
+      for (int setup = 0; setup < 4; setup++) begin
+        shared_trial(setup, 4 + 4 * t + setup, 3000);
+        $display("shared word setup %0d, tick every %0d cycles: %0d refreshes so far", setup, tick_period, refresh_count);
+      end
+    end
+  endtask
+
+  // every timing field at its largest value at the smallest supported T_REFI
+  function automatic timing_t largest_timing(int rfc);
+    timing_t t;
+    t.rcd = 63;
+    t.rp = 63;
+    t.ras = 127;
+    t.rrd = 15;
+    t.rc = 255;
+    t.faw = 63;
+    t.ccd = 7;
+    t.rtp = 15;
+    t.cl = 14;
+    t.cwl = 4;
+    t.wr = 63;
+    t.rfc = rfc;
+    return t;
+  endfunction
+
+  task automatic refresh_bound_trial(int rfc, int first_row);
+    timing_t t;
+    longint wait_limit;
+    longint stopped;
+    longint answered_before;
+    t = largest_timing(rfc);
+    tick_period = 0;
+    refresh_interval = smallest_refresh_interval(t);
+    program_timing(t);
+    tick_period = refresh_interval / 16;
+    next_tick = cycle + 5;
+
+    // twelve words of its own per port, three rows of each of banks 0 to 3
+    for (int p = 0; p < 4; p++) begin
+      own_set[p].delete();
+      for (int b = 0; b < 4; b++)
+        for (int r = 0; r < 3; r++)
+          own_set[p].push_back(word_at(b, first_row + 4 * r + b, 4 * p + r));
+    end
+    answered_before = responses_total[0] + responses_total[1] + responses_total[2] + responses_total[3];
+    set_traffic(gen_own_set, 50);
+    wait_cycles(12000);
+    stop_traffic();
+    for (int p = 0; p < 4; p++)
+      script[p].delete();
+    stopped = cycle;
+
+    // the oldest request needs push_to_last_burst, then CL, its done, a
+    // grant and the response
+    wait_limit = push_to_last_burst(t, refresh_interval);
+    $display("refresh bound, %s, T_REFI %0d (tick every %0d): %0d requests in flight, oldest entry %0d cycles, %0d with a refresh of its bank, push to last burst %0d",
+             timing_text(t), refresh_interval, tick_period, outstanding(), oldest_wait(t), oldest_wait_refresh(t), wait_limit);
+    if (wait_limit < 0) begin
+      fail($sformatf("Slice scheduling gives no wait bound at T_REFI %0d with %s, since a refresh of the oldest entry's bank takes %0d of a round of %0d cycles",
+                     refresh_interval, timing_text(t), oldest_wait_refresh(t), 16 * tick_period));
+      wait_limit = 60000;
+    end
+    else
+      wait_limit += t.cl + 16;
+    watchdog_cycles = max_of(int'(watchdog_cycles), int'(cycle + wait_limit + 20000));
+    drain(int'(wait_limit));
+    $display("refresh bound, T_RFC %0d: %0d responses, %0d cycles from the end of the traffic to the last (limit %0d)",
+             rfc, responses_total[0] + responses_total[1] + responses_total[2] + responses_total[3] - answered_before,
+             cycle - stopped, wait_limit);
+
+    // requests left in the slice would hold its slots, so a stuck trial ends
+    // with a reset
+    if (cycle - stopped >= wait_limit) begin
+      tick_period = 0;
+      reset_slice();
+    end
+  endtask
+
+  task automatic run_refresh_bound();
+    refresh_bound_trial(511, 100);
+    refresh_bound_trial(300, 200);
+    tick_period = 0;
+    refresh_interval = 3510;
+    program_timing(default_timing());
+  endtask
+
   // sustained throughput with four ports
   function automatic void open_window(int length);
     window_start = cycle + 1;
@@ -2430,6 +2832,24 @@ module pmc_slice_tb;
     if (test_name == "cfg") begin
       watchdog_cycles = 30000;
       run_cfg();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(started);
+    if (test_name == "shared_word") begin
+      watchdog_cycles = 60000;
+      run_shared_word();
+      end_run();
+    end
+  end
+
+  initial begin
+    @(started);
+    if (test_name == "refresh_bound") begin
+      watchdog_cycles = 200000;
+      run_refresh_bound();
       end_run();
     end
   end
