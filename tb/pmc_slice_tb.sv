@@ -770,10 +770,16 @@ module pmc_slice_tb;
     return max_of(t.rfc, max_of(t.ras, t.cwl + 1 + t.wr) + precharge_spacing(t)) + 3;
   endfunction
 
-  // smallest supported T_REFI, Interface manual, sections Registers and
-  // Refresh
+  // activate to the precharge after one request, with two commands ranked
+  // above its bursts
+  function automatic int request_span(timing_t t);
+    return max_of(t.ras, t.rcd + t.ccd + 2 + max_of(t.rtp, t.cwl + 1 + t.wr));
+  endfunction
+
+  // smallest supported T_REFI, Interface manual, section Refresh: a round of
+  // 16 ticks leaves every bank a request besides its refresh
   function automatic int smallest_refresh_interval(timing_t t);
-    return max_of(256, 16 * ((refresh_allowance(t) + 61 + 15) / 16));
+    return 16 * ((t.rfc + max_of(t.rrd, t.faw) + request_span(t) + precharge_spacing(t) + 64 + 15) / 16);
   endfunction
 
   // Slice scheduling, section Starvation limit and wait bound, with the
