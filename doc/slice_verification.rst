@@ -112,7 +112,8 @@ Checks in every run
        before the wait began (144, 368 and 188 - a decision cycles in Slice
        scheduling, plus the command's two registers)
    * - starvation
-     - no read or write command of a bank for a request that is younger than
+     - no read or write command of a bank, other than the burst 1 of a
+       request whose burst 0 has issued, for a request that is younger than
        a request of that bank to another row, once the bank has been open
        with its row and the older request in its window for 70 edges (the
        limit of 63 cycles, the registered readiness and the two command
@@ -126,7 +127,10 @@ Checks in every run
        edges of margin (not checked for 600 edges after a register write)
    * - overdue refresh
      - no read or write of a bank from 8 edges after the tick that makes its
-       refresh overdue (the second owed) until that refresh
+       refresh overdue (the second owed) until that refresh, but for those of
+       the oldest request in flight up to its burst 1; checked only while no
+       later tick makes a second refresh overdue, because several targets
+       need not be refreshed in the order in which they were chosen
    * - reset
      - from the second edge after ``rst_n`` is first sampled low, ``done``,
        ``rsp_valid`` and ``init_done`` are low, and from the fourth no

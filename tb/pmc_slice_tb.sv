@@ -94,6 +94,12 @@ module pmc_slice_tb;
     int col;
   } command_t;
 
+  typedef struct {
+    longint at;
+    bit oldest;
+    bit last;
+  } column_note_t;
+
   typedef enum int {
     gen_idle,
     gen_random,
@@ -337,6 +343,9 @@ module pmc_slice_tb;
   longint bank_last_read [16];
   longint bank_last_write [16];
   longint last_command_edge = 0;
+
+  // column commands of each bank since its last refresh
+  column_note_t bank_columns [16][$];
 
   // bond array commands
   command_t commands [$];
@@ -729,6 +738,28 @@ module pmc_slice_tb;
       end
   endfunction
 
+  // A command to a shared word counts as the oldest request's, since its
+  // request is known only later. Shared requests are left out of the oldest.
+  function automatic void note_column(longint at, int bank, request_c owner, int burst);
+    column_note_t note;
+    request_c first;
+    first = null;
+    if (owner != null)
+      for (int p = 0; p < 4; p++)
+        foreach (inflight[p][i])
+          if (inflight[p][i].burst_at[1] < 0 && !inflight[p][i].shared) begin
+            if (first == null || inflight[p][i].sampled < first.sampled)
+              first = inflight[p][i];
+            break;
+          end
+    note.at = at;
+    note.oldest = owner == null || owner == first;
+    note.last = burst == 1;
+    bank_columns[bank].push_back(note);
+    if (bank_columns[bank].size() > 256)
+      void'(bank_columns[bank].pop_front());
+  endfunction
+
   function automatic void take_column(longint at, int code, int bank, int row, int col6);
     request_c owner;
     int col;
@@ -743,6 +774,7 @@ module pmc_slice_tb;
     else
       bank_last_write[bank] = at;
     if (shared_key.exists(key_of(bank, row, col))) begin
+      note_column(at, bank, null, burst);
       take_shared_column(at, key_of(bank, row, col), burst, code == cmd_write, bank, row, col);
       return;
     end
@@ -756,8 +788,10 @@ module pmc_slice_tb;
       fail($sformatf("%s command at edge %0d for %s", code == cmd_read ? "read" : "write", at, owner.describe()));
     if (at <= owner.sampled + 1)
       fail($sformatf("column command at edge %0d before %s reached its queue", at, owner.describe()));
+    note_column(at, bank, owner, burst);
     owner.burst_at[burst] = at;
-    check_starvation(at, owner);
+    if (burst == 0 || owner.burst_at[0] < 0)
+      check_starvation(at, owner);
   endfunction
 
   // spacing from a precharge to the next activate of the bank
@@ -854,14 +888,27 @@ module pmc_slice_tb;
     round_banks[bank] = 1'b1;
     last_refresh[bank] = at;
 
-    // once the next tick made this refresh overdue, its bank takes no column
-    // command; the tick reaches the ready registers three edges after its
-    // sample edge and the array two edges later
-    if (ambiguous_ticks == 0 && refresh_count < counted_ticks.size()
-        && at > counted_ticks[refresh_count] + 8
-        && max_of(int'(bank_last_read[bank]), int'(bank_last_write[bank])) >= counted_ticks[refresh_count] + 8)
-      fail($sformatf("column command of bank %0d at edge %0d while its refresh was overdue from the tick sampled at edge %0d",
-                     bank, max_of(int'(bank_last_read[bank]), int'(bank_last_write[bank])), counted_ticks[refresh_count]));
+    // Once the next tick made this refresh overdue, its bank takes column
+    // commands only of the oldest request, until a last burst issues there.
+    // The tick reaches the ready registers three edges after its sample edge
+    // and the array two edges later. With two refreshes overdue, targets are
+    // not refreshed in the order chosen, so the bank is known only while one
+    // is overdue.
+    if (ambiguous_ticks == 0 && refresh_count < counted_ticks.size() && at > counted_ticks[refresh_count] + 8
+        && (refresh_count + 1 >= counted_ticks.size() || counted_ticks[refresh_count + 1] + 2 >= at)) begin
+      bit spent;
+      spent = 1'b0;
+      foreach (bank_columns[bank][i])
+        if (bank_columns[bank][i].at >= counted_ticks[refresh_count] + 8) begin
+          if (spent || !bank_columns[bank][i].oldest) begin
+            fail($sformatf("column command of bank %0d at edge %0d while its refresh was overdue from the tick sampled at edge %0d",
+                           bank, bank_columns[bank][i].at, counted_ticks[refresh_count]));
+            break;
+          end
+          spent = bank_columns[bank][i].last;
+        end
+    end
+    bank_columns[bank].delete();
   endfunction
 
   function automatic void take_init_command(longint at, int code, int bank);
