@@ -10,6 +10,7 @@ module pmc_reg_file (
     input  wire [31:0] hold_wdata,
     output reg         acknowledge,
     output reg  [31:0] read_data,
+    output reg         initialized,
     output reg         port_open,
     output reg         cfg_valid,
     output wire [4:0]  cfg_addr,
@@ -27,7 +28,7 @@ module pmc_reg_file (
     // handshake, reset by reg_rst_n only
     wire capture = request_sync & ~captured & ~acknowledge;
     wire busy = ~&init_done;
-    wire perform = captured & request_sync & ~busy;
+    wire perform = captured & request_sync & initialized & ~reset;
 
     pmc_clock_gate u_capture_gate (
         .clk(clk),
@@ -91,6 +92,15 @@ module pmc_reg_file (
             init_done <= 8'b0;
         end else begin
             init_done <= slice_init_done;
+        end
+    end
+
+    // initialization as the front end sees it
+    always @(posedge clk) begin
+        if (reset) begin
+            initialized <= 1'b0;
+        end else begin
+            initialized <= ~busy;
         end
     end
 

@@ -14,12 +14,14 @@ module pmc_reg_port (
     output reg  [31:0] hold_wdata,
     output wire        request_sync,
     input  wire        acknowledge,
-    input  wire [31:0] read_data
+    input  wire [31:0] read_data,
+    input  wire        initialized
 );
 
     reg  request;
     wire acknowledge_sync;
-    wire start = reg_req & ~request & ~reg_ack;
+    wire initialized_sync;
+    wire start = reg_req & ~request & ~reg_ack & ~acknowledge_sync & initialized_sync;
     wire hold_clk;
 
     pmc_sync u_request_sync (
@@ -32,6 +34,12 @@ module pmc_reg_port (
         .clk(reg_clk),
         .d(acknowledge),
         .q(acknowledge_sync)
+    );
+
+    pmc_sync u_initialized_sync (
+        .clk(reg_clk),
+        .d(initialized),
+        .q(initialized_sync)
     );
 
     // holding register, stable while the request level is up
@@ -49,12 +57,17 @@ module pmc_reg_port (
     end
 
     // request and acknowledge levels: idle, wait, ack, drop
+    // An access not yet acknowledged when the core reset is seen here is
+    // withdrawn and started again after initialization, because the reset
+    // may clear a write that the clk half has already performed.
     always @(posedge reg_clk) begin
         if (reg_reset) begin
             request <= 1'b0;
         end else if (start) begin
             request <= 1'b1;
         end else if (reg_ack & ~reg_req) begin
+            request <= 1'b0;
+        end else if (~reg_ack & ~initialized_sync) begin
             request <= 1'b0;
         end
     end
@@ -64,7 +77,7 @@ module pmc_reg_port (
         if (reg_reset) begin
             reg_ack <= 1'b0;
             reg_rdata <= 32'b0;
-        end else if (request & acknowledge_sync & ~reg_ack) begin
+        end else if (request & acknowledge_sync & initialized_sync & ~reg_ack) begin
             reg_ack <= 1'b1;
             reg_rdata <= read_data;
         end else if (reg_ack & ~request & ~acknowledge_sync) begin

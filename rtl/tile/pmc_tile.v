@@ -258,6 +258,7 @@ module pmc_tile (
     wire        request_sync;
     wire        acknowledge;
     wire [31:0] read_data;
+    wire        initialized;
     wire [13:0] t_refi;
 
     pmc_reg_port u_reg_port (
@@ -276,7 +277,8 @@ module pmc_tile (
         .hold_wdata(hold_wdata),
         .request_sync(request_sync),
         .acknowledge(acknowledge),
-        .read_data(read_data)
+        .read_data(read_data),
+        .initialized(initialized)
     );
 
     pmc_reg_file u_reg_file (
@@ -291,6 +293,7 @@ module pmc_tile (
         .hold_wdata(hold_wdata),
         .acknowledge(acknowledge),
         .read_data(read_data),
+        .initialized(initialized),
         .port_open(port_open),
         .cfg_valid(cfg_valid),
         .cfg_addr(cfg_addr),
