@@ -8,10 +8,12 @@ set_input_delay {*}$host -min 0 $inputs
 set_output_delay {*}$host -max 5000 $outputs
 set_output_delay {*}$host -min 0 $outputs
 
-# request level into clk, acknowledge and initialized levels into reg_clk
+# request level and reg_ack into clk, acknowledge and initialized levels into reg_clk
 # Each level enters a two-flop synchronizer, so its wire is bounded to one clk period and hold is not checked.
 set_max_delay 1111 -ignore_clock_latency -from [get_cells u_reg_port.request_reg] -to [get_cells u_reg_port.u_request_sync.first_stage_reg]
 set_false_path -hold -from [get_cells u_reg_port.request_reg] -to [get_cells u_reg_port.u_request_sync.first_stage_reg]
+set_max_delay 1111 -ignore_clock_latency -from [get_cells u_reg_port.reg_ack_reg] -to [get_cells u_reg_port.u_reg_ack_sync.first_stage_reg]
+set_false_path -hold -from [get_cells u_reg_port.reg_ack_reg] -to [get_cells u_reg_port.u_reg_ack_sync.first_stage_reg]
 set_max_delay 1111 -ignore_clock_latency -from [get_cells u_reg_file.acknowledge_reg] -to [get_cells u_reg_port.u_acknowledge_sync.first_stage_reg]
 set_false_path -hold -from [get_cells u_reg_file.acknowledge_reg] -to [get_cells u_reg_port.u_acknowledge_sync.first_stage_reg]
 set_max_delay 1111 -ignore_clock_latency -from [get_cells u_reg_file.initialized_reg] -to [get_cells u_reg_port.u_initialized_sync.first_stage_reg]

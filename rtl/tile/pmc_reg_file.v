@@ -1,6 +1,7 @@
 module pmc_reg_file (
     input  wire        clk,
     input  wire        reset,
+    input  wire        reset_sync,
     input  wire        handshake_reset,
     input  wire        scan_en,
     input  wire [7:0]  slice_init_done,
@@ -8,6 +9,7 @@ module pmc_reg_file (
     input  wire [7:0]  hold_addr,
     input  wire        hold_write,
     input  wire [31:0] hold_wdata,
+    input  wire        reg_ack_sync,
     output reg         acknowledge,
     output reg  [31:0] read_data,
     output reg         initialized,
@@ -20,15 +22,19 @@ module pmc_reg_file (
 
     reg [7:0]  init_done;
     reg        captured;
+    reg        replay;
+    reg        reg_ack_delayed;
     reg [7:0]  access_addr;
     reg        access_write;
     reg [31:0] access_wdata;
     wire       capture_clk;
 
     // handshake, reset by reg_rst_n only
-    wire capture = request_sync & ~captured & ~acknowledge;
+    wire capture = request_sync & ~captured & ~acknowledge & ~replay;
     wire busy = ~&init_done;
-    wire perform = captured & request_sync & initialized & ~reset;
+    wire perform = captured & request_sync & initialized & ~reset_sync;
+    wire perform_again = replay & initialized & ~reset_sync;
+    wire reset_start = reset_sync & ~reset;
 
     pmc_clock_gate u_capture_gate (
         .clk(clk),
@@ -62,6 +68,24 @@ module pmc_reg_file (
         end
     end
 
+    // A write that reaches reg_ack only after rst_n falls was performed before
+    // the reset cleared the registers, so it is written again from the access
+    // register once initialization has ended. reg_ack is sampled one edge
+    // behind rst_n, so that a reg_ack in the cycle of the fall counts as after it.
+    always @(posedge clk) begin
+        reg_ack_delayed <= reg_ack_sync;
+    end
+
+    always @(posedge clk) begin
+        if (handshake_reset) begin
+            replay <= 1'b0;
+        end else if (reset_start & acknowledge & access_write & ~reg_ack_delayed) begin
+            replay <= 1'b1;
+        end else if (perform_again) begin
+            replay <= 1'b0;
+        end
+    end
+
     // registers
     reg       port_en;
     reg [5:0] t_rcd;
@@ -78,7 +102,7 @@ module pmc_reg_file (
     reg [8:0] t_rfc;
     reg [9:0] open_count;
 
-    wire write = perform & access_write;
+    wire write = (perform | perform_again) & access_write;
     wire write_ctrl = write & (access_addr == 8'h00);
     wire write_timing0 = write & (access_addr == 8'h02);
     wire write_timing1 = write & (access_addr == 8'h03);

@@ -13,6 +13,7 @@ module pmc_reg_port (
     output reg         hold_write,
     output reg  [31:0] hold_wdata,
     output wire        request_sync,
+    output wire        reg_ack_sync,
     input  wire        acknowledge,
     input  wire [31:0] read_data,
     input  wire        initialized
@@ -28,6 +29,12 @@ module pmc_reg_port (
         .clk(clk),
         .d(request),
         .q(request_sync)
+    );
+
+    pmc_sync u_reg_ack_sync (
+        .clk(clk),
+        .d(reg_ack),
+        .q(reg_ack_sync)
     );
 
     pmc_sync u_acknowledge_sync (

@@ -256,6 +256,7 @@ module pmc_tile (
     wire        hold_write;
     wire [31:0] hold_wdata;
     wire        request_sync;
+    wire        reg_ack_sync;
     wire        acknowledge;
     wire [31:0] read_data;
     wire        initialized;
@@ -276,6 +277,7 @@ module pmc_tile (
         .hold_write(hold_write),
         .hold_wdata(hold_wdata),
         .request_sync(request_sync),
+        .reg_ack_sync(reg_ack_sync),
         .acknowledge(acknowledge),
         .read_data(read_data),
         .initialized(initialized)
@@ -284,6 +286,7 @@ module pmc_tile (
     pmc_reg_file u_reg_file (
         .clk(clk),
         .reset(core_reset),
+        .reset_sync(~core_rst_sync_n),
         .handshake_reset(handshake_reset),
         .scan_en(scan_en),
         .slice_init_done(link_init_done),
@@ -291,6 +294,7 @@ module pmc_tile (
         .hold_addr(hold_addr),
         .hold_write(hold_write),
         .hold_wdata(hold_wdata),
+        .reg_ack_sync(reg_ack_sync),
         .acknowledge(acknowledge),
         .read_data(read_data),
         .initialized(initialized),
