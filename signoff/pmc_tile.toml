@@ -64,9 +64,9 @@ reason = "asynchronous reset pins, each taken by a two-flop synchronizer in ever
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.request_reg", "u_reg_file.acknowledge_reg"]
+from = ["u_reg_port.request_reg", "u_reg_file.acknowledge_reg", "u_reg_port.reg_ack_reg", "u_reg_file.initialized_reg"]
 modes = ["func"]
-reason = "four-phase request and acknowledge levels of the register port"
+reason = "four-phase request and acknowledge levels of the register port, reg_ack returned into clk for the write replay after a core reset, and the core's initialized level into reg_clk"
 
 [[crossing]]
 scheme = "qualified"
