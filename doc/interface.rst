@@ -248,7 +248,11 @@ The register port is a four-phase handshake on ``reg_clk``:
 ``reg_rdata`` is zero whenever ``reg_ack`` is low. While ``rst_n`` is low or
 any slice is initializing, an access is held without acknowledgement and is
 performed when initialization ends, so that a write always reaches the top and
-every slice. Once initialization has ended, ``reg_ack`` rises at most four
+every slice. The one exception is an access that the tile performed before
+``rst_n`` fell: its ``reg_ack`` can still rise at the first three ``reg_clk``
+edges after the fall, since it was already crossing into ``reg_clk``. A read
+acknowledged there returns the value from before the reset, and a write
+acknowledged there is performed again when initialization ends. Once initialization has ended, ``reg_ack`` rises at most four
 ``reg_clk`` edges after the edge that first samples ``reg_req``: the two
 stages of the acknowledge synchronizer and the acknowledge register take
 three, and one more is needed where a synchronizer resolves late. ``reg_clk``
@@ -453,8 +457,11 @@ before are the reset synchronizer and the first register of the reset
 pipeline. A request accepted before
 the fourth edge gets no response, and a response transferred before it is
 valid. A register access in progress is held and
-completes once initialization ends. A write acknowledged before the reset is
-lost with the other registers.
+completes once initialization ends, but for one whose ``reg_ack`` rises at the
+first three ``reg_clk`` edges after the fall (section Register port). A write
+acknowledged before the fall is lost with the other registers, except that one
+acknowledged up to two ``clk`` cycles before the fall can be performed again when
+initialization ends.
 
 From the third ``reg_clk`` edge after ``reg_rst_n`` falls and while it stays
 low, ``reg_ack`` is low and ``reg_req`` is ignored. ``reg_ack`` and ``reg_rdata`` are

@@ -244,15 +244,16 @@ reorder-buffer read at edge t gives ``accN_rsp_valid`` after edge t+3.
 Register port
 -------------
 
-The front end in ``reg_clk`` starts an access when ``reg_req`` is high and both
-its request level and ``reg_ack`` are low. It loads address, write flag and data
-into a holding register and raises the request level. The level crosses into
+The front end in ``reg_clk`` starts an access when ``reg_req`` is high, its
+request level, ``reg_ack`` and the synchronized acknowledge level are low, and
+the core shows itself initialized. It loads address, write flag and data into
+a holding register and raises the request level. The level crosses into
 ``clk`` through ``pmc_sync``. The ``clk`` half copies the holding register into
 ``clk`` flops, with the copy enabled by the synchronized level, and performs the
-access once every slice shows ``init_done``. In the same edge it loads the read
-data register (zero after a write) and raises the acknowledge level. That level
-returns through ``pmc_sync`` in ``reg_clk``, and ``reg_ack`` and ``reg_rdata``
-are loaded together from it.
+access while its ``initialized`` register is set and the core reset register is
+low. In the same edge it loads the read data register (zero after a write) and
+raises the acknowledge level. That level returns through ``pmc_sync`` in
+``reg_clk``, and ``reg_ack`` and ``reg_rdata`` are loaded together from it.
 
 When ``reg_req`` falls, the front end lowers the request level. The ``clk`` half
 then lowers the acknowledge level, and ``reg_ack`` falls, with ``reg_rdata``
@@ -261,11 +262,23 @@ therefore always finds both levels low. The holding register and the read data
 register do not change while the level that qualifies them is up, and these
 crossings are bounded by a maximum delay of one ``clk`` period.
 
-A core reset does not reach the ``clk`` half, which is reset by ``reg_rst_n``
-synchronized into ``clk``. An access in progress waits through the core reset
-and the slices' initialization, because the registered ``init_done`` bits are
-cleared by the reset. An access is abandoned only when the synchronized request
-level falls, so a write is performed in one edge completely or not at all.
+The ``initialized`` register is set once the core is out of reset and every
+slice shows ``init_done``, and the core reset clears it in the edge that clears
+the other registers. It reaches the front end through ``u_initialized_sync``.
+While the front end sees it low, ``reg_ack`` does not rise, and an access that
+is not yet acknowledged is withdrawn: the request level falls, the ``clk`` half
+drops its acknowledge level, and the access starts again from the held inputs
+once initialization has ended. A write that the ``clk`` half performed just
+before the fall, whose acknowledge was already crossing, is undone by the core
+reset while its ``reg_ack`` still rises. ``reg_ack`` is therefore synchronized
+into ``clk`` (``u_reg_ack_sync``), and a write whose ``reg_ack`` was not seen in
+``clk`` by the edge after the core reset synchronizer output falls is marked for
+a replay. The replay writes it again from the ``clk`` flops when initialization
+has ended, before any new access is captured. The ``clk`` half itself is reset
+only by ``reg_rst_n`` synchronized into ``clk``, and ``reg_rst_n`` also clears
+a pending replay. Otherwise an access is abandoned only when the synchronized
+request level falls, so a write is performed in one edge completely or not at
+all.
 
 Registers and broadcast
 -----------------------
