@@ -199,7 +199,10 @@ module pmc_tile_tb;
 
   // core reset bookkeeping
   bit core_in_reset = 1'b1;
+  bit reset_reached = 1'b0;
+  int reset_edge_responses = 0;
   longint reset_fall = 0;
+  realtime reset_fall_time = 0;
   longint reset_release = -1;
   bit reset_pending = 1'b1;
   bit defaults_pending = 1'b1;
@@ -216,6 +219,10 @@ module pmc_tile_tb;
   bit reg_ack_seen = 1'b0;
   bit reg_req_sampled = 1'b0;
   bit [31:0] reg_rdata_seen = '0;
+  realtime reg_edge_time = 0;
+  longint reg_edge_cycle = 0;
+  realtime reg_ack_rise_time = -1;
+  longint reg_ack_rise_cycle = -1;
   longint last_reg_request = 0;
   longint last_reg_ack = 0;
   longint last_reg_done = 0;
@@ -310,6 +317,18 @@ module pmc_tile_tb;
   longint spaced_column [8];
   longint spaced_window [8][$];
 
+  // ports sharing one word while its bank changes rows
+  bit watch_words = 1'b0;
+  bit [23:0] watched [$];
+  bit burst_open [$];
+  int shared_activates = 0;
+  int interleaved_bursts = 0;
+  int watched_refreshes = 0;
+
+  // responses per slice, for the wait bound
+  longint answer_mark [8];
+  longint last_progress [8];
+
   // timing set
   timing_t timing_now;
   timing_t timing_defaults;
@@ -329,6 +348,8 @@ module pmc_tile_tb;
     if (finishing)
       return;
     finishing = 1'b1;
+    if (reset_edge_responses > 0)
+      $display("%0d responses transferred after rst_n fell, before the reset reached the ports", reset_edge_responses);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0 && pmc_bench_pkg::bond_errors == 0 && pmc_bench_pkg::ram_errors == 0)
       $display("BENCH PASS");
@@ -464,6 +485,31 @@ module pmc_tile_tb;
     int bound;
     bound = 16 * ((refresh_delay(t) + 61 + 15) / 16);
     return bound > 256 ? bound : 256;
+  endfunction
+
+  function automatic int max_of(int a, int b);
+    return a > b ? a : b;
+  endfunction
+
+  // Slice scheduling, section Starvation limit and wait bound, with the
+  // programmed values: the oldest entry of a slice issues its last burst
+  // within B, or within R when its bank is refreshed meanwhile
+  function automatic int oldest_bound(timing_t t, bit refreshed);
+    int closing;
+    int hit;
+    closing = max_of(t.rp, t.rc - t.ras);
+    hit = t.rcd + 2 * (t.ccd + 1);
+    if (refreshed)
+      return max_of(t.ras, t.cwl + 1 + t.wr) + closing + t.rfc + t.faw + hit + 2;
+    return 5 + max_of(63 + 1 + max_of(t.cwl + 1 + t.wr, t.rtp), t.ras) + 3 + closing + t.faw + 1 + hit + 4;
+  endfunction
+
+  // Longest time that a slice with requests in flight may go without a
+  // response: the oldest request's bound with a refresh of its bank, after a
+  // round of 16 ticks in which that bank may be refreshed once more, and the
+  // path to the port.
+  function automatic longint answer_gap_limit(timing_t t);
+    return longint'(oldest_bound(t, 0)) + oldest_bound(t, 1) + 16 * (t.refi / 16) + 16;
   endfunction
 
   function automatic int min_of(int a, int b);
@@ -898,12 +944,61 @@ module pmc_tile_tb;
     request_latency_samples++;
   endfunction
 
+  // ports of the requests in flight to one word, if one of them is a write
+  function automatic int ports_on_word(bit [23:0] address);
+    int ports;
+    bit written;
+    ports = 0;
+    written = 0;
+    for (int p = 0; p < 4; p++) begin
+      bit found;
+      found = 0;
+      foreach (model.pending[p][slice_of(address)][i])
+        if (model.pending[p][slice_of(address)][i].address == address) begin
+          found = 1;
+          written |= model.pending[p][slice_of(address)][i].write;
+        end
+      ports += found;
+    end
+    return written ? ports : 0;
+  endfunction
+
+  // A burst 0 of a watched word that comes before the burst 1 of the one
+  // before it marks two requests whose column commands interleave.
+  function automatic void take_watched_command(int slice, int code, int bank, int row, int col);
+    bit shared;
+    shared = 0;
+    foreach (watched[i]) begin
+      if (slice != slice_of(watched[i]) || bank != bank_of(watched[i]))
+        continue;
+      case (code)
+        cmd_activate: shared |= ports_on_word(watched[i]) >= 2;
+        cmd_read, cmd_write:
+          if (row == row_of(watched[i]) && col / 2 == column_of(watched[i])) begin
+            if (col % 2 == 0) begin
+              interleaved_bursts += burst_open[i];
+              burst_open[i] = 1'b1;
+            end else begin
+              burst_open[i] = 1'b0;
+            end
+          end
+        default: ;
+      endcase
+    end
+    if (shared)
+      shared_activates++;
+    if (code == cmd_refresh && watched.size() > 0 && slice == slice_of(watched[0]) && bank == bank_of(watched[0]))
+      watched_refreshes++;
+  endfunction
+
   function automatic void drain_hooks();
     pmc_bench_pkg::bond_event_t bond;
     pmc_bench_pkg::ram_event_t ram;
     while (pmc_bench_pkg::bond_commands.size() > 0) begin
       bond = pmc_bench_pkg::bond_commands.pop_front();
       take_bond_command(edge_of(bond.at), array_index(bond.path), bond.code, bond.bank, bond.row, bond.col);
+      if (watch_words)
+        take_watched_command(slice_in_path(bond.path), bond.code, bond.bank, bond.row, bond.col);
       if (measure_waits && (bond.code == cmd_read || bond.code == cmd_write) && bond.col % 2 == 0)
         take_first_burst(edge_of(bond.at), slice_in_path(bond.path), bond.bank, bond.row, bond.col);
     end
@@ -1009,6 +1104,7 @@ module pmc_tile_tb;
 
     if (reset_pending && cycle >= reset_fall + reset_reach) begin
       model.core_reset(cycle);
+      reset_reached = 1'b1;
       port_en = 1'b0;
       port_en_request = -1;
       reset_closed = 1'b1;
@@ -1045,7 +1141,7 @@ module pmc_tile_tb;
     for (int p = 0; p < 4; p++) begin
       if (responses_must_be_absent() && rsp_valid[p] === 1'b1)
         fail($sformatf("port %0d presents a response while the core is in reset or not yet reopened", p));
-      if (rsp_seen_valid[p] && !rsp_ready[p] && !core_in_reset && !reset_closed)
+      if (rsp_seen_valid[p] && !rsp_ready[p] && !reset_closed)
         if (rsp_valid[p] !== 1'b1 || rsp_tag[p] !== rsp_seen_tag[p] || rsp_data[p] !== rsp_seen_data[p])
           fail($sformatf("port %0d response changed while rsp_ready was low", p));
       if (measure_latency && rsp_valid[p] === 1'b1 && (!rsp_seen_valid[p] || rsp_ready[p])) begin
@@ -1063,10 +1159,13 @@ module pmc_tile_tb;
         end
       end
       ready_next = $urandom_range(99) < ready_percent[p];
-      // before the reset reaches the ports, their outputs hold the start state
-      if (rsp_valid[p] === 1'b1 && ready_next && !core_in_reset) begin
+      // Until the first reset reaches the ports, their outputs may hold the
+      // start state. A later reset still transfers responses at its first edges.
+      if (rsp_valid[p] === 1'b1 && ready_next && reset_reached) begin
         if (model.respond(p, rsp_tag[p], rsp_data[p], cycle + 1) < 0)
           fail(model.last_error);
+        if (core_in_reset)
+          reset_edge_responses++;
       end
       rsp_ready[p] = ready_next;
       rsp_seen_valid[p] = rsp_valid[p] === 1'b1;
@@ -1123,7 +1222,17 @@ module pmc_tile_tb;
     else
       reg_reset_edges = 0;
     reg_req_sampled <= reg_req;
+    reg_edge_time = $realtime;
+    reg_edge_cycle = cycle;
   end
+
+  // an access is held while rst_n is low and until every slice has
+  // initialized, which is no sooner than init_cycles after the release
+  function automatic bit access_held(realtime at, longint at_cycle);
+    if (at <= reset_fall_time)
+      return 0;
+    return reset_release < 0 || at_cycle < reset_release + init_cycles;
+  endfunction
 
   always @(negedge reg_clk) begin
     if (reg_reset_edges >= reg_reset_reach && reg_ack === 1'b1)
@@ -1135,6 +1244,12 @@ module pmc_tile_tb;
         fail("reg_ack rose without a request");
       if (reg_ack === 1'b1 && reg_ack_seen && reg_rdata !== reg_rdata_seen)
         fail("reg_rdata changed while reg_ack was high");
+      if (reg_ack === 1'b1 && !reg_ack_seen && access_held(reg_edge_time, reg_edge_cycle))
+        fail($sformatf("reg_ack rose %0d cycles after rst_n fell, while the core was in reset or initializing", reg_edge_cycle - reset_fall));
+    end
+    if (reg_ack === 1'b1 && !reg_ack_seen) begin
+      reg_ack_rise_time = reg_edge_time;
+      reg_ack_rise_cycle = reg_edge_cycle;
     end
     reg_ack_seen = reg_ack === 1'b1;
     reg_rdata_seen = reg_rdata;
@@ -1250,6 +1365,7 @@ module pmc_tile_tb;
     reset_pending = 1'b1;
     defaults_pending = 1'b1;
     reset_fall = cycle;
+    reset_fall_time = $realtime;
     reset_release = -1;
     restart_init_check();
   endtask
@@ -1624,7 +1740,7 @@ module pmc_tile_tb;
     timing_t slow_write;
     bit [23:0] address;
     bit [127:0] data [$];
-    watchdog_cycles = 16000;
+    watchdog_cycles = 24000;
     start_up();
     open_ports();
 
@@ -1659,6 +1775,8 @@ module pmc_tile_tb;
     set_traffic(traffic_shared_set, 50, 20, 80);
     repeat (1500) @(negedge clk);
     drain();
+
+    shared_word_rows();
 
     // one bank of every slice, port 0 on one row and the others on the next
     start_waits();
@@ -1699,6 +1817,41 @@ module pmc_tile_tb;
     drain();
   endtask
 
+  // Every port at full rate on two words of one bank, two rows apart, half
+  // writes, with refresh at the reset timings. The model holds each read to
+  // the whole word of one write, and the reads at the end show what the DRAM
+  // kept.
+  task automatic shared_word_rows();
+    bit [23:0] words [2];
+    words[0] = make_address(5, 8, 12'h8C6, 3);
+    words[1] = make_address(5, 8, 12'h8C8, 3);
+    shared_set.delete();
+    watched.delete();
+    burst_open.delete();
+    foreach (words[w]) begin
+      shared_set.push_back(words[w]);
+      watched.push_back(words[w]);
+      burst_open.push_back(1'b0);
+    end
+    shared_activates = 0;
+    interleaved_bursts = 0;
+    watched_refreshes = 0;
+    watch_words = 1'b1;
+    set_traffic(traffic_shared_set, 50, 0, 100);
+    repeat (3600) @(negedge clk);
+    drain();
+    for (int p = 0; p < 4; p++)
+      foreach (words[w])
+        send(p, words[w], 1'b0, '0);
+    wait_quiet();
+    watch_words = 1'b0;
+    $display("two words of one bank: %0d activates with two ports on one word, %0d bursts interleaved, %0d refreshes of the bank",
+             shared_activates, interleaved_bursts, watched_refreshes);
+    if (shared_activates < 20 || watched_refreshes < 1)
+      fail($sformatf("two words of one bank: %0d activates with two ports on one word and %0d refreshes of the bank, too few to test",
+                     shared_activates, watched_refreshes));
+  endtask
+
   task automatic run_registers();
     bit [31:0] rdata;
     bit done;
@@ -1706,7 +1859,7 @@ module pmc_tile_tb;
     timing_t all_ones;
     longint request_cycle;
     longint opened;
-    watchdog_cycles = 16000;
+    watchdog_cycles = 70000;
 
     // a write held through reset and initialization
     rst_n = 1'b0;
@@ -1837,7 +1990,107 @@ module pmc_tile_tb;
     show_spacing(t, "short spacings");
     check_spacing_reached(t, '{rule_rcd, rule_ras, rule_rc, rule_rp, rule_rrd, rule_ccd}, '{}, "short spacings");
     drain();
+
+    largest_timing_traffic(511);
+    largest_timing_traffic(300);
     close_refresh_epochs();
+  endtask
+
+  function automatic timing_t largest_timing(int rfc);
+    timing_t t;
+    t.rcd = 63;
+    t.rp = 63;
+    t.ras = 127;
+    t.rrd = 15;
+    t.rc = 255;
+    t.faw = 63;
+    t.ccd = 7;
+    t.rtp = 15;
+    t.cl = 14;
+    t.cwl = 4;
+    t.wr = 63;
+    t.rfc = rfc;
+    t.refi = shortest_refi(t);
+    return t;
+  endfunction
+
+  function automatic void start_progress();
+    for (int s = 0; s < 8; s++) begin
+      answer_mark[s] = model.slice_answers[s];
+      last_progress[s] = cycle;
+    end
+  endfunction
+
+  // a slice whose requests go unanswered for longer than the limit
+  function automatic int stalled_slice(longint limit);
+    for (int s = 0; s < 8; s++) begin
+      bit waiting;
+      waiting = 0;
+      for (int p = 0; p < 4; p++)
+        waiting |= model.outstanding_slice(p, s) > 0;
+      if (model.slice_answers[s] != answer_mark[s] || !waiting) begin
+        answer_mark[s] = model.slice_answers[s];
+        last_progress[s] = cycle;
+      end else if (cycle - last_progress[s] > limit) begin
+        return s;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Every timing field at its largest value and T_REFI at the smallest
+  // supported value, then reads and writes over 48 words in banks 0 to 3 of
+  // every slice. Each slice must keep answering, and drain once the traffic
+  // stops.
+  task automatic largest_timing_traffic(int rfc);
+    timing_t t;
+    longint limit;
+    longint deadline;
+    int stalled;
+    longint answered;
+    string what;
+    t = largest_timing(rfc);
+    limit = answer_gap_limit(t);
+    what = $sformatf("largest timings with T_RFC %0d and T_REFI %0d", t.rfc, t.refi);
+    $display("%s: a slice answers within %0d cycles", what, limit);
+    close_ports();
+    program_timing(t);
+    check_timing_registers(t, what);
+    shared_set.delete();
+    for (int k = 0; k < 8; k++)
+      for (int b = 0; b < 4; b++)
+        for (int w = 0; w < 12; w++)
+          shared_set.push_back(make_address(k, b, 700 + w % 3, 9 * (w / 3)));
+    open_ports();
+    answered = model.port_answers[0] + model.port_answers[1] + model.port_answers[2] + model.port_answers[3];
+    set_traffic(traffic_shared_set, 50, 0, 100);
+    start_progress();
+    stalled = -1;
+    for (int i = 0; i < 12000 && stalled < 0; i++) begin
+      @(negedge clk);
+      stalled = stalled_slice(limit);
+    end
+    stop_traffic();
+    for (int p = 0; p < 4; p++)
+      script[p].delete();
+
+    // each request in flight leaves as the oldest of its slice at most once
+    deadline = cycle + limit * (model.outstanding() + 1);
+    while (stalled < 0 && model.outstanding() > 0 && cycle < deadline) begin
+      @(negedge clk);
+      stalled = stalled_slice(limit);
+    end
+    answered = model.port_answers[0] + model.port_answers[1] + model.port_answers[2] + model.port_answers[3] - answered;
+    $display("%s: %0d requests answered, %0d without a response", what, answered, model.outstanding());
+    if (stalled >= 0) begin
+      fail($sformatf("%s: slice %0d answered nothing for %0d cycles with %0d requests in flight", what, stalled, limit, model.outstanding()));
+      core_reset_pulse();
+      wait_init();
+      return;
+    end
+    if (model.outstanding() > 0)
+      fail($sformatf("%s: %0d requests without a response", what, model.outstanding()));
+    close_ports();
   endtask
 
   // One read and one write go to a closed bank of every slice, slice k a
@@ -1896,7 +2149,7 @@ module pmc_tile_tb;
 
   task automatic run_core_reset();
     timing_t array_needs;
-    watchdog_cycles = 24000;
+    watchdog_cycles = 90000;
     start_up();
 
     // The array needs T_RP = 18 and a long refresh, and the registers lose
@@ -1923,6 +2176,129 @@ module pmc_tile_tb;
     for (int offset = 8; offset <= 40; offset += 8)
       staggered_reset(offset, 500 + offset);
     drain();
+
+    held_write_sweep();
+  endtask
+
+  // A register access with rst_n falling so that clk edge offset after the
+  // reg_clk edge that first samples reg_req is the first to see it low. An
+  // offset of 0 gives no reset. The access starts after initialization. Returns the clk edges from that reg_clk edge
+  // to the one that raised reg_ack, and whether reg_ack rose before the fall.
+  task automatic access_with_reset(bit write, bit [7:0] address, bit [31:0] data, int offset, int length,
+                                   output bit [31:0] rdata, output longint span, output bit acknowledged_before);
+    bit done;
+    longint sampled;
+    realtime fall_time;
+    wait_init();
+    fall_time = -1;
+    reg_ack_rise_time = -1;
+    fork
+      begin
+        reg_access(write, address, data, rdata, done, 600);
+        if (!done)
+          fail($sformatf("register access to %02h with rst_n at +%0d did not complete", address, offset));
+      end
+      begin
+        @(posedge reg_req);
+        @(posedge reg_clk);
+        sampled = cycle;
+        if (offset > 0) begin
+          // offset 1 with clk low: the next clk edge is already edge 1
+          if (offset > 1 || clk === 1'b1) begin
+            @(negedge clk);
+            while (cycle < sampled + offset - 1)
+              @(negedge clk);
+          end
+          fall_time = $realtime;
+          note_core_fall();
+          repeat (length) @(negedge clk);
+          note_core_release();
+        end
+      end
+    join
+    span = reg_ack_rise_cycle - sampled;
+    acknowledged_before = offset > 0 && reg_ack_rise_time < fall_time;
+  endtask
+
+  function automatic timing_t longer_column_spacing();
+    timing_t t;
+    t = default_timing();
+    t.ccd = 7;
+    return t;
+  endfunction
+
+  // TIMING1 written with rst_n falling at every clk edge of the access. A
+  // write that is held must reach the top and every slice once initialization
+  // has ended.
+  task automatic held_write_sweep();
+    timing_t spaced;
+    timing_t expected;
+    bit [31:0] rdata;
+    bit early;
+    longint span;
+    longint ignored;
+    string what;
+    string spacings;
+    spaced = longer_column_spacing();
+    access_with_reset(1'b1, reg_timing1, timing_word(default_timing(), reg_timing1), 0, 0, rdata, span, early);
+    $display("register write: reg_ack at the reg_clk edge %0d clk edges after the one that samples reg_req", span);
+
+    for (int offset = 1; offset <= span + 1; offset++) begin
+      what = $sformatf("TIMING1 write with rst_n at +%0d", offset);
+      access_with_reset(1'b1, reg_timing1, timing_word(spaced, reg_timing1), offset, 8 + offset % 2, rdata, ignored, early);
+      $display("%s: reg_ack %0d cycles after the fall%s", what, reg_ack_rise_cycle - reset_fall, early ? ", before it" : "");
+      expected = early ? default_timing() : spaced;
+      reg_read(reg_timing1, rdata);
+      if (rdata !== timing_word(expected, reg_timing1))
+        fail($sformatf("%s: TIMING1 reads %08h, expected %08h", what, rdata, timing_word(expected, reg_timing1)));
+      if (early)
+        continue;
+
+      // One read in every slice, whose two bursts lie T_CCD apart. The arrays
+      // check what the top holds and the spacings what it should hold.
+      timing_now = timing_from_word(default_timing(), reg_timing1, rdata);
+      set_bond_timing(timing_now);
+      clear_spacing();
+      open_ports();
+      for (int k = 0; k < 8; k++)
+        send(k % 4, make_address(k, k, 40 + offset, 1), 1'b0, '0);
+      wait_quiet();
+      close_ports();
+      spacings = "";
+      for (int a = 0; a < 8; a++)
+        if (a >= array_names.size() || shortest[a][rule_ccd] != expected.ccd)
+          spacings = {spacings, $sformatf(" %0d", a < array_names.size() ? shortest[a][rule_ccd] : -1)};
+      if (spacings != "")
+        fail($sformatf("%s: the bond arrays show column spacings of%s, not all %0d", what, spacings, expected.ccd));
+    end
+  endtask
+
+  // TIMING1 read with rst_n falling at every clk edge of the access, after a
+  // write that the reset undoes. A read that is held must return the value
+  // after the reset.
+  task automatic held_read_sweep();
+    timing_t spaced;
+    timing_t expected;
+    bit [31:0] rdata;
+    bit early;
+    longint span;
+    longint ignored;
+    string what;
+    spaced = longer_column_spacing();
+    access_with_reset(1'b0, reg_timing1, 32'h0, 0, 0, rdata, span, early);
+    $display("register read: reg_ack at the reg_clk edge %0d clk edges after the one that samples reg_req", span);
+
+    for (int offset = 1; offset <= span + 1; offset++) begin
+      what = $sformatf("TIMING1 read with rst_n at +%0d", offset);
+      wait_init();
+      reg_write_checked(reg_timing1, timing_word(spaced, reg_timing1));
+      access_with_reset(1'b0, reg_timing1, 32'h0, offset, 8 + offset % 2, rdata, ignored, early);
+      $display("%s: reg_ack %0d cycles after the fall%s", what, reg_ack_rise_cycle - reset_fall, early ? ", before it" : "");
+      expected = early ? spaced : default_timing();
+      if (rdata !== timing_word(expected, reg_timing1))
+        fail($sformatf("%s: reads %08h, expected %08h", what, rdata, timing_word(expected, reg_timing1)));
+    end
+    wait_init();
   endtask
 
   // reg_rst_n at a given clk cycle of a register access
@@ -2080,7 +2456,7 @@ module pmc_tile_tb;
   endtask
 
   task automatic run_both_resets();
-    watchdog_cycles = 26000;
+    watchdog_cycles = 70000;
     start_up();
 
     // together, at every second reg_clk cycle of the transfer
@@ -2095,6 +2471,9 @@ module pmc_tile_tb;
     set_traffic(traffic_random, 60, 0, 100);
     repeat (500) @(negedge clk);
     drain();
+
+    close_ports();
+    held_read_sweep();
   endtask
 
   initial begin
