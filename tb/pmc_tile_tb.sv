@@ -471,37 +471,38 @@ module pmc_tile_tb;
     return t;
   endfunction
 
-  // F of the Interface manual, section Refresh
+  function automatic int max_of(int a, int b);
+    return a > b ? a : b;
+  endfunction
+
+  // P and S of the Interface manual, section Refresh
+  function automatic int closing_time(timing_t t);
+    return max_of(t.rp, t.rc - t.ras);
+  endfunction
+
+  function automatic int request_time(timing_t t);
+    return max_of(t.ras, t.rcd + t.ccd + 2 + max_of(t.rtp, t.cwl + 1 + t.wr));
+  endfunction
+
+  // F of the same section
   function automatic int refresh_delay(timing_t t);
-    int recovery;
-    int closing;
-    recovery = t.ras > t.cwl + 1 + t.wr ? t.ras : t.cwl + 1 + t.wr;
-    closing = t.rp > t.rc - t.ras ? t.rp : t.rc - t.ras;
-    return (t.rfc > recovery + closing ? t.rfc : recovery + closing) + 3;
+    return max_of(t.rfc, request_time(t) + closing_time(t)) + 3;
   endfunction
 
   // smallest supported T_REFI for a timing set
   function automatic int shortest_refi(timing_t t);
-    int bound;
-    bound = 16 * ((refresh_delay(t) + 61 + 15) / 16);
-    return bound > 256 ? bound : 256;
-  endfunction
-
-  function automatic int max_of(int a, int b);
-    return a > b ? a : b;
+    return 16 * ((t.rfc + max_of(t.rrd, t.faw) + request_time(t) + closing_time(t) + 64 + 15) / 16);
   endfunction
 
   // Slice scheduling, section Starvation limit and wait bound, with the
   // programmed values: the oldest entry of a slice issues its last burst
   // within B, or within R when its bank is refreshed meanwhile
   function automatic int oldest_bound(timing_t t, bit refreshed);
-    int closing;
     int hit;
-    closing = max_of(t.rp, t.rc - t.ras);
     hit = t.rcd + 2 * (t.ccd + 1);
     if (refreshed)
-      return max_of(t.ras, t.cwl + 1 + t.wr) + closing + t.rfc + t.faw + hit + 2;
-    return 5 + max_of(63 + 1 + max_of(t.cwl + 1 + t.wr, t.rtp), t.ras) + 3 + closing + t.faw + 1 + hit + 4;
+      return request_time(t) + closing_time(t) + t.rfc + t.faw + hit + 2;
+    return 5 + max_of(63 + 1 + max_of(t.cwl + 1 + t.wr, t.rtp), t.ras) + 3 + closing_time(t) + t.faw + 1 + hit + 4;
   endfunction
 
   // Longest time that a slice with requests in flight may go without a
@@ -1859,7 +1860,7 @@ module pmc_tile_tb;
     timing_t all_ones;
     longint request_cycle;
     longint opened;
-    watchdog_cycles = 70000;
+    watchdog_cycles = 120000;
 
     // a write held through reset and initialization
     rst_n = 1'b0;
@@ -2048,6 +2049,7 @@ module pmc_tile_tb;
     longint deadline;
     int stalled;
     longint answered;
+    longint stopped;
     string what;
     t = largest_timing(rfc);
     limit = answer_gap_limit(t);
@@ -2073,6 +2075,7 @@ module pmc_tile_tb;
     stop_traffic();
     for (int p = 0; p < 4; p++)
       script[p].delete();
+    stopped = cycle;
 
     // each request in flight leaves as the oldest of its slice at most once
     deadline = cycle + limit * (model.outstanding() + 1);
@@ -2081,7 +2084,7 @@ module pmc_tile_tb;
       stalled = stalled_slice(limit);
     end
     answered = model.port_answers[0] + model.port_answers[1] + model.port_answers[2] + model.port_answers[3] - answered;
-    $display("%s: %0d requests answered, %0d without a response", what, answered, model.outstanding());
+    $display("%s: %0d requests answered, %0d without a response, traffic stopped %0d cycles before", what, answered, model.outstanding(), cycle - stopped);
     if (stalled >= 0) begin
       fail($sformatf("%s: slice %0d answered nothing for %0d cycles with %0d requests in flight", what, stalled, limit, model.outstanding()));
       core_reset_pulse();
