@@ -94,6 +94,10 @@ Checks in every run
      - ``reg_ack`` rises only on a request, is low from the third
        ``reg_clk`` edge of ``reg_rst_n``, and ``reg_rdata`` is zero while
        ``reg_ack`` is low and steady while it is high
+   * - register access in a core reset
+     - ``reg_ack`` does not rise from the first ``clk`` edge that samples
+       ``rst_n`` low until 1,120 cycles after the release, the shortest
+       initialization
    * - initialization
      - after each core reset every bond array sees 16 precharges of distinct
        banks in consecutive cycles, no sooner than 512 cycles after the
@@ -142,6 +146,9 @@ them. Outputs sampled after the fourth ``clk`` edge that sees ``rst_n`` low
 must show closed ports and no response, and outputs sampled after the third
 ``reg_clk`` edge that sees ``reg_rst_n`` low must show ``reg_ack`` low.
 Requests transferred before that are lost with the reset like the others.
+Responses transferred before that are checked like any other, and only until
+the first reset has reached the ports, while they may still hold the start
+state, are the response outputs not read.
 
 Spacings reached
 ----------------
@@ -258,12 +265,14 @@ figures lie closest to their targets, measure over 6,000 cycles.
        single requests, where port 0 reads and port 1 writes a closed bank of
        slice k one cycle after slice k-1, so that each reset falls at eight
        successive offsets and the five resets cover offsets 1 to 40 from the
-       accept edge (the activates, column commands and data of both)
+       accept edge (the activates, column commands and data of both); then
+       at each ``clk`` edge of a ``TIMING1`` write
      - register defaults after the reset, no response for a request accepted
        before it, reads and writes of the same banks from the first cycle
        that the ports allow, unknown data for an address whose write was in
        flight until it is written again, a ``PORT_EN`` write held through
-       initialization; no DRAM timing broken after reprogramming
+       initialization; no DRAM timing broken after reprogramming; the
+       ``TIMING1`` writes of section Register accesses across a core reset
    * - ``+test=register_reset``
      - ``reg_rst_n`` alone for 4 ``reg_clk`` cycles at every third ``clk``
        cycle of a register read, and of a register write of ``TIMING0`` at
@@ -276,9 +285,11 @@ figures lie closest to their targets, measure over 6,000 cycles.
      - random timing registers and random traffic, then both resets together
        at every 18th ``clk`` cycle (every second ``reg_clk`` cycle) of a
        register read or write, and staggered, ``rst_n`` 12 cycles ahead and
-       ``reg_rst_n`` 30 cycles ahead
+       ``reg_rst_n`` 30 cycles ahead; then ``rst_n`` alone at each ``clk``
+       edge of a ``TIMING1`` read
      - register defaults, ``STATUS`` read in the first ``reg_clk`` cycle after
-       the resets and held through initialization, traffic afterwards
+       the resets and held through initialization, traffic afterwards; the
+       reads of section Register accesses across a core reset
    * - ``+test=registers``
      - a register write raised while ``rst_n`` is low; every register read
        and written with ones and zeros; unmapped addresses; random legal
@@ -290,7 +301,7 @@ figures lie closest to their targets, measure over 6,000 cycles.
        ``ID``, unmapped addresses read zero and change nothing, ``PORT_OPEN``
        and ready no sooner than 512 cycles after ``PORT_EN`` and within 300
        cycles of that, ports closed at the acknowledgement of a clear;
-       spacings reached
+       spacings reached; then the traffic of section Largest timings
    * - ``+test=back_pressure``
      - port 0 to slice 0 with ``acc0_rsp_ready`` low while the other ports
        run random traffic; then random ready on every port; then port 0 to
@@ -306,7 +317,8 @@ figures lie closest to their targets, measure over 6,000 cycles.
        other ports on the next; the hammer of one bank of slice 0; 96
        back-to-back writes of port 0 to slice 0
        with ``CL`` and ``CWL`` at 31, read back, then row-hit reads on every
-       slice with more than 16 reads in flight
+       slice with more than 16 reads in flight; two words of one bank from
+       every port (section Whole words)
      - read data against the ordering rules; hammer wait
    * - ``+test=aligned``
      - four ports streaming reads from word address p x 2^12
@@ -319,6 +331,86 @@ figures lie closest to their targets, measure over 6,000 cycles.
      - four ports without gaps, each request to a slice drawn uniformly, row
        hits within the port's banks of that slice
      - the uniform figure must reach 0.9 bursts per cycle
+
+Register accesses across a core reset
+-------------------------------------
+
+The core reset run writes ``TIMING1`` = 0x0407102C (``T_CCD`` 7) after
+initialization and holds the request while ``rst_n`` is low for 8 or 9
+cycles. One access is made for each ``clk`` edge from the first after the
+``reg_clk`` edge that samples ``reg_req`` to the first after the ``reg_clk``
+edge that raises ``reg_ack`` in an access without a reset (27 edges), with that
+edge the first to see ``rst_n`` low. The both-resets run does the same for a
+``TIMING1`` read after a write of 0x0407102C, which the reset undoes. Each
+access is judged by the ``reg_clk`` edge at which ``reg_ack`` rose.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``reg_ack`` rose
+     - write
+     - read
+   * - before the ``clk`` cycle of the fall
+     - lost, ``TIMING1`` reads 0x0401102C
+     - 0x0407102C, the value before the reset
+   * - in the ``clk`` cycle of the fall
+     - lost or performed
+     - either value
+   * - later
+     - held until initialization has ended, then ``TIMING1`` reads
+       0x0407102C and one read in every slice shows its two bursts 7 cycles
+       apart
+     - held until initialization has ended, then 0x0401102C
+
+The tile samples ``rst_n`` and the crossing of its acknowledgement in ``clk``,
+so within the ``clk`` cycle of the fall it may see them in either order. The
+Interface manual gives no time that ``rst_n`` takes to reach ``reg_ack``, so a
+``reg_ack`` that rises at a later ``reg_clk`` edge before initialization has
+ended fails (``core_reset_ack_reach`` in the bench, 0 ``reg_clk`` edges).
+
+Largest timings
+---------------
+
+The registers run ends with every timing field at its largest value
+(``T_RCD`` 63, ``T_RP`` 63, ``T_RAS`` 127, ``T_RRD`` 15, ``T_RC`` 255,
+``T_FAW`` 63, ``T_CCD`` 7, ``T_RTP`` 15, ``T_WR`` 63, ``CL`` 14, ``CWL`` 4)
+and ``T_REFI`` at the smallest supported value of the Interface manual, section
+Refresh, which the bench computes from the timing fields in one function:
+912 with ``T_RFC`` 511 and 704 with ``T_RFC`` 300. Each set is written while
+the ports are closed. Four ports then send reads and writes, half each,
+without gaps and with ``accN_rsp_ready`` high, over 48 words of every slice
+(banks 0 to 3, rows 700 to 702, four columns) for 12,000 cycles, and nothing
+after that.
+
+A slice with requests in flight must answer one of them within B + R + 16 T +
+16 cycles. B and R are the sums of the Slice scheduling manual, section
+Starvation limit and wait bound, with the programmed values, for the oldest
+entry without and with a refresh of its bank:
+
+* B = 5 + max(63 + 1 + max(``CWL`` + 1 + ``T_WR``, ``T_RTP``), ``T_RAS``) + 3
+  + P + ``T_FAW`` + 1 + ``T_RCD`` + 2 (``T_CCD`` + 1) + 4
+* R = S + P + ``T_RFC`` + ``T_FAW`` + ``T_RCD`` + 2 (``T_CCD`` + 1) + 2
+
+with P and S of the Interface manual, section Refresh. The round 16 T allows
+one more refresh of that bank before the request became the oldest, and 16
+cycles cover the way to the port. The limit is 2,266 cycles with ``T_RFC`` 511
+and 1,847 with 300. After the traffic, every request must be answered within
+that limit for each request still in flight. A slice that stalls ends the
+phase with a core reset, so that the second set still runs.
+
+Whole words
+-----------
+
+One phase of the order run sends all four ports without gaps, half writes,
+to two words of bank 8 of slice 5, in rows 0x8C6 and 0x8C8 and column 3, at
+the reset timings for 3,600 cycles and until the bank has been refreshed.
+Every port then reads both words. Write data is random, so a read that returns
+burst 0 of one write and burst 1 of another matches no write in the model, and
+the reads at the end show whether the DRAM kept the whole word of one write.
+The phase requires at least 20 activates of the bank while two or more ports
+have requests to one word in flight, one of them a write, and a refresh of the
+bank. It also prints how often a burst 0 of a word issued before the burst 1
+of the command before it.
 
 Slice copies of a register write
 --------------------------------
@@ -513,8 +605,9 @@ Not checked
 -----------
 
 * The general bound on a request's wait in the slice, which the Interface
-  manual does not state, is covered only by the watchdogs and the drain limit
-  of 4,000 cycles at the end of every run. Only the hammer case has a limit.
+  manual does not state, is covered only by the watchdogs, the drain limit
+  of 4,000 cycles at the end of every run and the answer limit of section
+  Largest timings. Only the hammer case has a limit for each request.
 * Only slice 0 is hammered hard enough that port 0 depends on the starvation
   limit. In the hammer on every slice the other ports leave gaps in which the
   bank changes rows anyway, so a starvation limit that never fires in another

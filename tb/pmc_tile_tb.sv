@@ -7,6 +7,8 @@ module pmc_tile_tb;
   // reset reach and initialization, in edges of the reset's own clock
   localparam int reset_reach = 4;
   localparam int reg_reset_reach = 3;
+  // reg_clk edges after rst_n falls at which reg_ack may still rise
+  localparam int core_reset_ack_reach = 0;
   localparam int core_reset_cycles = 8;
   localparam int reg_reset_cycles = 4;
   localparam int init_cycles = 1120;
@@ -106,6 +108,10 @@ module pmc_tile_tb;
   always @(posedge clk) begin
     cycle = cycle + 1;
     edge_times[cycle % 64] = $realtime;
+    if (rst_n === 1'b0 && !reset_seen) begin
+      reset_seen = 1'b1;
+      reset_seen_time = $realtime;
+    end
   end
 
   // tile ports
@@ -203,6 +209,8 @@ module pmc_tile_tb;
   int reset_edge_responses = 0;
   longint reset_fall = 0;
   realtime reset_fall_time = 0;
+  realtime reset_seen_time = -1;
+  bit reset_seen = 1'b0;
   longint reset_release = -1;
   bit reset_pending = 1'b1;
   bit defaults_pending = 1'b1;
@@ -223,6 +231,8 @@ module pmc_tile_tb;
   longint reg_edge_cycle = 0;
   realtime reg_ack_rise_time = -1;
   longint reg_ack_rise_cycle = -1;
+  int reg_edges_after_fall = 0;
+  int reg_ack_rise_edges = 0;
   longint last_reg_request = 0;
   longint last_reg_ack = 0;
   longint last_reg_done = 0;
@@ -1225,12 +1235,13 @@ module pmc_tile_tb;
     reg_req_sampled <= reg_req;
     reg_edge_time = $realtime;
     reg_edge_cycle = cycle;
+    reg_edges_after_fall++;
   end
 
-  // an access is held while rst_n is low and until every slice has
-  // initialized, which is no sooner than init_cycles after the release
-  function automatic bit access_held(realtime at, longint at_cycle);
-    if (at <= reset_fall_time)
+  // An access is held from the first clk edge that samples rst_n low until
+  // every slice has initialized, no sooner than init_cycles after the release.
+  function automatic bit access_held(realtime at, longint at_cycle, int edges_after_fall);
+    if (!reset_seen || at <= reset_seen_time || edges_after_fall <= core_reset_ack_reach)
       return 0;
     return reset_release < 0 || at_cycle < reset_release + init_cycles;
   endfunction
@@ -1245,12 +1256,13 @@ module pmc_tile_tb;
         fail("reg_ack rose without a request");
       if (reg_ack === 1'b1 && reg_ack_seen && reg_rdata !== reg_rdata_seen)
         fail("reg_rdata changed while reg_ack was high");
-      if (reg_ack === 1'b1 && !reg_ack_seen && access_held(reg_edge_time, reg_edge_cycle))
+      if (reg_ack === 1'b1 && !reg_ack_seen && access_held(reg_edge_time, reg_edge_cycle, reg_edges_after_fall))
         fail($sformatf("reg_ack rose %0d cycles after rst_n fell, while the core was in reset or initializing", reg_edge_cycle - reset_fall));
     end
     if (reg_ack === 1'b1 && !reg_ack_seen) begin
       reg_ack_rise_time = reg_edge_time;
       reg_ack_rise_cycle = reg_edge_cycle;
+      reg_ack_rise_edges = reg_edges_after_fall;
     end
     reg_ack_seen = reg_ack === 1'b1;
     reg_rdata_seen = reg_rdata;
@@ -1367,6 +1379,8 @@ module pmc_tile_tb;
     defaults_pending = 1'b1;
     reset_fall = cycle;
     reset_fall_time = $realtime;
+    reset_seen = 1'b0;
+    reg_edges_after_fall = 0;
     reset_release = -1;
     restart_init_check();
   endtask
@@ -1819,11 +1833,12 @@ module pmc_tile_tb;
   endtask
 
   // Every port at full rate on two words of one bank, two rows apart, half
-  // writes, with refresh at the reset timings. The model holds each read to
-  // the whole word of one write, and the reads at the end show what the DRAM
-  // kept.
+  // writes, with refresh at the reset timings, until the bank has been
+  // refreshed. The model holds each read to the whole word of one write, and
+  // the reads at the end show what the DRAM kept.
   task automatic shared_word_rows();
     bit [23:0] words [2];
+    longint start;
     words[0] = make_address(5, 8, 12'h8C6, 3);
     words[1] = make_address(5, 8, 12'h8C8, 3);
     shared_set.delete();
@@ -1839,7 +1854,10 @@ module pmc_tile_tb;
     watched_refreshes = 0;
     watch_words = 1'b1;
     set_traffic(traffic_shared_set, 50, 0, 100);
+    start = cycle;
     repeat (3600) @(negedge clk);
+    while (watched_refreshes == 0 && cycle < start + refresh_gap_limit())
+      @(negedge clk);
     drain();
     for (int p = 0; p < 4; p++)
       foreach (words[w])
@@ -2183,12 +2201,22 @@ module pmc_tile_tb;
     held_write_sweep();
   endtask
 
+  // where reg_ack rose against a core reset in the access
+  typedef enum int {
+    ack_before,
+    ack_at_fall,
+    ack_in_reach,
+    ack_after
+  } ack_timing_t;
+
   // A register access with rst_n falling so that clk edge offset after the
   // reg_clk edge that first samples reg_req is the first to see it low. An
-  // offset of 0 gives no reset. The access starts after initialization. Returns the clk edges from that reg_clk edge
-  // to the one that raised reg_ack, and whether reg_ack rose before the fall.
+  // offset of 0 gives no reset. The access starts after initialization.
+  // Returns the clk edges from that reg_clk edge to the one that raised
+  // reg_ack, and where reg_ack rose against the fall. Within a clk cycle of
+  // the fall either order may be seen, since the tile samples both in clk.
   task automatic access_with_reset(bit write, bit [7:0] address, bit [31:0] data, int offset, int length,
-                                   output bit [31:0] rdata, output longint span, output bit acknowledged_before);
+                                   output bit [31:0] rdata, output longint span, output ack_timing_t timing);
     bit done;
     longint sampled;
     realtime fall_time;
@@ -2220,7 +2248,14 @@ module pmc_tile_tb;
       end
     join
     span = reg_ack_rise_cycle - sampled;
-    acknowledged_before = offset > 0 && reg_ack_rise_time < fall_time;
+    if (offset == 0 || reg_ack_rise_time < fall_time - period_ns)
+      timing = ack_before;
+    else if (reg_ack_rise_time <= reset_seen_time)
+      timing = ack_at_fall;
+    else if (reg_ack_rise_edges <= core_reset_ack_reach)
+      timing = ack_in_reach;
+    else
+      timing = ack_after;
   endtask
 
   function automatic timing_t longer_column_spacing();
@@ -2230,36 +2265,46 @@ module pmc_tile_tb;
     return t;
   endfunction
 
+  function automatic string ack_words(ack_timing_t timing, longint after_fall);
+    case (timing)
+      ack_before: return "reg_ack before the fall";
+      ack_at_fall: return "reg_ack in the clk cycle of the fall";
+      default: return $sformatf("reg_ack %0d cycles after the fall", after_fall);
+    endcase
+  endfunction
+
   // TIMING1 written with rst_n falling at every clk edge of the access. A
-  // write that is held must reach the top and every slice once initialization
-  // has ended.
+  // write in progress at the fall must reach the top and every slice once
+  // initialization has ended, and one acknowledged before it is lost.
   task automatic held_write_sweep();
     timing_t spaced;
-    timing_t expected;
     bit [31:0] rdata;
-    bit early;
+    bit [31:0] lost;
+    bit [31:0] kept;
+    ack_timing_t timing;
     longint span;
     longint ignored;
     string what;
     string spacings;
     spaced = longer_column_spacing();
-    access_with_reset(1'b1, reg_timing1, timing_word(default_timing(), reg_timing1), 0, 0, rdata, span, early);
+    lost = timing_word(default_timing(), reg_timing1);
+    kept = timing_word(spaced, reg_timing1);
+    access_with_reset(1'b1, reg_timing1, lost, 0, 0, rdata, span, timing);
     $display("register write: reg_ack at the reg_clk edge %0d clk edges after the one that samples reg_req", span);
 
     for (int offset = 1; offset <= span + 1; offset++) begin
       what = $sformatf("TIMING1 write with rst_n at +%0d", offset);
-      access_with_reset(1'b1, reg_timing1, timing_word(spaced, reg_timing1), offset, 8 + offset % 2, rdata, ignored, early);
-      $display("%s: reg_ack %0d cycles after the fall%s", what, reg_ack_rise_cycle - reset_fall, early ? ", before it" : "");
-      expected = early ? default_timing() : spaced;
+      access_with_reset(1'b1, reg_timing1, kept, offset, 8 + offset % 2, rdata, ignored, timing);
+      $display("%s: %s", what, ack_words(timing, reg_ack_rise_cycle - reset_fall));
       reg_read(reg_timing1, rdata);
-      if (rdata !== timing_word(expected, reg_timing1))
-        fail($sformatf("%s: TIMING1 reads %08h, expected %08h", what, rdata, timing_word(expected, reg_timing1)));
-      if (early)
+      if (!(rdata === kept && timing != ack_before) && !(rdata === lost && (timing == ack_before || timing == ack_at_fall)))
+        fail($sformatf("%s: TIMING1 reads %08h after %s", what, rdata, ack_words(timing, reg_ack_rise_cycle - reset_fall)));
+      if (rdata !== kept)
         continue;
 
       // One read in every slice, whose two bursts lie T_CCD apart. The arrays
       // check what the top holds and the spacings what it should hold.
-      timing_now = timing_from_word(default_timing(), reg_timing1, rdata);
+      timing_now = spaced;
       set_bond_timing(timing_now);
       clear_spacing();
       open_ports();
@@ -2269,37 +2314,37 @@ module pmc_tile_tb;
       close_ports();
       spacings = "";
       for (int a = 0; a < 8; a++)
-        if (a >= array_names.size() || shortest[a][rule_ccd] != expected.ccd)
+        if (a >= array_names.size() || shortest[a][rule_ccd] != spaced.ccd)
           spacings = {spacings, $sformatf(" %0d", a < array_names.size() ? shortest[a][rule_ccd] : -1)};
       if (spacings != "")
-        fail($sformatf("%s: the bond arrays show column spacings of%s, not all %0d", what, spacings, expected.ccd));
+        fail($sformatf("%s: the bond arrays show column spacings of%s, not all %0d", what, spacings, spaced.ccd));
     end
   endtask
 
   // TIMING1 read with rst_n falling at every clk edge of the access, after a
-  // write that the reset undoes. A read that is held must return the value
-  // after the reset.
+  // write that the reset undoes. A read in progress at the fall must return
+  // the value after the reset.
   task automatic held_read_sweep();
-    timing_t spaced;
-    timing_t expected;
     bit [31:0] rdata;
-    bit early;
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    ack_timing_t timing;
     longint span;
     longint ignored;
     string what;
-    spaced = longer_column_spacing();
-    access_with_reset(1'b0, reg_timing1, 32'h0, 0, 0, rdata, span, early);
+    old_value = timing_word(longer_column_spacing(), reg_timing1);
+    new_value = timing_word(default_timing(), reg_timing1);
+    access_with_reset(1'b0, reg_timing1, 32'h0, 0, 0, rdata, span, timing);
     $display("register read: reg_ack at the reg_clk edge %0d clk edges after the one that samples reg_req", span);
 
     for (int offset = 1; offset <= span + 1; offset++) begin
       what = $sformatf("TIMING1 read with rst_n at +%0d", offset);
       wait_init();
-      reg_write_checked(reg_timing1, timing_word(spaced, reg_timing1));
-      access_with_reset(1'b0, reg_timing1, 32'h0, offset, 8 + offset % 2, rdata, ignored, early);
-      $display("%s: reg_ack %0d cycles after the fall%s", what, reg_ack_rise_cycle - reset_fall, early ? ", before it" : "");
-      expected = early ? spaced : default_timing();
-      if (rdata !== timing_word(expected, reg_timing1))
-        fail($sformatf("%s: reads %08h, expected %08h", what, rdata, timing_word(expected, reg_timing1)));
+      reg_write_checked(reg_timing1, old_value);
+      access_with_reset(1'b0, reg_timing1, 32'h0, offset, 8 + offset % 2, rdata, ignored, timing);
+      $display("%s: %s", what, ack_words(timing, reg_ack_rise_cycle - reset_fall));
+      if (!(rdata === new_value && timing != ack_before) && !(rdata === old_value && timing != ack_after))
+        fail($sformatf("%s: reads %08h after %s", what, rdata, ack_words(timing, reg_ack_rise_cycle - reset_fall)));
     end
     wait_init();
   endtask
