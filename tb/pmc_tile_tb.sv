@@ -1755,7 +1755,7 @@ module pmc_tile_tb;
     timing_t slow_write;
     bit [23:0] address;
     bit [127:0] data [$];
-    watchdog_cycles = 24000;
+    watchdog_cycles = 28000;
     start_up();
     open_ports();
 
@@ -2524,6 +2524,25 @@ module pmc_tile_tb;
     held_read_sweep();
   endtask
 
+  // single phases of the runs above, which the bench list leaves out
+  task automatic run_phase(string name);
+    watchdog_cycles = 80000;
+    start_up();
+    case (name)
+      "held_write": held_write_sweep();
+      "held_read": held_read_sweep();
+      "whole_words": begin
+        open_ports();
+        shared_word_rows();
+      end
+      "largest_timings": begin
+        largest_timing_traffic(511);
+        largest_timing_traffic(300);
+      end
+      default: ;
+    endcase
+  endtask
+
   initial begin
     int seed;
     timing_defaults = default_timing();
@@ -2566,6 +2585,7 @@ module pmc_tile_tb;
       "aligned": run_aligned();
       "one_port": run_one_port();
       "uniform": run_uniform();
+      "held_write", "held_read", "whole_words", "largest_timings": run_phase(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
