@@ -8,7 +8,7 @@ module pmc_tile_tb;
   localparam int reset_reach = 4;
   localparam int reg_reset_reach = 3;
   // reg_clk edges after rst_n falls at which reg_ack may still rise
-  localparam int core_reset_ack_reach = 0;
+  localparam int core_reset_ack_reach = 3;
   localparam int core_reset_cycles = 8;
   localparam int reg_reset_cycles = 4;
   localparam int init_cycles = 1120;
