@@ -356,6 +356,11 @@ access is judged by the ``reg_clk`` edge at which ``reg_ack`` rose.
    * - in the ``clk`` cycle of the fall
      - lost or performed
      - either value
+   * - at one of the first three ``reg_clk`` edges after the fall
+     - performed again after initialization, then ``TIMING1`` reads
+       0x0407102C and one read in every slice shows its two bursts 7 cycles
+       apart
+     - either value
    * - later
      - held until initialization has ended, then ``TIMING1`` reads
        0x0407102C and one read in every slice shows its two bursts 7 cycles
@@ -363,10 +368,12 @@ access is judged by the ``reg_clk`` edge at which ``reg_ack`` rose.
      - held until initialization has ended, then 0x0401102C
 
 The tile samples ``rst_n`` and the crossing of its acknowledgement in ``clk``,
-so within the ``clk`` cycle of the fall it may see them in either order. The
-Interface manual gives no time that ``rst_n`` takes to reach ``reg_ack``, so a
-``reg_ack`` that rises at a later ``reg_clk`` edge before initialization has
-ended fails (``core_reset_ack_reach`` in the bench, 0 ``reg_clk`` edges).
+so within the ``clk`` cycle of the fall it may see them in either order. An
+acknowledgement already crossing into ``reg_clk`` can still raise ``reg_ack``
+at the first three ``reg_clk`` edges after the fall (Interface manual, section
+Register port), so a ``reg_ack`` that rises at a later ``reg_clk`` edge before
+initialization has ended fails (``core_reset_ack_reach`` in the bench, 3
+``reg_clk`` edges).
 
 Largest timings
 ---------------
