@@ -203,6 +203,10 @@ module pmc_tile_tb;
   int errors = 0;
   longint watchdog_cycles = 20000;
 
+  // random-row traffic: share of recent write addresses, and the measured window
+  int reuse_percent = 15;
+  int random_window = 6000;
+
   // core reset bookkeeping
   bit core_in_reset = 1'b1;
   bit reset_reached = 1'b0;
@@ -1046,7 +1050,7 @@ module pmc_tile_tb;
         request.address = make_address(int'(index % 8), 4 * port + int'((index / 256) % 4), row, int'((index / 8) % 32));
       end
       traffic_random: begin
-        if (recent[port].size() > 16 && $urandom_range(99) < 15)
+        if (recent[port].size() > 16 && $urandom_range(99) < reuse_percent)
           request.address = recent[port][$urandom_range(recent[port].size() - 1)];
         else
           request.address = 24'($urandom());
@@ -1554,12 +1558,12 @@ module pmc_tile_tb;
 
   task automatic run_random();
     real lowest;
-    watchdog_cycles = 12000;
+    watchdog_cycles = random_window + 6000;
     start_up();
     open_ports();
     set_traffic(traffic_random, 60, 0, 100);
     clear_spacing();
-    measure(600, 6000, "random_bursts_per_cycle", "random", -1, lowest);
+    measure(600, random_window, "random_bursts_per_cycle", "random", -1, lowest);
     show_spacing(timing_now, "random");
     check_spacing_reached(timing_now, '{rule_rcd, rule_ras, rule_rc, rule_rp, rule_rtp, rule_wr, rule_rfc, rule_rrd, rule_ccd, rule_faw},
                           '{rule_rcd, rule_ras, rule_rc, rule_rp, rule_wr}, "random");
@@ -2567,6 +2571,8 @@ module pmc_tile_tb;
     end
     for (int d = 0; d < 4; d++)
       pass_history[d] = '0;
+    void'($value$plusargs("reuse=%d", reuse_percent));
+    void'($value$plusargs("window=%d", random_window));
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name))
