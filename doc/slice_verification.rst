@@ -216,8 +216,10 @@ Runs
        remain; 11 more ticks 30 cycles apart, which leave bank 15 last in the
        round, then reads and writes of all four ports on one row of bank 15
        and two ticks, which make its refresh overdue; then ticks every 219
-       cycles (``T_REFI`` 3510), first idle for 20 ticks, then for 46 ticks
-       with row hits of ports 1 to 3 that keep banks 1 to 3 open
+       cycles (``T_REFI`` 3510), first idle for 20 ticks, then for about 52
+       ticks with row hits of ports 1 to 3 that keep banks 1 to 3 open, with
+       six ticks on consecutive edges once only banks 1 to 3 are left in a
+       round, so that the next round chooses targets while idle banks remain
      - each of the first 20 refreshes at the same delay after its tick as
        the first, the 32nd of bank 15; under load, no busy bank refreshed
        while an idle bank is still owed in the round
@@ -245,8 +247,10 @@ Runs
        address per port, all in one bank and row, with every grant and with
        30% of grants; 24 requests per port with grants held for 600 cycles;
        random traffic on six addresses per port with 0%, 40% and 80% gaps and
-       100%, 70% and 40% grants
-     - read data against the order within a port
+       100%, 70% and 40% grants; late loads (below) for every ordered pair of
+       ports and every pair of their window slots
+     - read data against the order within a port; whole words after the late
+       loads
    * - ``+test=throughput``
      - four ports without gaps, row hits on each port's own four banks (65%
        reads), random banks and rows (60% reads), and reads of aligned
@@ -284,6 +288,19 @@ Runs
        ``T_RAS`` 37, on every bank), refresh to activate ``T_RFC``, and the delay
        from the last burst to done moves by the change of ``CL`` and of
        ``CWL``; writes to every address but 0x02 to 0x05 change nothing
+
+In a late load, a write L waits in its port's queue behind a full window
+while a younger write Y of another port to the same word is in its window,
+and L is loaded into the slot of the hit ahead of it two edges after that
+hit's last burst, in the cycle of Y's first burst. ``T_RCD`` is 63,
+``T_RAS`` 1, ``T_RC`` 15 and ``T_CCD`` 2, and the ticks are off. A third port
+reads bank 14, row 300, to open it. Y's port sends one read of bank 15,
+row 301, for each window slot below Y's, then L's port five such reads with
+a read of bank 14, row 300, column 21 in L's slot among them, then L, and
+Y's port sends Y (bank 14, row 300, column 20). The reads of bank 15 wait for
+``T_RCD`` and stay in their windows. L is older, so it must wait for Y's
+second burst, which ``T_CCD`` keeps a cycle away. The array words check and a
+read of the word from the third port show whether the word was torn.
 
 The load_bypass and write_stream runs repeat the counterexamples of Protocol
 models that concern one slice: an entry loaded in the cycle that activates or
@@ -345,7 +362,7 @@ Not checked
   own choice. The refresh bound is not checked while F is T or more, which the
   largest timing set reaches.
 * Requests of different ports to one address are sent only in the
-  shared_word run, and the starvation check leaves out the requests to the
+  shared_word run and the late loads of the order run, and the starvation check leaves out the requests to the
   shared words, because their commands are matched to them only later.
 * The wait bound is checked only with the reset timing set, for which Slice
   scheduling states its figures, and not in the shared_word run.

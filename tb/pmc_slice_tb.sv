@@ -2149,6 +2149,7 @@ module pmc_slice_tb;
 
   task automatic run_refresh();
     longint phase_start;
+    longint burst_limit;
     refresh_burst();
     tick_period = default_tick;
     next_tick = cycle + 7;
@@ -2167,7 +2168,18 @@ module pmc_slice_tb;
     wait_cycles(2 * default_tick);
     phase_start = refresh_count;
     check_idle_first = 1'b1;
-    wait_cycles(44 * default_tick);
+    wait_cycles(24 * default_tick);
+
+    // Six ticks at once, once only the busy banks are left in the round,
+    // leave refreshes overdue into the next round, which then chooses its
+    // targets while idle banks remain.
+    burst_limit = cycle + 16 * default_tick;
+    while (refresh_count % 16 != 13 && cycle < burst_limit)
+      wait_cycles(1);
+    if (refresh_count % 16 != 13)
+      fail($sformatf("no round left with only the busy banks before edge %0d", burst_limit));
+    manual_ticks = 6;
+    wait_cycles(20 * default_tick);
     check_idle_first = 1'b0;
     if (refresh_count - phase_start < 42)
       fail($sformatf("only %0d refreshes in 44 tick intervals under load", refresh_count - phase_start));
@@ -2331,6 +2343,7 @@ module pmc_slice_tb;
   // order of same-address requests and of responses
   task automatic run_order();
     bit pattern [8] = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0};
+    timing_t late;
     tick_period = default_tick;
     next_tick = cycle + 11;
     // back to back on one address per port, all in one bank and row
@@ -2364,6 +2377,24 @@ module pmc_slice_tb;
     drain();
     request_gap_percent = 0;
     grant_percent = 100;
+
+    // an older write loaded while a younger one of another port is between
+    // its bursts, for every pair of ports and window slots
+    stop_traffic();
+    tick_period = 0;
+    late = default_timing();
+    late.rcd = 63;
+    late.ras = 1;
+    late.rc = 15;
+    late.ccd = 2;
+    program_timing(late);
+    for (int younger = 0; younger < 4; younger++)
+      for (int older = 0; older < 4; older++)
+        if (older != younger)
+          for (int younger_slot = 0; younger_slot < window_depth; younger_slot++)
+            for (int older_slot = 0; older_slot < window_depth; older_slot++)
+              late_load_trial(younger, younger_slot, older, older_slot);
+    program_timing(default_timing());
   endtask
 
   // words shared by several ports while other requests use other rows of the
@@ -2371,6 +2402,39 @@ module pmc_slice_tb;
   function automatic bit [20:0] word_at(int bank, int row, int col);
     return {4'(bank), 12'(row), 5'(col)};
   endfunction
+
+  // Write L waits behind a full window of its port while a younger write Y
+  // of another port to the same word is loaded into the given slot. L is
+  // loaded into its slot two edges after the hit ahead of it there leaves,
+  // as Y issues its first burst, and being older it must still wait for Y's
+  // second burst. T_CCD of 2 leaves a cycle between them. The other entries
+  // hit a row of bank 15 whose activate still runs T_RCD (63), so they stay
+  // in their windows, and a read of a third port opens the row of the word.
+  task automatic late_load_trial(int younger, int younger_slot, int older, int older_slot);
+    int opener;
+    longint at;
+    opener = 0;
+    while (opener == younger || opener == older)
+      opener++;
+    shared_key[key_of(14, 300, 20)] = 1'b1;
+    at = cycle + 2;
+    push(opener, 14, 300, 23, 1'b0, at);
+    at += 12;
+    for (int i = 0; i < younger_slot; i++)
+      push(younger, 15, 301, i, 1'b0, at++);
+    for (int i = 0; i < window_depth; i++)
+      if (i == older_slot)
+        push(older, 14, 300, 21, 1'b0, at++);
+      else
+        push(older, 15, 301, 8 + i, 1'b0, at++);
+    push(older, 14, 300, 20, 1'b1, at++);
+    push(younger, 14, 300, 20, 1'b1, at);
+    drain();
+    push(opener, 14, 300, 20, 1'b0);
+    drain();
+    shared_key.delete();
+    column_pool.delete();
+  endtask
 
   task automatic shared_trial(int setup, int bank, int length);
     int row;
@@ -2865,7 +2929,7 @@ module pmc_slice_tb;
   initial begin
     @(started);
     if (test_name == "order") begin
-      watchdog_cycles = 30000;
+      watchdog_cycles = 160000;
       run_order();
       end_run();
     end
