@@ -299,8 +299,13 @@ row 301, for each window slot below Y's, then L's port five such reads with
 a read of bank 14, row 300, column 21 in L's slot among them, then L, and
 Y's port sends Y (bank 14, row 300, column 20). The reads of bank 15 wait for
 ``T_RCD`` and stay in their windows. L is older, so it must wait for Y's
-second burst, which ``T_CCD`` keeps a cycle away. The array words check and a
-read of the word from the third port show whether the word was torn.
+second burst, which ``T_CCD`` keeps two cycles away. The third port also
+sends a read A of bank 13, timed so that its activate takes the cycle in
+which Y's second burst would issue, which moves that burst out by one more
+cycle. The first trial finds the edge of Y's first burst, from which A is
+timed, and every later trial must show that burst at the same edge. The
+array words check and a read of the word from the third port show whether
+the word was torn.
 
 The load_bypass and write_stream runs repeat the counterexamples of Protocol
 models that concern one slice: an entry loaded in the cycle that activates or

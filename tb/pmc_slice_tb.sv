@@ -2344,6 +2344,8 @@ module pmc_slice_tb;
   task automatic run_order();
     bit pattern [8] = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0};
     timing_t late;
+    longint first_burst;
+    int activate_at;
     tick_period = default_tick;
     next_tick = cycle + 11;
     // back to back on one address per port, all in one bank and row
@@ -2388,12 +2390,22 @@ module pmc_slice_tb;
     late.rc = 15;
     late.ccd = 2;
     program_timing(late);
+    // the first trial finds the edge of Y's first burst, and A is sent so
+    // that it is loaded in the cycle after that burst is chosen
+    late_load_trial(0, 0, 1, 0, 0, first_burst);
+    activate_at = int'(first_burst) - 4;
+    if (first_burst < 0 || activate_at < 40)
+      fail($sformatf("late load: first burst of Y %0d edges after the opener", first_burst));
     for (int younger = 0; younger < 4; younger++)
       for (int older = 0; older < 4; older++)
         if (older != younger)
           for (int younger_slot = 0; younger_slot < window_depth; younger_slot++)
-            for (int older_slot = 0; older_slot < window_depth; older_slot++)
-              late_load_trial(younger, younger_slot, older, older_slot);
+            for (int older_slot = 0; older_slot < window_depth; older_slot++) begin
+              late_load_trial(younger, younger_slot, older, older_slot, activate_at, first_burst);
+              if (first_burst != activate_at + 4)
+                fail($sformatf("late load: first burst of Y %0d edges after the opener, %0d in the first trial",
+                               first_burst, activate_at + 4));
+            end
     program_timing(default_timing());
   endtask
 
@@ -2407,19 +2419,26 @@ module pmc_slice_tb;
   // of another port to the same word is loaded into the given slot. L is
   // loaded into its slot two edges after the hit ahead of it there leaves,
   // as Y issues its first burst, and being older it must still wait for Y's
-  // second burst. T_CCD of 2 leaves a cycle between them. The other entries
-  // hit a row of bank 15 whose activate still runs T_RCD (63), so they stay
-  // in their windows, and a read of a third port opens the row of the word.
-  task automatic late_load_trial(int younger, int younger_slot, int older, int older_slot);
+  // second burst. T_CCD of 2 leaves a cycle between the bursts, and a read A
+  // of a closed bank, sent so that its activate takes the cycle after that,
+  // moves Y's second burst out by one more. The other entries hit a row of
+  // bank 15 whose activate still runs T_RCD (63), so they stay in their
+  // windows, and a read of a third port opens the row of the word. Returns
+  // the edge of Y's first burst at the array after the opener was sent.
+  task automatic late_load_trial(int younger, int younger_slot, int older, int older_slot, int activate_at,
+                                 output longint first_burst);
     int opener;
+    longint start;
     longint at;
     opener = 0;
     while (opener == younger || opener == older)
       opener++;
     shared_key[key_of(14, 300, 20)] = 1'b1;
-    at = cycle + 2;
-    push(opener, 14, 300, 23, 1'b0, at);
-    at += 12;
+    commands.delete();
+    log_commands = 1'b1;
+    start = cycle + 2;
+    push(opener, 14, 300, 23, 1'b0, start);
+    at = start + 12;
     for (int i = 0; i < younger_slot; i++)
       push(younger, 15, 301, i, 1'b0, at++);
     for (int i = 0; i < window_depth; i++)
@@ -2429,9 +2448,16 @@ module pmc_slice_tb;
         push(older, 15, 301, 8 + i, 1'b0, at++);
     push(older, 14, 300, 20, 1'b1, at++);
     push(younger, 14, 300, 20, 1'b1, at);
+    if (activate_at > 0)
+      push(opener, 13, 302, 0, 1'b0, start + activate_at);
     drain();
     push(opener, 14, 300, 20, 1'b0);
     drain();
+    log_commands = 1'b0;
+    first_burst = -1;
+    foreach (commands[i])
+      if (first_burst < 0 && commands[i].code == cmd_write && commands[i].bank == 14 && commands[i].row == 300)
+        first_burst = commands[i].at - start;
     shared_key.delete();
     column_pool.delete();
   endtask
