@@ -266,7 +266,8 @@ figures lie closest to their targets, measure over 6,000 cycles.
        slice k one cycle after slice k-1, so that each reset falls at eight
        successive offsets and the five resets cover offsets 1 to 40 from the
        accept edge (the activates, column commands and data of both); then
-       at each ``clk`` edge of a ``TIMING1`` write
+       at each ``clk`` edge of a ``TIMING1`` write, and once after a
+       ``TIMING1`` write acknowledged with ``reg_req`` still high
      - register defaults after the reset, no response for a request accepted
        before it, reads and writes of the same banks from the first cycle
        that the ports allow, unknown data for an address whose write was in
@@ -318,7 +319,7 @@ figures lie closest to their targets, measure over 6,000 cycles.
        back-to-back writes of port 0 to slice 0
        with ``CL`` and ``CWL`` at 31, read back, then row-hit reads on every
        slice with more than 16 reads in flight; two words of one bank from
-       every port (section Whole words)
+       every port, and late loads of an older write (section Whole words)
      - read data against the ordering rules; hammer wait
    * - ``+test=aligned``
      - four ports streaming reads from word address p x 2^12
@@ -338,9 +339,11 @@ Register accesses across a core reset
 The core reset run writes ``TIMING1`` = 0x0407102C (``T_CCD`` 7) after
 initialization and holds the request while ``rst_n`` is low for 8 or 9
 cycles. One access is made for each ``clk`` edge from the first after the
-``reg_clk`` edge that samples ``reg_req`` to the first after the ``reg_clk``
-edge that raises ``reg_ack`` in an access without a reset (27 edges), with that
-edge the first to see ``rst_n`` low. The both-resets run does the same for a
+``reg_clk`` edge that samples ``reg_req`` to the third after the ``reg_clk``
+edge that raises ``reg_ack`` in an access without a reset (29 edges), with that
+edge the first to see ``rst_n`` low. In the last two, ``reg_ack`` rises one
+and two ``clk`` cycles before the cycle of the fall, so the write must be
+lost. The both-resets run does the same for a
 ``TIMING1`` read after a write of 0x0407102C, which the reset undoes. Each
 access is judged by the ``reg_clk`` edge at which ``reg_ack`` rose.
 
@@ -368,12 +371,19 @@ access is judged by the ``reg_clk`` edge at which ``reg_ack`` rose.
      - held until initialization has ended, then 0x0401102C
 
 The tile samples ``rst_n`` and the crossing of its acknowledgement in ``clk``,
-so within the ``clk`` cycle of the fall it may see them in either order. An
+so within the ``clk`` cycle of the fall it may see them in either order. That
+cycle starts at the ``clk`` edge before the one that first sees ``rst_n`` low. An
 acknowledgement already crossing into ``reg_clk`` can still raise ``reg_ack``
 at the first three ``reg_clk`` edges after the fall (Interface manual, section
 Register port), so a ``reg_ack`` that rises at a later ``reg_clk`` edge before
 initialization has ended fails (``core_reset_ack_reach`` in the bench, 3
 ``reg_clk`` edges).
+
+The run ends with a ``TIMING1`` write of 0x0407102C whose ``reg_ack`` rises
+before ``rst_n`` falls, with ``reg_req`` held high through the reset and 300
+cycles past the end of initialization. ``reg_ack`` must stay high, and
+``TIMING1`` must then read 0x0401102C, because a request still up after its
+acknowledgement is not a new access.
 
 Largest timings
 ---------------
@@ -418,6 +428,22 @@ The phase requires at least 20 activates of the bank while two or more ports
 have requests to one word in flight, one of them a write, and a refresh of the
 bank. It also prints how often a burst 0 of a word issued before the burst 1
 of the command before it.
+
+The phase is followed by late loads in slice 5, with ``T_RCD`` 63, ``T_RAS``
+1 and ``T_RC`` 15. A third port reads bank 14, row 300, to open it. The
+younger port then sends five reads of bank 15, row 301, which fill its window
+slots 0 to 4, and the older port a read of bank 14, row 300, column 21, five
+more reads of bank 15, row 301, and a write L of bank 14, row 300, column 20,
+which waits in its queue. Once all are accepted, the younger port sends a
+write Y of the same word, which goes into its last window slot. The reads of
+bank 15 wait for ``T_RCD`` after its activate and stay in their windows. L is
+loaded two edges after the read of column 21 has issued its last burst, and
+one trial measures that edge. Seven more trials move the accept of Y over
+seven edges around the one that loads Y a cycle before L, so that Y issues
+its first burst in the cycle that loads L. L is older, so the scheduler must
+still hold it until Y's second burst, and a read of the word from the third
+port shows whether it did. Each port is the younger one once, with the next
+port as the older one.
 
 Slice copies of a register write
 --------------------------------
@@ -594,15 +620,22 @@ provoke, or that no supported timing value brings out:
 
 * the order in which the refresh targets are offered in turn, while every bank
   is still refreshed once a round within the same bounds;
-* a register access performed again while the request level stays up after
-  the acknowledge, which writes the same value again, while ``reg_rdata`` is
-  taken once as the acknowledge rises;
+* a register write performed again before its acknowledgement reaches
+  ``reg_clk``, or while the request level stays up after it, which writes the
+  same value again, while ``reg_rdata`` is taken once as the acknowledge
+  rises (a write performed again after a core reset is caught, see section
+  Register accesses across a core reset);
 * an open bank kept from its idle precharge by a window entry that waits for
   another row, which then precharges the bank itself, so only the timing of
   that precharge moves;
 * a younger entry held back by a starving entry of another bank, or a
   starvation count that starts a few cycles ahead, which only move column
   commands within the wait bound;
+* a starvation count that also runs while its entry hits, since a hit
+  becomes a miss only through a closed bank, which clears the count;
+* a younger miss held back from its precharge by an older miss of its bank,
+  since the older miss is then ready for the same precharge and is picked
+  first;
 * a precharge readiness one cycle late after an activate with ``T_RAS`` of 1,
   where no precharge can follow the activate that soon because the entry that
   opened the bank still needs its bursts;
@@ -610,6 +643,13 @@ provoke, or that no supported timing value brings out:
 
 Not checked
 -----------
+
+* Which entry takes the column commands of a bank held for refresh is not
+  checked, since the refresh ticks do not leave the tile and the bench cannot
+  tell when a refresh is overdue. The slice testbench checks it.
+* The same-word flags between window slots of two ports are tried slot pair
+  by slot pair only in the slice testbench. The late loads here cover the
+  last window slot of each port.
 
 * The general bound on a request's wait in the slice, which the Interface
   manual does not state, is covered only by the watchdogs, the drain limit

@@ -1792,6 +1792,7 @@ module pmc_tile_tb;
     drain();
 
     shared_word_rows();
+    late_loads();
 
     // one bank of every slice, port 0 on one row and the others on the next
     start_waits();
@@ -1869,6 +1870,79 @@ module pmc_tile_tb;
     if (shared_activates < 20 || watched_refreshes < 1)
       fail($sformatf("two words of one bank: %0d activates with two ports on one word and %0d refreshes of the bank, too few to test",
                      shared_activates, watched_refreshes));
+  endtask
+
+  // Write L of the older port waits behind a full window of that port in
+  // slice 5 while a younger write Y of another port to the same word is
+  // loaded into the younger port's last window slot. L is loaded two edges
+  // after the hit ahead of it leaves. Y's arrival is swept so that one trial
+  // loads L in the cycle of Y's first burst, where L, being older, must still
+  // wait for Y's second burst. The fillers hit a row of bank 15 whose activate
+  // still runs T_RCD, so they stay in their windows, and a read of a third
+  // port opens the row of the word. Returns the array edge of the second
+  // burst of the hit ahead of L and the accept edge of Y.
+  task automatic late_load_trial(int younger, int older, int delay, output longint ahead_done, output longint younger_accept);
+    int opener;
+    longint accepted [4];
+    bit [23:0] word;
+    opener = 0;
+    while (opener == younger || opener == older)
+      opener++;
+    word = make_address(5, 14, 300, 20);
+    command_log.delete();
+    log_commands = 1'b1;
+    send(opener, make_address(5, 14, 300, 23), 1'b0, '0);
+    repeat (12) @(negedge clk);
+    for (int p = 0; p < 4; p++)
+      accepted[p] = accepted_total[p];
+    for (int i = 0; i < 5; i++)
+      send(younger, make_address(5, 15, 301, i), 1'b0, '0);
+    send(older, make_address(5, 14, 300, 21), 1'b0, '0);
+    for (int i = 1; i < 6; i++)
+      send(older, make_address(5, 15, 301, 8 + i), 1'b0, '0);
+    send(older, word, 1'b1, random_word());
+    while (accepted_total[older] < accepted[older] + 7 || accepted_total[younger] < accepted[younger] + 5)
+      @(negedge clk);
+    repeat (delay) @(negedge clk);
+    send(younger, word, 1'b1, random_word());
+    wait_quiet();
+    younger_accept = last_accept[younger];
+    send(opener, word, 1'b0, '0);
+    wait_quiet();
+    log_commands = 1'b0;
+    ahead_done = -1;
+    foreach (command_log[i])
+      if (command_log[i].code == cmd_read && command_log[i].bank == 14 && command_log[i].row == 300 && command_log[i].col == 43)
+        ahead_done = command_log[i].at;
+  endtask
+
+  // each port in turn as the younger one, with T_CCD of 1
+  task automatic late_loads();
+    timing_t late;
+    longint ahead_done;
+    longint younger_accept;
+    longint target;
+    longint ignored;
+    close_ports();
+    late = default_timing();
+    late.rcd = 63;
+    late.ras = 1;
+    late.rc = 15;
+    program_timing(late);
+    open_ports();
+    for (int younger = 0; younger < 4; younger++) begin
+      late_load_trial(younger, (younger + 1) % 4, 0, ahead_done, younger_accept);
+      // the load follows the accept by 6 edges and the array the decision by 2
+      target = ahead_done - 2 + 1 - 6 - younger_accept;
+      if (ahead_done < 0 || target < 3)
+        fail($sformatf("late load with port %0d younger: hit ahead at %0d, younger accepted at %0d", younger, ahead_done, younger_accept));
+      else
+        for (longint delay = target - 3; delay <= target + 3; delay++)
+          late_load_trial(younger, (younger + 1) % 4, int'(delay), ignored, ignored);
+    end
+    close_ports();
+    program_timing(default_timing());
+    open_ports();
   endtask
 
   task automatic run_registers();
@@ -2199,6 +2273,7 @@ module pmc_tile_tb;
     drain();
 
     held_write_sweep();
+    acknowledged_write_held();
   endtask
 
   // where reg_ack rose against a core reset in the access
@@ -2213,8 +2288,9 @@ module pmc_tile_tb;
   // reg_clk edge that first samples reg_req is the first to see it low. An
   // offset of 0 gives no reset. The access starts after initialization.
   // Returns the clk edges from that reg_clk edge to the one that raised
-  // reg_ack, and where reg_ack rose against the fall. Within a clk cycle of
-  // the fall either order may be seen, since the tile samples both in clk.
+  // reg_ack, and where reg_ack rose against the fall. Within the clk cycle of
+  // the fall, which starts at the clk edge before rst_n is driven low, either
+  // order may be seen, since the tile samples both in clk.
   task automatic access_with_reset(bit write, bit [7:0] address, bit [31:0] data, int offset, int length,
                                    output bit [31:0] rdata, output longint span, output ack_timing_t timing);
     bit done;
@@ -2248,7 +2324,7 @@ module pmc_tile_tb;
       end
     join
     span = reg_ack_rise_cycle - sampled;
-    if (offset == 0 || reg_ack_rise_time < fall_time - period_ns)
+    if (offset == 0 || reg_ack_rise_time < fall_time - period_ns / 2)
       timing = ack_before;
     else if (reg_ack_rise_time <= reset_seen_time)
       timing = ack_at_fall;
@@ -2292,7 +2368,9 @@ module pmc_tile_tb;
     access_with_reset(1'b1, reg_timing1, lost, 0, 0, rdata, span, timing);
     $display("register write: reg_ack at the reg_clk edge %0d clk edges after the one that samples reg_req", span);
 
-    for (int offset = 1; offset <= span + 1; offset++) begin
+    // The last two offsets put reg_ack one and two clk cycles ahead of the
+    // cycle of the fall, so the write must be lost.
+    for (int offset = 1; offset <= span + 3; offset++) begin
       what = $sformatf("TIMING1 write with rst_n at +%0d", offset);
       access_with_reset(1'b1, reg_timing1, kept, offset, 8 + offset % 2, rdata, ignored, timing);
       $display("%s: %s", what, ack_words(timing, reg_ack_rise_cycle - reset_fall));
@@ -2319,6 +2397,44 @@ module pmc_tile_tb;
       if (spacings != "")
         fail($sformatf("%s: the bond arrays show column spacings of%s, not all %0d", what, spacings, spaced.ccd));
     end
+  endtask
+
+  // TIMING1 written and acknowledged, then rst_n falls with reg_req still
+  // high, and the host lowers it only after initialization. The write is lost
+  // with the other registers, and the request still up after initialization
+  // must not be taken as a new access.
+  task automatic acknowledged_write_held();
+    int waited;
+    string what;
+    what = "TIMING1 write acknowledged before rst_n, reg_req held through initialization";
+    wait_init();
+    @(negedge reg_clk);
+    reg_addr = reg_timing1;
+    reg_write = 1'b1;
+    reg_wdata = timing_word(longer_column_spacing(), reg_timing1);
+    reg_req = 1'b1;
+    last_reg_request = cycle;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < 400) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b1)
+      fail($sformatf("%s: no reg_ack", what));
+    repeat (20) @(negedge clk);
+    core_reset_pulse();
+    wait_until(reset_release + init_cycles + 300);
+    if (reg_ack !== 1'b1)
+      fail($sformatf("%s: reg_ack fell while reg_req was high", what));
+    reg_req = 1'b0;
+    reg_addr = 8'($urandom());
+    reg_wdata = $urandom();
+    waited = 0;
+    while (reg_ack === 1'b1 && waited < 20) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    reg_expect(reg_timing1, timing_word(default_timing(), reg_timing1), what);
   endtask
 
   // TIMING1 read with rst_n falling at every clk edge of the access, after a
@@ -2529,11 +2645,15 @@ module pmc_tile_tb;
     watchdog_cycles = 80000;
     start_up();
     case (name)
-      "held_write": held_write_sweep();
+      "held_write": begin
+        held_write_sweep();
+        acknowledged_write_held();
+      end
       "held_read": held_read_sweep();
       "whole_words": begin
         open_ports();
         shared_word_rows();
+        late_loads();
       end
       "largest_timings": begin
         largest_timing_traffic(511);
