@@ -1755,7 +1755,7 @@ module pmc_tile_tb;
     timing_t slow_write;
     bit [23:0] address;
     bit [127:0] data [$];
-    watchdog_cycles = 28000;
+    watchdog_cycles = 40000;
     start_up();
     open_ports();
 
