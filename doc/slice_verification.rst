@@ -367,8 +367,9 @@ Not checked
   own choice. The refresh bound is not checked while F is T or more, which the
   largest timing set reaches.
 * Requests of different ports to one address are sent only in the
-  shared_word run and the late loads of the order run, and the starvation check leaves out the requests to the
-  shared words, because their commands are matched to them only later.
+  shared_word run and the late loads of the order run, and the starvation
+  check leaves out the requests to the shared words, because their commands
+  are matched to them only later.
 * The wait bound is checked only with the reset timing set, for which Slice
   scheduling states its figures, and not in the shared_word run.
 * No reset shorter than the minimum length of the Interface manual, section

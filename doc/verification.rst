@@ -340,7 +340,7 @@ The core reset run writes ``TIMING1`` = 0x0407102C (``T_CCD`` 7) after
 initialization and holds the request while ``rst_n`` is low for 8 or 9
 cycles. One access is made for each ``clk`` edge from the first after the
 ``reg_clk`` edge that samples ``reg_req`` to the third after the ``reg_clk``
-edge that raises ``reg_ack`` in an access without a reset (29 edges), with that
+edge that raises ``reg_ack`` in an access without a reset (27 edges), with that
 edge the first to see ``rst_n`` low. In the last two, ``reg_ack`` rises one
 and two ``clk`` cycles before the cycle of the fall, so the write must be
 lost. The both-resets run does the same for a
