@@ -38,7 +38,7 @@ write_db $out/3_global.odb
 
 # scan chains by placement
 if {$level eq "pmc_slice"} {
-  set chains [snake_chains [scan_flops clk] 4 2.7]
+  set chains [snake_chains [scan_flops clk] 4 2.7 columns]
   for {set chain 0} {$chain < 4} {incr chain} {
     set ordered [keep_end_off_synchronizer [lindex $chains $chain]]
     stitch_chain $ordered [[$block findBTerm scan_in\[$chain\]] getNet] scan_out\[$chain\] [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]

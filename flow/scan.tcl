@@ -73,11 +73,40 @@ proc inst_center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# Order flops as a snake of horizontal stripes from north to south. Each of the
-# count chains takes a band of equal size with an even number of stripes, so
-# that it starts and ends at the west edge, where the scan pins are.
-proc snake_chains {flops count stripe_um} {
+# Order flops as a snake of stripes. Each of the count chains takes a band of
+# equal size from north to south, and starts and ends at the west edge, where
+# the scan pins are. With rows, the band has an even number of east-west
+# stripes. With columns, the chain runs east through the band's north half and
+# back west through its south half, in north-south stripes. In the slice a hop
+# of an east-west stripe crosses a register file where M2 and M4 have no track,
+# and such hops were 315 of the 462 overflows of a 30-iteration global route
+# (run slice 20), while a north-south hop crosses it on M5.
+proc snake_stripes {items along across stripe_um reverse} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  if {$reverse} {
+    set items [lsort -integer -decreasing -index $along $items]
+  } else {
+    set items [lsort -integer -index $along $items]
+  }
+  set extent [expr {abs(double([lindex $items 0 $along] - [lindex $items end $along])) / $dbu}]
+  set stripes [expr {2 * max(1, round($extent / (2 * $stripe_um)))}]
+  set order {}
+  set size [llength $items]
+  for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+    set part [lrange $items [expr {$stripe * $size / $stripes}] [expr {($stripe + 1) * $size / $stripes - 1}]]
+    if {$stripe % 2 == 0} {
+      set part [lsort -integer -index $across $part]
+    } else {
+      set part [lsort -integer -decreasing -index $across $part]
+    }
+    foreach item $part {
+      lappend order [lindex $item 0]
+    }
+  }
+  return $order
+}
+
+proc snake_chains {flops count stripe_um {direction rows}} {
   set by_y {}
   foreach flop $flops {
     lassign [inst_center $flop] x y
@@ -89,22 +118,14 @@ proc snake_chains {flops count stripe_um} {
   set total [llength $by_y]
   for {set chain 0} {$chain < $count} {incr chain} {
     set band [lrange $by_y [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
-    set height [expr {double([lindex $band 0 2] - [lindex $band end 2]) / $dbu}]
-    set stripes [expr {2 * max(1, round($height / (2 * $stripe_um)))}]
-    set order {}
-    set size [llength $band]
-    for {set stripe 0} {$stripe < $stripes} {incr stripe} {
-      set part [lrange $band [expr {$stripe * $size / $stripes}] [expr {($stripe + 1) * $size / $stripes - 1}]]
-      if {$stripe % 2 == 0} {
-        set part [lsort -integer -index 1 $part]
-      } else {
-        set part [lsort -integer -decreasing -index 1 $part]
-      }
-      foreach item $part {
-        lappend order [lindex $item 0]
-      }
+    if {$direction eq "rows"} {
+      lappend chains [snake_stripes $band 2 1 $stripe_um 1]
+    } else {
+      set half [expr {[llength $band] / 2}]
+      lappend chains [concat \
+        [snake_stripes [lrange $band 0 [expr {$half - 1}]] 1 2 $stripe_um 0] \
+        [snake_stripes [lrange $band $half end] 1 2 $stripe_um 1]]
     }
-    lappend chains $order
   }
   return $chains
 }
