@@ -90,10 +90,31 @@ proc snake_stripes {items along across stripe_um reverse} {
   }
   set extent [expr {abs(double([lindex $items 0 $along] - [lindex $items end $along])) / $dbu}]
   set stripes [expr {2 * max(1, round($extent / (2 * $stripe_um)))}]
-  set order {}
   set size [llength $items]
-  for {set stripe 0} {$stripe < $stripes} {incr stripe} {
-    set part [lrange $items [expr {$stripe * $size / $stripes}] [expr {($stripe + 1) * $size / $stripes - 1}]]
+  set parts {}
+  if {$along == 2} {
+    for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+      lappend parts [lrange $items [expr {$stripe * $size / $stripes}] [expr {($stripe + 1) * $size / $stripes - 1}]]
+    }
+  } else {
+    # north-south stripes are cut by position, so that none spans a macro's width
+    set first [lindex $items 0 $along]
+    set part {}
+    set index 0
+    foreach item $items {
+      set at [expr {int(abs([lindex $item $along] - $first) / ($stripe_um * $dbu))}]
+      if {$at != $index && [llength $part] > 0} {
+        lappend parts $part
+        set part {}
+      }
+      set index $at
+      lappend part $item
+    }
+    lappend parts $part
+  }
+  set order {}
+  set stripe 0
+  foreach part $parts {
     if {$stripe % 2 == 0} {
       set part [lsort -integer -index $across $part]
     } else {
@@ -102,6 +123,7 @@ proc snake_stripes {items along across stripe_um reverse} {
     foreach item $part {
       lappend order [lindex $item 0]
     }
+    incr stripe
   }
   return $order
 }

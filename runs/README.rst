@@ -72,7 +72,11 @@ its last routing round; it had no ``signoff run``. Run tile 25 (the same
 record) is run tile 24 with hold buffers at their loads and the nets of
 cells moved by legalization estimated again, taken from its ``signoff run``
 (setup at SS, hold at FF, its worst corner), with area and cells taken as
-for run tile 20.
+for run tile 20. Run slice 20 (``runs/slice_20.rst``), the first build of the
+repaired RTL, is taken from its hold stage's report, with the overflow of a
+30-iteration trial global route of that stage's database with every clock
+net's non-default rule taken off, since its own global route did not
+converge; area and cells count the hold stage's standard cells without taps.
 
 .. list-table::
    :header-rows: 1
@@ -514,6 +518,16 @@ for run tile 20.
      - 0
      - 10,432
      - 62,049
+   * - slice 20
+     - pmc_slice
+     - clock tree and hold stage; global route stopped
+     - +8.3
+     -
+     - +6.0
+     - 462
+     -
+     - 5,669
+     - 40,355
 
 Records
 -------
@@ -681,3 +695,9 @@ Records
      - no slice halo in y, channel M5 pairs every 2.7 um, a denser M8 placed
        on the slices' mid-height rows and wider M9 reach 1.72% and 1.80%;
        not yet in the flow
+   * - The slice on the repaired RTL
+     - slice 20
+     - the repairs fill the core to 54% and global route no longer converges;
+       three quarters of the overflow left were scan hops across the write
+       data register files, so the slice's chains now run in north-south
+       stripes

@@ -20,120 +20,98 @@ slice link, bond array), `top.rst`, `datapath.rst`, `scheduler.rst`,
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit aa89422, and the
-outline is frozen from the measured slice (Specification, section
-Floorplan): the slice is 129.6 x 112.32 um (14,557 um2) and the tile 321.2 x
-485.28 um (155,872 um2). One RTL change followed the freeze, for a failing
-test: the scheduler's age assertion starts with the first reset (b906e2d),
-because the tile's gate-level runs from random start states stopped on it
-before the reset had reached the slices. The register that records the reset
-changed the slice's mapped netlist though it drives nothing, and the slice
-then missed setup at global route by 64 to 109 ps where the earlier netlist
-missed by 55 ps at most (`runs/slice_17.rst`). The register now stands with
-the assertion inside a switch that synthesis reads as the check stood before
-(994ba08, ab6a246), and the slice's synthesized netlist is again byte for
-byte that of run slice 11.
+The design is not signed off. The outline is frozen from the measured slice
+(Specification, section Floorplan): the slice is 129.6 x 112.32 um (14,557
+um2) and the tile 321.2 x 485.28 um (155,872 um2).
 
-The slice of record is run slice 19 (`runs/slice_17.rst`), built with the
-flow of commit 93bd27d from global route on (its stages up to global route,
-unchanged since, ran at 4104aa7): the slice grid of commit 8ab0b20,
-detailed routing at 12 threads (69 markers), and the repair stage's two
-rounds on the routed database. The first round's routing stopped twice on
-pins without access point before its third attempt went through (32
-markers, -2.4 ps); the second round's routing left 4 markers. Its whole
-`signoff run` (in a checkout outside the project's tree, so it read no
-lock) passes slack (+0.1 ps of setup at SS, hold +5.3 ps), the
-clocks (run slice 11 had 18 clock pins over the limit at TT), the
-electrical checks, static drop, gatesim and mutants, and leaves open the 4
-markers, all M4 shorts at the east edges of the register files `u_queue0`
-and `u_queue2`, 2 LVS shorts at them, and 22 markers of the deck rule
-M4.AUX.3 along the south edge of `u_queue3`, which run slice 11's layout
-did not have. The project's own checks on it pass: the scan shift and
-four-state reset simulations, clock slew (worst 95.6 ps) and port skew. The tile of record is still built on run slice 11's views and
-GDS (flow of commit 6b62982, `runs/slice_eco.rst`: 28 markers, 4 LVS
-shorts, 18 clock pins over the limit at TT), so `levels` stays open until
-the tile is rebuilt on a slice whose whole run passes.
+The RTL at the head of main carries three repairs that no layout holds yet:
 
-Run slice 19 went through the head flow's repair stage: each round first
-buffers the nets that the router laid past the slew limit and the wires of
-over 40 ps on failing setup paths, along their way (c7b2e6e; the slice had
-none), makes the global routes again between its two passes (36d8da1), and
-routes in up to six attempts, keeping the pins without access point that
-earlier attempts found (93bd27d). The tile's clock tree at the head of main
-also moves a register far from its leaf to the nearest leaf below the same
-gate (933978d). No tile has been built with these changes: the split step
-was tried as a third repair round on run tile 25's database, which reached
-+12.3 ps of setup on the estimates but was not routed, and the clock tree
-change on run tile 25's placement (`runs/tile_24.rst`).
+| repair | where | specification |
+|---|---|---|
+| no column command of another port's entry between the two bursts of an entry to the same word, so that reads and writes of different ports never tear a word | `pmc_scheduler` | Slice scheduling, section Ordering and the write done rule |
+| a register access in progress when `rst_n` falls is withdrawn and performed after initialization, and a write whose `reg_ack` was already crossing into `reg_clk` is performed again then | `pmc_reg_port`, `pmc_reg_file` | Interface manual, sections Register port and Resets; Top level, section Register port |
+| the oldest window entry of a slice keeps its column commands in a bank held for refresh until a last burst has issued there, and the smallest supported `T_REFI` leaves every bank the time for a request in each round (288 at the reset values, 912 with every field at its largest) | `pmc_scheduler` | Interface manual, section Refresh; Slice scheduling, section Bounds |
 
-The tile of record is run tile 25 (flow of commit 9557f71,
-`runs/tile_24.rst`): run tile 23 (`runs/tile_23.rst`), built on run slice
-11's views and repaired once on its routed database, with the repair stage's
-second round, which repairs again on the extracted wires that the router laid
-for the first round's changes. Each round now puts its hold buffers at their
-loads before legalization and estimates the nets of the cells that
-legalization moved again; in run tile 24, without those two changes, a hold
-buffer placed over a slice was legalized 45 um away and the round ended at
--62.9 ps. The routing of run tile 25's second round ended with no marker.
-Its sign-off passes design, bench, coverage, rtl, size, placement,
-structure, grid, equivalence, crossings, macros, power, corners,
-parasitics, sdc, constrained, exceptions, goals, routing, LVS and gatesim,
-and hold at every corner (+5.1 ps at FF); mutants were not run again, since
-they read only the RTL and the bench, which are run tile 23's, where they
-passed. It leaves open setup of
--22.8 ps at SS on 7 endpoints (run tile 23: -53.3 ps on 21), 19 pins over
-the slew limit at SS (34), one clock pin over the clock slew limit at TT,
-one deck rule (M4.W.3, 264 markers at the slice grid's vias onto the
-register files' supply pins, which 8ab0b20 mends in the slice), and a static drop of 5.28% on VDD and 4.27% on VSS. The drop counts
-each slice at the 56.38 mW of its own sign-off run, 483 mW in all; the grid
-trials that reached 1.72% and 1.80% (`runs/tile_grid_trials.rst`) are not in
-the flow yet. The remaining setup and slew misses lie on nets of the first
-round's buffers that the router laid out longer and lower than the
-placement estimates on which the repair works (a scan enable net of 14
-registers routed over 215 um for a half-perimeter of 129 um); the repair
-finds them from the extracted wires but repairs each net on its estimate,
-on which it passes.
-The whole run was ended by the kernel for lack of memory before it
-reached the deck and mutants; the deck ran apart, and the other checks ran
-again with `--record`, which wrote the tile's figures to `runs/signoff.csv`.
-Of the project's own checks, clock slew, Vt share, outline, the scan shift
-simulation (all ten chains) and the four-state reset simulation pass; port skew misses by 0.5 ps at SS (56.5 ps in `u_slice4`); flat timing
-with run slice 11 reads -50.2 ps of setup and +10.1 ps of hold at SS, whose
-worst paths are `scan_in[5]` and `scan_in[3]` against the functional mode's
-input budget, and still finds the west column's slices clocked late.
+Both benches have a test for each that fails on the earlier RTL
+(`doc/verification.rst`, `doc/slice_verification.rst`): the tile's `order`,
+`core_reset`, `both_resets` and `registers` runs and the slice's
+`shared_word` and `refresh_bound` runs. The tile bench also compares again
+the responses transferred at the edges after `rst_n` falls, which it had
+passed over at every core reset.
+
+A new layout of both levels on this RTL has been started and is not finished
+(`runs/slice_20.rst`). The layouts of record below are built from the RTL
+before these repairs, so their figures describe that RTL.
+
+The slice of record is run slice 19 (`runs/slice_17.rst`, flow of commit
+93bd27d). Its whole `signoff run` passes slack (+0.1 ps of setup at SS, hold
++5.3 ps), the clocks, the electrical checks, static drop, gatesim and mutants,
+and leaves open 4 router markers (M4 shorts at the east edges of the register
+files `u_queue0` and `u_queue2`), 2 LVS shorts at them and 22 markers of the
+deck rule M4.AUX.3 along the south edge of `u_queue3`. The project's own
+checks on it pass: the scan shift and four-state reset simulations, clock slew
+(worst 95.6 ps) and port skew.
+
+The tile of record is run tile 25 (`runs/tile_24.rst`, flow of commit
+9557f71), built on run slice 11's views and GDS, so `levels` stays open. Its
+sign-off passes hold at every corner on the slice's timing views, and leaves
+open setup of -22.8 ps at SS on 7 endpoints, 19 pins over the slew limit at
+SS, one clock pin over the clock slew limit at TT, the deck rule M4.W.3 (264
+markers at the slice grid's vias onto the register files' supply pins) and a
+static drop of 5.28% on VDD and 4.27% on VSS. The flow at the head of main
+adds what the tile build after it needs: each repair round first buffers the
+nets that the router laid past the slew limit and the wires of over 40 ps on
+failing setup paths (c7b2e6e), the clock tree moves a register far from its
+leaf to the nearest leaf below the same gate (933978d), and the slice grid
+gives the vias onto the register files' supply pins an M4 of odd height
+(8ab0b20). The grid trials that reached 1.72% and 1.80% of drop
+(`runs/tile_grid_trials.rst`) are not in the flow.
+
+Flat timing of run tile 25 with run slice 11 (`scripts/flat_timing.tcl`)
+misses hold at FF by 0.3 ps, at the link flops of `u_req_xbar.g_slice[2]`
+into `u_slice2`, where the tile's own sign-off reads +5.1 ps from the slice's
+FF timing view. That view is therefore at least 5.4 ps optimistic at the
+slice's inputs, and the tile's hold at FF is taken from flat timing, not from
+the view. Flat setup at SS is -50.2 ps, whose worst paths are `scan_in[5]`
+and `scan_in[3]` timed against the functional mode's input budget, and flat
+hold at SS is +10.1 ps. Port skew misses by 0.5 ps at SS in the tile (56.5 ps
+in `u_slice4`) and flat in the west column. Of the other own checks, clock
+slew, Vt share, outline, the scan shift simulation (all ten chains) and the
+four-state reset simulation pass on run tile 25.
 
 The table gives the specification's targets against the latest measured
-figures. Bench figures come from `make ci` on commit 9744b5e (`signoff run
---only lock,design,bench,mutants`, runs named `test=NAME`), and the bench's
-coverage and mutant scores from `signoff run --only coverage` and `--only
-mutants` on the bench of commit 099359b, which the RTL freeze left unchanged;
-the slice's whole run of run slice 11 repeats them (100% of lines and
-branches, 93% and 95% of mutants). The tile bench changed since (cacf3c2)
-only in that it passes no response to its model before the reset reaches the
-ports, and run tile 23's whole sign-off passed its bench, coverage (100% and
-100%) and mutants (28 of 30, 16 of 20) with it. Slack comes from the runs named in
-`runs/README.rst`, at SS, and rests on the register files' typical-only
-views, so it is an estimate. Open items stand in `signoff/pending`.
+figures. Bench figures come from `signoff run --only design,bench` on the tile
+at commit bff62a2's RTL and bench (runs named `test=NAME`); the random-row
+figure comes from the same bench's `test=random` run with `+reuse=0
++window=160000` and seeds 1 to 3, which sends uniformly random addresses with
+40% writes from all four ports and measures over 160,000 cycles after 600 of
+warm-up. The bench's own `test=random` run reuses a recent write address for
+15% of its requests and measures over 6,000 cycles (0.468 at bff62a2). Slack
+comes from the runs named in `runs/README.rst`, at SS, and rests on the
+register files' typical-only views, so it is an estimate. The slack, SLVT and
+flat figures are those of the layouts of record, built from the RTL before
+the three repairs. Open items stand in `signoff/pending`.
 
 | target | bound | measured | source |
 |---|---|---|---|
-| row-hit bursts per cycle, lowest slice | at least 0.9 | 0.952 | tile bench `test=workload`, 9744b5e |
-| random-row bursts per cycle, lowest slice | at least 0.45 | 0.461 | tile bench `test=random`, 9744b5e |
-| row hits with uniformly random slices | at least 0.9 | 0.923 | tile bench `test=uniform`, 9744b5e |
-| request latency, cycles | at most 6 | 4 | tile bench `test=latency`, 9744b5e |
-| response latency, cycles | at most 6 | 3 | tile bench `test=latency`, 9744b5e |
-| pass-through latency, cycles | exactly 1 | 1 | tile bench `test=latency`, 9744b5e |
-| refresh of every bank once per `T_REFI`, down to the supported minimum | met | met at `T_REFI` = 512 with a tick shorter than a refresh | tile bench `test=registers`, 9744b5e |
-| WNS at SS, `pmc_slice` | 0 or better at sign-off | +0.0001 ns setup at SS and +0.005 ns hold in a whole `signoff run` on the routed slice, repaired in two rounds | run slice 19, 93bd27d |
-| WNS at SS, `pmc_tile` | 0 or better at sign-off | -0.023 ns setup at SS, and hold met at every corner (+0.005 ns at FF), in a whole `signoff run` on the routed and repaired tile; flat with the slices, -0.050 ns setup and +0.010 ns hold at SS | run tile 25, 9557f71 |
-| line and branch coverage | at least 90% | slice 100% and 100%, tile 100% and 100% | 099359b |
-| mutants caught, general and control | 26 of 30 and 14 of 20 | slice 28 and 19; tile 28 and 16, and 26 and 20 with `--seed 2` | `make ci` on 9744b5e; `--seed 2` on 099359b |
+| row-hit bursts per cycle, lowest slice | at least 0.9 | 0.952 | tile bench `test=workload`, bff62a2 |
+| random-row bursts per cycle, lowest slice, uniformly random addresses with 40% writes, 160,000 cycles | at least 0.45 | 0.450 to 0.455 (mean of the eight slices 0.456 to 0.458) | tile bench `test=random +reuse=0 +window=160000`, seeds 1 to 3, bff62a2 |
+| row hits with uniformly random slices | at least 0.9 | 0.931 | tile bench `test=uniform`, bff62a2 |
+| request latency, cycles | at most 6 | 4 | tile bench `test=latency`, bff62a2 |
+| response latency, cycles | at most 6 | 3 | tile bench `test=latency`, bff62a2 |
+| pass-through latency, cycles | exactly 1 | 1 | tile bench `test=latency`, bff62a2 |
+| refresh of every bank once per `T_REFI`, down to the supported minimum | met | met with every timing field at its largest at the smallest supported `T_REFI` (912 with `T_RFC` 511, 704 with 300), every request answered, and with random timings at 512; the slice bench runs the reset timings at their minimum of 288 | tile bench `test=registers`, slice bench `test=shared_word` and `test=refresh_bound`, bff62a2 |
+| WNS at SS, `pmc_slice` | 0 or better at sign-off | +0.0001 ns setup at SS and +0.005 ns hold in a whole `signoff run` on the routed slice, repaired in two rounds | run slice 19, 93bd27d, RTL before the repairs |
+| WNS at SS, `pmc_tile` | 0 or better at sign-off | -0.023 ns setup at SS in a whole `signoff run` on the routed and repaired tile, whose hold at FF (+0.005 ns) rests on the slice's FF view; flat with the slices, -0.050 ns setup and +0.010 ns hold at SS, and -0.0003 ns hold at FF | run tile 25, 9557f71, RTL before the repairs |
+| line and branch coverage | at least 90% | slice 100% and 100%, tile 100% and 100% | `signoff run --only mutants,coverage` at each level, a0bfc25 |
+| mutants caught, general and control | 26 of 30 and 14 of 20 | slice 29 and 19, tile 28 and 14 | `signoff run --only mutants,coverage` at each level, a0bfc25 |
 | SLVT share of cells | at most 25% | slice 1.8%, tile 2.6%, flat 2.0% on the final layouts | run tile 25 with run slice 11 |
 
 `WINDOW_DEPTH` is 6 (Specification, section Sizing parameter). The
-routed slice holds 37,509 standard cells, 51.7% of its core area with taps
-and macros, and its static drop is 0.80% against its 1% share (run slice 11). The top synthesizes to
-about 46,000 cells with the slices as black boxes.
+routed slice of record holds 37,509 standard cells, 51.7% of its core area
+with taps and macros, and its static drop is 0.80% against its 1% share (run
+slice 11). The top synthesizes to about 46,000 cells with the slices as black
+boxes.
 
 ## Tools
 
