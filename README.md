@@ -39,9 +39,13 @@ Both benches have a test for each that fails on the earlier RTL
 the responses transferred at the edges after `rst_n` falls, which it had
 passed over at every core reset.
 
-A new layout of both levels on this RTL has been started and is not finished
-(`runs/slice_20.rst`). The layouts of record below are built from the RTL
-before these repairs, so their figures describe that RTL.
+Neither level has been laid out on this RTL yet. The first slice build on
+it, run slice 20 (`runs/slice_20.rst`), fills the core to 54% and stopped in
+global route, which no longer converged. Most of the overflow left were scan
+chain hops across the write data register files, and the slice's chains are
+now stitched in north-south stripes (dec0849). The layouts of record below
+are built from the RTL before these repairs, so their figures describe that
+RTL.
 
 The slice of record is run slice 19 (`runs/slice_17.rst`, flow of commit
 93bd27d). Its whole `signoff run` passes slack (+0.1 ps of setup at SS, hold
