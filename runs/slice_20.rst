@@ -76,5 +76,33 @@ that no stripe spans a register file, and only the hops between stripes at
 the ends of a half band can still cross one. Counted on run slice 20's
 placement (5,629 hops, each taken east-west first), east-west stripes cross a
 register file with 60 hops and 10,261 um of hops in all, and north-south
-stripes cut by position with 10 hops and 8,937 um. The build with this version
-is under way in a build folder of its own.
+stripes cut by position with 10 hops and 8,937 um.
+
+A build of this version to the hold stage (setup +7.5 ps, hold +6.0 ps) and
+the same 30-iteration trial route of its database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan stripes
+     - overflow (M2, M4, total)
+     - over the register files
+   * - east-west
+     - 195, 256, 462
+     - 315
+   * - north-south, cut by flop count
+     - 242, 283, 529
+     - 388
+   * - north-south, cut by position
+     - 120, 188, 317
+     - 168
+
+Global route still does not converge. Of the overflow over register files,
+84 lie along the south end of ``u_wd1`` (x 70 to 90 um, y 0 to 10 um), on
+nets such as ``u_rob.rob1_data[21]`` that run from the reorder buffer's
+register file west to the middle straight across ``u_wd1``, and the rest over
+``u_wd0``. The other 149 lie in the logic west and north of ``u_wd1`` (x 60
+to 80 um, y 30 to 70 um). Neither kind is a scan hop. The next step is to
+give the data from ``u_rob1`` a way round ``u_wd1`` or to move the register
+files, which takes a change of the slice floorplan; no detailed routing was
+started.
