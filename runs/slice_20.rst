@@ -97,12 +97,13 @@ the same 30-iteration trial route of its database:
      - 120, 188, 317
      - 168
 
-Global route still does not converge. Of the overflow over register files,
-84 lie along the south end of ``u_wd1`` (x 70 to 90 um, y 0 to 10 um), on
-nets such as ``u_rob.rob1_data[21]`` that run from the reorder buffer's
-register file west to the middle straight across ``u_wd1``, and the rest over
-``u_wd0``. The other 149 lie in the logic west and north of ``u_wd1`` (x 60
-to 80 um, y 30 to 70 um). Neither kind is a scan hop. The next step is to
+Global route still does not converge. The congestion report of the last
+trial lists 273 overflows. 168 lie over register files: 105 over ``u_wd1``,
+84 of them along its south end (y 0 to 10 um) on nets such as
+``u_rob.rob1_data[21]`` that run from the reorder buffer's register file west
+to the middle straight across ``u_wd1``, and 63 over ``u_wd0``. The other 105
+lie in the logic between the two (x 60 to 90 um, y 30 to 80 um). None of the
+nets named there is a scan hop. The next step is to
 give the data from ``u_rob1`` a way round ``u_wd1`` or to move the register
 files, which takes a change of the slice floorplan; no detailed routing was
 started.
