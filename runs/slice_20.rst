@@ -102,8 +102,11 @@ trial lists 273 overflows. 168 lie over register files: 105 over ``u_wd1``,
 84 of them along its south end (y 0 to 10 um) on nets such as
 ``u_rob.rob1_data[21]`` that run from the reorder buffer's register file west
 to the middle straight across ``u_wd1``, and 63 over ``u_wd0``. The other 105
-lie in the logic between the two (x 60 to 90 um, y 30 to 80 um). None of the
-nets named there is a scan hop. The next step is to
-give the data from ``u_rob1`` a way round ``u_wd1`` or to move the register
-files, which takes a change of the slice floorplan; no detailed routing was
-started.
+lie in the logic between the two (x 60 to 90 um, y 30 to 80 um). The nets
+named there are logic and data nets, not scan hops. Global placement puts
+connected cells on both sides of ``u_wd1``: the driver of ``_12213_`` stands
+at x 70.7 um and its load at x 88.2 um, in the pocket between ``u_wd1`` and
+``u_rob1``. The next step is to keep that pocket's logic apart from the
+middle's (a region or a placement blockage), or to give the data from
+``u_rob1`` a way round ``u_wd1``, which takes a change of the slice
+floorplan. No detailed routing was started.
