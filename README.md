@@ -84,13 +84,14 @@ slew, Vt share, outline, the scan shift simulation (all ten chains) and the
 four-state reset simulation pass on run tile 25.
 
 The table gives the specification's targets against the latest measured
-figures. Bench figures come from `signoff run --only design,bench` on the tile
-at commit bff62a2's RTL and bench (runs named `test=NAME`); the random-row
+figures. Bench, coverage and mutant figures come from `make ci` on commit
+dec0849 (`signoff run --only lock,design,bench,mutants,coverage` at each
+level, runs named `test=NAME`); the random-row
 figure comes from the same bench's `test=random` run with `+reuse=0
 +window=160000` and seeds 1 to 3, which sends uniformly random addresses with
 40% writes from all four ports and measures over 160,000 cycles after 600 of
 warm-up. The bench's own `test=random` run reuses a recent write address for
-15% of its requests and measures over 6,000 cycles (0.468 at bff62a2). Slack
+15% of its requests and measures over 6,000 cycles (0.468 at dec0849). Slack
 comes from the runs named in `runs/README.rst`, at SS, and rests on the
 register files' typical-only views, so it is an estimate. The slack, SLVT and
 flat figures are those of the layouts of record, built from the RTL before
@@ -98,17 +99,17 @@ the three repairs. Open items stand in `signoff/pending`.
 
 | target | bound | measured | source |
 |---|---|---|---|
-| row-hit bursts per cycle, lowest slice | at least 0.9 | 0.952 | tile bench `test=workload`, bff62a2 |
+| row-hit bursts per cycle, lowest slice | at least 0.9 | 0.952 | tile bench `test=workload`, `make ci` on dec0849 |
 | random-row bursts per cycle, lowest slice, uniformly random addresses with 40% writes, 160,000 cycles | at least 0.45 | 0.450 to 0.455 (mean of the eight slices 0.456 to 0.458) | tile bench `test=random +reuse=0 +window=160000`, seeds 1 to 3, bff62a2 |
-| row hits with uniformly random slices | at least 0.9 | 0.931 | tile bench `test=uniform`, bff62a2 |
-| request latency, cycles | at most 6 | 4 | tile bench `test=latency`, bff62a2 |
-| response latency, cycles | at most 6 | 3 | tile bench `test=latency`, bff62a2 |
-| pass-through latency, cycles | exactly 1 | 1 | tile bench `test=latency`, bff62a2 |
-| refresh of every bank once per `T_REFI`, down to the supported minimum | met | met with every timing field at its largest at the smallest supported `T_REFI` (912 with `T_RFC` 511, 704 with 300), every request answered, and with random timings at 512; the slice bench runs the reset timings at their minimum of 288 | tile bench `test=registers`, slice bench `test=shared_word` and `test=refresh_bound`, bff62a2 |
+| row hits with uniformly random slices | at least 0.9 | 0.931 | tile bench `test=uniform`, `make ci` on dec0849 |
+| request latency, cycles | at most 6 | 4 | tile bench `test=latency`, `make ci` on dec0849 |
+| response latency, cycles | at most 6 | 3 | tile bench `test=latency`, `make ci` on dec0849 |
+| pass-through latency, cycles | exactly 1 | 1 | tile bench `test=latency`, `make ci` on dec0849 |
+| refresh of every bank once per `T_REFI`, down to the supported minimum | met | met with every timing field at its largest at the smallest supported `T_REFI` (912 with `T_RFC` 511, 704 with 300), every request answered, and with random timings at 512; the slice bench runs the reset timings at their minimum of 288 | tile bench `test=registers`, slice bench `test=shared_word` and `test=refresh_bound`, `make ci` on dec0849 |
 | WNS at SS, `pmc_slice` | 0 or better at sign-off | +0.0001 ns setup at SS and +0.005 ns hold in a whole `signoff run` on the routed slice, repaired in two rounds | run slice 19, 93bd27d, RTL before the repairs |
 | WNS at SS, `pmc_tile` | 0 or better at sign-off | -0.023 ns setup at SS in a whole `signoff run` on the routed and repaired tile, whose hold at FF (+0.005 ns) rests on the slice's FF view; flat with the slices, -0.050 ns setup and +0.010 ns hold at SS, and -0.0003 ns hold at FF | run tile 25, 9557f71, RTL before the repairs |
-| line and branch coverage | at least 90% | slice 100% and 100%, tile 100% and 100% | `signoff run --only mutants,coverage` at each level, a0bfc25 |
-| mutants caught, general and control | 26 of 30 and 14 of 20 | slice 29 and 19, tile 28 and 14 | `signoff run --only mutants,coverage` at each level, a0bfc25 |
+| line and branch coverage | at least 90% | slice 100% and 100%, tile 100% and 100% | `make ci` on dec0849 |
+| mutants caught, general and control | 26 of 30 and 14 of 20 | slice 29 and 19, tile 28 and 14 | `make ci` on dec0849 |
 | SLVT share of cells | at most 25% | slice 1.8%, tile 2.6%, flat 2.0% on the final layouts | run tile 25 with run slice 11 |
 
 `WINDOW_DEPTH` is 6 (Specification, section Sizing parameter). The
