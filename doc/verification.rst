@@ -231,7 +231,12 @@ every slice has finished. Throughput is counted from responses, as two bursts
 for each completed request, per slice, over a window that starts after the
 traffic has settled. The figure is the lowest of the eight slices, which the
 noise of a short window pulls down, so the random and uniform runs, whose
-figures lie closest to their targets, measure over 6,000 cycles.
+figures lie closest to their targets, measure over 6,000 cycles. The random
+run takes ``+reuse=N`` (the share of recent write addresses, 15 by default)
+and ``+window=N`` (the measured cycles, 6,000 by default). With ``+reuse=0
++window=160000`` its traffic is the uniformly random addresses with 40%
+writes to which the specification ties the random-row target, and the window
+is long enough for the lowest slice to be a fair figure.
 
 .. list-table::
    :header-rows: 1
