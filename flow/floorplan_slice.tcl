@@ -139,10 +139,13 @@ proc facing_east {orientation} {
 }
 
 # macros
-# Every macro blocks M1 to M4, and M4 is the only horizontal layer, so no two macros
-# share an x range except the stacked queue pairs. This keeps every vertical line
-# through the slice under about 34 um of macro. Each pin side keeps room for about
-# five hold buffers a pin, beyond the 1 um halo of the macro in front of it.
+# Every macro blocks M1 to M4, and M2 and M4 are the slice's only horizontal
+# layers, so the macros stand in columns of a north and a south macro, and the
+# east-west wires share one corridor through the middle. Register files placed
+# north and south in turn left pockets between them, whose logic reached the
+# middle straight across a register file, and global route did not converge
+# (run slice 20). Each pin side keeps room for about five hold buffers a pin,
+# beyond the 1 um halo of the macro in front of it.
 set pin_room 5.0
 set halo 1.0
 set west_room 8.0
@@ -156,7 +159,7 @@ set bond_x [snap [expr {$core_x2 - $bond_width}] $core_x1 $site]
 set bond_y [snap [expr {$core_middle - $bond_height / 2}] $core_y1 $row]
 place_macro -macro_name $bond -location [list $bond_x $bond_y] -orientation $bond_orientation
 
-# write data and reorder buffer, west of the bond array, north and south in turn
+# reorder buffer and write data columns, west of the bond array
 set buffers [macros_of fakeregfile_128x64]
 set east_edge [expr {$bond_x - $pin_room - $halo}]
 set index [llength $buffers]
@@ -170,7 +173,9 @@ foreach name [lreverse $buffers] {
     set y $core_y1
   }
   place_macro -macro_name $name -location [list $x $y] -orientation [west_facing $name]
-  set east_edge [expr {$x - $pin_room - $halo}]
+  if {$index % 2 == 0} {
+    set east_edge [expr {$x - $pin_room - $halo}]
+  }
 }
 set buffers_west [expr {$east_edge + $pin_room + $halo}]
 
@@ -236,10 +241,10 @@ foreach inst [$block getInsts] {
   $blockage setSoft
 }
 
-# The data between the middle and the pockets east of the south write data and
-# reorder macros turns around their core-facing corners, where a 10 um square
-# held 337 of run slice 10's 396 routing markers. A band along the core-facing
-# end of each such macro and its pin strip is kept free of logic.
+# Wires that turn round a register file's core-facing corner crowd there (a
+# 10 um square held 337 of run slice 10's 396 routing markers), so a band along
+# the core-facing end of each register file and its pin strip is kept free of
+# logic.
 set band [expr {round(5.4 * $dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
