@@ -213,8 +213,9 @@ below falls from 0.67 to 0.13 bursts a cycle.
 The bound follows from the oldest window entry of the slice. No command of
 another entry is ranked above it except the refresh controller's commands, an
 activate that is ready in the same cycle (at most one in ``T_RRD`` cycles) and
-an idle precharge that it does not need. With the default timings, the oldest
-entry issues its last burst at most B cycles after it becomes the oldest:
+an idle precharge that it does not need. With the default timings, and while
+no entry of another port has issued a burst 0 of its word, the oldest entry
+issues its last burst at most B cycles after it becomes the oldest:
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +258,8 @@ Each bank is refreshed once in a round of 16 refreshes (3,504 cycles), and its
 second refresh can fall while the same entry waits only at a round boundary.
 A request finds at most 127 other requests outstanding at its arrival (32
 slots per port), and each of them must leave before it as the oldest at most
-once. The request therefore issues its last burst within
+once. Without a same-word wait (below), the request therefore issues its last
+burst within
 D = (128 x (144 + 224) + 224) / (1 - 224 / 3,504), about 50,600 cycles, of its
 arrival. A request takes two column commands, so at most 128 + D / 2, about
 25,400, requests arrive meanwhile. This is below 2^15, which keeps the age
@@ -265,8 +267,9 @@ matrix correct. The figures hold for the default timings. For other timings,
 the same sums apply with the programmed values. The round then is 16 x T, and
 with the default timings the arrivals stay below 2^15 only for a round of at
 least 815 cycles (``T_REFI`` of 816 or more). Between the smallest supported
-``T_REFI`` (288) and 816 this sum does not bound the arrivals, and only the
-stamp assertion checks the age matrix.
+``T_REFI`` (288) and 816, and at any ``T_REFI`` with a same-word wait, this sum
+does not bound the arrivals, and only the stamp assertion checks the age
+matrix.
 
 A narrower case is a request to a bank whose open row older requests keep
 busy, as in the hammer test (three ports hitting one row, a fourth port
@@ -275,6 +278,77 @@ the bank (at most 96 from three ports, two bursts each), then for the
 precharge, the activate and ``T_RCD``. Its first burst issues within
 192 + 19 + 3 + 14 + 17 + 14 + 5 + 4 = 268 cycles of its push without a
 refresh of the bank, and within 492 cycles with one.
+
+Same-word wait
+~~~~~~~~~~~~~~
+
+An entry of another port can issue the burst 0 of the oldest entry's word
+before the oldest entry is loaded or becomes the oldest. The burst 0 of the
+oldest entry then waits for that entry's burst 1 (section Ordering and the
+write done rule). This happens at most once, because every other entry of the
+word is younger and ranks below the oldest entry once the burst 1 has issued.
+An oldest entry that owes its own burst 1 is not delayed by the rule, and the
+rule never delays an activate or a precharge.
+
+The owed burst 1 has no ``waits`` bit left, since these bits are only cleared
+after the load, and neither a starving miss nor the rule holds a burst 1 back.
+What it waits for depends on its bank:
+
+* Open with the word's row and not a refresh target: the column timers, which
+  the hit row already counts for the oldest entry.
+* A refresh target: the burst 1 is held, because only the oldest entry passes
+  the hold, and the oldest entry cannot use its pass for a burst 0 that the
+  rule blocks. The controller precharges and refreshes the bank without regard
+  to the window, as in the refresh row, and the oldest entry then activates
+  the row.
+* Closed, or open with another row after a refresh or a starving miss closed
+  it between the two bursts: the oldest entry needs the same activate or
+  precharge and, being the oldest, issues it first, as in the closed and miss
+  rows.
+
+None of these waits depends on the oldest entry, so no case is circular. The
+burst 1 is ranked as its own entry, however, below every activate, every
+refresh command and every ready column command or precharge of an older entry.
+Each cycle in which it is ready and does not issue carries one of these
+commands. The older entries belong to at most 100 requests between the two in
+age (31 behind the oldest entry in its port, 5 ahead of the other entry in its
+window and 32 in each other port). No request joins them during the wait, and
+each of them issues two column commands. Activates come at most once in 4
+cycles (``T_RRD`` and ``T_FAW``), and every precharge of an entry closes a row
+that an activate opened during the wait or one of the 15 other banks open at
+its start. Activates and precharges can therefore take every second cycle, and
+with the default timings the bound is twice the sum of the other steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - B
+     - 144
+   * - the owed burst 1 and one command ranked above it
+     - 2
+   * - column commands of the requests between the two in age
+     - 200
+   * - activates and precharges beyond every second cycle
+     - 4 + 19 = 23
+   * - commands of the refresh controller over the longer wait
+     - 10
+   * - B with a same-word wait
+     - 2 x 379 = 758
+   * - the same with a refresh of its bank, from 368 and 14 commands of the
+       refresh controller
+     - 2 x 607 = 1,214
+
+After a refresh of the bank a cycles before the entry became the oldest, the
+same sum gives 2 x (423 - a), which again exceeds 758 only for a refresh fewer
+than 44 cycles before.
+
+With 758 and 1,214 - 758 = 456 in place of 144 and 224, D is about 179,200
+cycles, with up to about 89,700 arrivals. The sum counts the commands of the
+requests between the two entries again when each of them becomes the oldest,
+so it is far from tight, but 128 x 1,214 / 2 alone exceeds 2^15, and no
+``T_REFI`` brings it below.
 
 Refresh
 -------
@@ -613,9 +687,11 @@ tick sampled at edge s is decided from the cycle after edge s + 1.
      - 63 cycles as a miss, younger column commands of the bank blocked from
        the next cycle
    * - oldest entry to its last burst, default timings
-     - 144 cycles, 368 with a refresh of its bank
+     - 144 cycles, 368 with a refresh of its bank, 758 and 1,214 with a
+       same-word wait
    * - push to last burst, default timings
-     - about 50,600 cycles, with at most about 25,400 arrivals meanwhile
+     - about 50,600 cycles, with at most about 25,400 arrivals meanwhile,
+       without a same-word wait
    * - hammered bank, push to first burst
      - 268 cycles, 492 with a refresh of the bank
    * - target bank, chosen to refreshed
