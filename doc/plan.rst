@@ -306,13 +306,12 @@ copies stay on the site and track grid.
   toward the bond array, and the scheduler and scoreboards are in the middle.
   The macros block M1 to M4 and the slice has no horizontal layer above M4, so
   no vertical line through the slice meets more than about 34 um of macro.
-  The register files stand in the bond array's row across the slice's
-  mid-height, each in an x range of its own, so that the east-west wires pass
-  north and south of them. Macros keep R0 or MY with their pins facing the
-  core, and each pin side keeps room for about five hold buffers. A band of
-  5.4 um along both ends of each 128x64 macro and its pin strip is kept free
-  of logic by a soft blockage, since the wires from its pins turn around those
-  corners.
+  The register files stand side by side along the south edge, each in an x
+  range of its own, so that no pocket of logic lies between two of them.
+  Macros keep R0 or MY with their pins facing the core, and each pin side
+  keeps room for about five hold buffers. A band of 5.4 um along the
+  core-facing end of each 128x64 macro and its pin strip is kept free of logic
+  by a soft blockage, since the wires from its pins turn around those corners.
 
 Slices route on M1 to M5 and present M1 to M5 obstructions only. The top
 routes on M1 to M7, with M6 and M7 for the long buses. M8 and M9 carry power

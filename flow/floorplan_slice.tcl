@@ -141,13 +141,15 @@ proc facing_east {orientation} {
 # macros
 # Every macro blocks M1 to M4, and M2 and M4 are the slice's only horizontal
 # layers, so no vertical line through the slice meets more than about 34 um of
-# macro. The register files stand in the bond array's row across the middle,
-# each in an x range of its own, and leave the east half's north and south
-# thirds to the east-west wires. Placed at the north and south edges in turn,
-# they left pockets between them whose logic reached the middle straight across
-# a register file, and global route did not converge (run slice 20). Each pin
-# side keeps room for about five hold buffers a pin, beyond the 1 um halo of
-# the macro in front of it.
+# macro. The register files stand side by side along the south edge, each in
+# an x range of its own, and their pin strips open north into the core. Placed
+# at the north and south edges in turn, they left pockets between them whose
+# logic reached the middle straight across a register file, and global route
+# did not converge (run slice 20). In the bond array's row across the middle,
+# the scheduler spread round them, and a trial global route read -179.2 ps of
+# setup against -67.2 ps along the south edge (run slice 21). Each pin side
+# keeps room for about five hold buffers a pin, beyond the 1 um halo of the
+# macro in front of it.
 set pin_room 5.0
 set halo 1.0
 set west_room 8.0
@@ -161,7 +163,7 @@ set bond_x [snap [expr {$core_x2 - $bond_width}] $core_x1 $site]
 set bond_y [snap [expr {$core_middle - $bond_height / 2}] $core_y1 $row]
 place_macro -macro_name $bond -location [list $bond_x $bond_y] -orientation $bond_orientation
 
-# reorder buffer and write data, west of the bond array in its row
+# reorder buffer and write data, west of the bond array along the south edge
 set buffers [macros_of fakeregfile_128x64]
 set east_edge [expr {$bond_x - $pin_room - $halo}]
 set index [llength $buffers]
@@ -169,8 +171,7 @@ foreach name [lreverse $buffers] {
   incr index -1
   lassign [size_um $name] macro_width macro_height
   set x [snap [expr {$east_edge - $macro_width}] $core_x1 $site]
-  set y [snap [expr {$core_middle - $macro_height / 2}] $core_y1 $row]
-  place_macro -macro_name $name -location [list $x $y] -orientation [west_facing $name]
+  place_macro -macro_name $name -location [list $x $core_y1] -orientation [west_facing $name]
   set east_edge [expr {$x - $pin_room - $halo}]
 }
 set buffers_west [expr {$east_edge + $pin_room + $halo}]
@@ -237,9 +238,10 @@ foreach inst [$block getInsts] {
   $blockage setSoft
 }
 
-# Wires that turn round a register file's corners crowd there (a 10 um square
-# held 337 of run slice 10's 396 routing markers), so a band along both ends of
-# each register file and its pin strip is kept free of logic.
+# Wires that turn round a register file's core-facing corners crowd there (a
+# 10 um square held 337 of run slice 10's 396 routing markers), so a band along
+# the core-facing end of each register file and its pin strip is kept free of
+# logic.
 set band [expr {round(5.4 * $dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
@@ -249,8 +251,6 @@ foreach inst [$block getInsts] {
   set x1 [expr {[$box xMin] - round(($pin_room + $halo) * $dbu)}]
   set x2 [expr {[$box xMax] + round($halo * $dbu)}]
   set blockage [odb::dbBlockage_create $block $x1 [$box yMax] $x2 [expr {[$box yMax] + $band}]]
-  $blockage setSoft
-  set blockage [odb::dbBlockage_create $block $x1 [expr {[$box yMin] - $band}] $x2 [$box yMin]]
   $blockage setSoft
 }
 
