@@ -77,6 +77,12 @@ repaired RTL, is taken from its hold stage's report, with the overflow of a
 30-iteration trial global route of that stage's database with every clock
 net's non-default rule taken off, since its own global route did not
 converge; area and cells count the hold stage's standard cells without taps.
+Run slice 21 (``runs/slice_21.rst``) is taken from its global route stage's
+``reports/5_grt.txt`` (global-route parasitics, SS) with the overflow of that
+stage's global route; area and cells count the stage's standard cells
+without taps. Run tile 26 (``runs/tile_26.rst``), on early views of a trial
+slice, is taken from its hold stage's report, with the overflow of its global
+route stage and no area or cell count.
 
 .. list-table::
    :header-rows: 1
@@ -528,6 +534,26 @@ converge; area and cells count the hold stage's standard cells without taps.
      -
      - 5,669
      - 40,355
+   * - tile 26
+     - pmc_tile
+     - clock tree and hold stage; global route stopped in its setup repair
+     - -15.2
+     -
+     - +6.0
+     - 13
+     -
+     -
+     -
+   * - slice 21
+     - pmc_slice
+     - global route and its repairs
+     - +4.4
+     - 0
+     - +6.2
+     - 0
+     -
+     - 5,699
+     - 40,694
 
 Records
 -------
@@ -701,3 +727,10 @@ Records
        three quarters of the overflow left were scan hops across the write
        data register files, so the slice's chains now run in north-south
        stripes
+   * - The slice's floorplan on the repaired RTL
+     - slice 21, tile 26 and four trial floorplans
+     - the register files side by side along the south edge, each in an x
+       range of its own; columns of two routed best but break the plan's
+       34 um of macro on a vertical line, and the bond array's row spread the
+       scheduler; the slice's clock nets lose their non-default rules before
+       global route, which otherwise took them off net by net without end

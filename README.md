@@ -39,13 +39,21 @@ Both benches have a test for each that fails on the earlier RTL
 the responses transferred at the edges after `rst_n` falls, which it had
 passed over at every core reset.
 
-Neither level has been laid out on this RTL yet. The first slice build on
-it, run slice 20 (`runs/slice_20.rst`), fills the core to 54% and stopped in
-global route, which no longer converged. Most of the overflow left were scan
-chain hops across the write data register files, and the slice's chains are
-now stitched in north-south stripes (dec0849). The layouts of record below
-are built from the RTL before these repairs, so their figures describe that
-RTL.
+Neither level has been routed on this RTL yet. The first slice build on it,
+run slice 20 (`runs/slice_20.rst`), fills the core to 54%, and its global
+route no longer converged: with the register files at the north and south
+edges in turn, logic in the pockets between them reached the middle straight
+across a register file. The slice's chains are now stitched in north-south
+stripes (dec0849), the register files stand side by side along the south
+edge (2e1372a), and the slice's clock nets lose their non-default rules
+before global route (612b36a). Run slice 21 (`runs/slice_21.rst`), on that
+flow, routes globally with no overflow and ends its global route stage at
++4.4 ps of setup and +6.2 ps of hold at SS on global-route parasitics; its
+detailed routing, repair, views and sign-off have not finished. The first
+tile build on the repaired RTL, run tile 26 (`runs/tile_26.rst`), on early
+views of a trial slice, was stopped in its global route stage. The layouts of
+record below are built from the RTL before these repairs, so their figures
+describe that RTL.
 
 The slice of record is run slice 19 (`runs/slice_17.rst`, flow of commit
 93bd27d). Its whole `signoff run` passes slack (+0.1 ps of setup at SS, hold
