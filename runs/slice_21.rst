@@ -103,7 +103,7 @@ same flow files).
 
 The stage took 21 minutes at 10 threads. Detailed routing at 10 threads left
 23,708, 10,332, 10,273, 3,454, 2,098 and 1,575 markers after its first six
-rounds, about 65 minutes in at a peak of about 16.4 GB, and was ended there
+rounds, about 65 minutes in at a peak of 17.1 GB, and was ended there
 before its seventh; it starts again from the global route stage's database.
 The repair stage on the routed database, the final outputs, the views and
 sign-off of run slice 21 have not been run. A tile build on its
