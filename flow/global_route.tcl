@@ -127,11 +127,12 @@ proc repair_hold_and_legalize {congestion_report} {
   set ::unrepaired [cell_states]
 }
 
-# The slice's clock nets lose the tree's non-default rules. With them, 399 nets
-# of the slice's gated trees, global route of run slice 21 kept overflow after
-# 100 extra iterations and then took the rules off net by net, restarting its
-# iterations each time (GRT-0273); without them the same placement converged
-# after 15. Its clock nets are short, and the clock slew check judges them.
+# The slice's clock nets lose the tree's non-default rules. With them, on 399
+# nets of the slice's gated trees, a global route of the slice kept overflow
+# after 100 extra iterations and then took the rules off net by net, restarting
+# its iterations each time (GRT-0273, runs slice 20 and 21); without them the
+# same placement converged after 15. Its clock nets are short, and the clock
+# slew check judges them.
 if {$level eq "pmc_slice"} {
   set rules_removed 0
   foreach net [[ord::get_db_block] getNets] {
