@@ -252,7 +252,9 @@ every slice. The one exception is an access that the tile performed before
 ``rst_n`` fell: its ``reg_ack`` can still rise at the first three ``reg_clk``
 edges after the fall, since it was already crossing into ``reg_clk``. A read
 acknowledged there returns the value from before the reset, and a write
-acknowledged there is performed again when initialization ends. Once initialization has ended, ``reg_ack`` rises at most four
+acknowledged there is performed again when initialization ends, even if
+``reg_rst_n`` or ``rst_n`` is pulsed again before then, unless ``reg_rst_n`` is
+low while the core leaves reset (section Resets). Once initialization has ended, ``reg_ack`` rises at most four
 ``reg_clk`` edges after the edge that first samples ``reg_req``: the two
 stages of the acknowledge synchronizer and the acknowledge register take
 three, and one more is needed where a synchronizer resolves late. ``reg_clk``
@@ -450,6 +452,13 @@ Resets
 Both resets are asynchronous at the pins, active low, and synchronized in their
 own domains, so either clock must run while its reset is low. Either may be
 asserted alone, in any cycle, or both together in any order.
+
+At power-up both resets must be low together for at least 4 ``reg_clk``
+cycles, and ``reg_rst_n`` must not rise before ``rst_n``. The write owed a
+second performance after a core reset (section Register port) is cleared only
+when ``reg_rst_n`` is low while ``rst_n`` rises, and that is how the power-up
+reset clears it. ``reg_rst_n`` alone, or low only while ``rst_n`` is low, leaves
+it alone.
 
 From the fourth ``clk`` edge after ``rst_n`` falls and until the ports are
 opened again, ``accN_req_ready`` and ``accN_rsp_valid`` are low. The three edges

@@ -275,8 +275,11 @@ into ``clk`` (``u_reg_ack_sync``), and a write whose ``reg_ack`` was not seen in
 ``clk`` by the edge after the core reset synchronizer output falls is marked for
 a replay. The replay writes it again from the ``clk`` flops when initialization
 has ended, before any new access is captured. The ``clk`` half itself is reset
-only by ``reg_rst_n`` synchronized into ``clk``, and ``reg_rst_n`` also clears
-a pending replay. Otherwise an access is abandoned only when the synchronized
+only by ``reg_rst_n`` synchronized into ``clk``. A pending replay and the access
+register that holds its write are kept through that reset, because the host
+may already have seen ``reg_ack`` and ended the handshake. The replay is
+cleared only by the synchronized ``reg_rst_n`` in the edge where the core
+leaves reset, as at power-up. Otherwise an access is abandoned only when the synchronized
 request level falls, so a write is performed in one edge completely or not at
 all.
 

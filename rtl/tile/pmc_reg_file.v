@@ -35,10 +35,12 @@ module pmc_reg_file (
     wire perform = captured & request_sync & initialized & ~reset_sync;
     wire perform_again = replay & initialized & ~reset_sync;
     wire reset_start = reset_sync & ~reset;
+    wire reset_end = reset & ~reset_sync;
 
+    // the access register keeps a write owed a replay through reg_rst_n
     pmc_clock_gate u_capture_gate (
         .clk(clk),
-        .enable(capture | handshake_reset),
+        .enable(capture | (handshake_reset & ~replay)),
         .test_enable(scan_en),
         .gated_clk(capture_clk)
     );
@@ -76,8 +78,11 @@ module pmc_reg_file (
         reg_ack_delayed <= reg_ack_sync;
     end
 
+    // The host may have seen reg_ack and ended the handshake, so reg_rst_n
+    // alone leaves a replay owed. Only reg_rst_n low while the core leaves
+    // reset clears it, which is the power-up reset.
     always @(posedge clk) begin
-        if (handshake_reset) begin
+        if (handshake_reset & reset_end) begin
             replay <= 1'b0;
         end else if (reset_start & acknowledge & access_write & ~reg_ack_delayed) begin
             replay <= 1'b1;

@@ -5,8 +5,9 @@ module pmc_tile_gate_tb;
     localparam SHIFT_PERIOD = 10.0;
     localparam CORE_PERIOD = 1.111;
     localparam REGISTER_PERIOD = 10.0;
-    localparam CORE_RESET_CYCLES = 8;
-    localparam REGISTER_RESET_CYCLES = 4;
+    // power-up reset: both low together for 4 reg_clk cycles, rst_n up first
+    localparam CORE_RESET_CYCLES = 40;
+    localparam REGISTER_RESET_CYCLES = 5;
     localparam WATCH_CYCLES = 1500;
 
     reg  clk = 1'b0;
