@@ -390,6 +390,42 @@ cycles past the end of initialization. ``reg_ack`` must stay high, and
 ``TIMING1`` must then read 0x0401102C, because a request still up after its
 acknowledgement is not a new access.
 
+Register port reset before a replay
+-----------------------------------
+
+A write whose ``reg_ack`` rises in the first three ``reg_clk`` edges after
+``rst_n`` falls is owed a second performance, and only ``reg_rst_n`` low
+while ``rst_n`` rises may clear it (Interface manual, sections Register port
+and Resets). The replay reset run checks that a ``reg_rst_n`` pulse after the
+host has ended that handshake leaves the write in place.
+
+With the ports closed and the reset timings, the run writes ``TIMING1`` =
+0x0407102C once without a reset, to find the ``clk`` edge of ``reg_ack``
+counted from the ``reg_clk`` edge that first samples ``reg_req``. It then
+repeats the write with ``rst_n`` low for 9 cycles, starting with the first
+edge after that one as the first to see ``rst_n`` low and moving the fall one
+edge earlier each time, until ``reg_ack`` waits for the end of
+initialization. The tile runs alike up to the fall, so every earlier offset
+holds the write as well, and the core reset run covers those. In the RTL,
+``reg_ack`` rises 27 edges after the sampling edge, offsets 7 to 27 raise it
+one to 21 cycles after the fall, offset 28 raises it in the ``clk`` cycle of
+the fall, and offset 6 holds the write.
+
+After each handshake has ended, ``reg_rst_n`` is held low for 6 ``reg_clk``
+cycles, with the host idle. The pulse starts, in turn, at the ``reg_clk`` edge
+at which the host sees ``reg_ack`` low, 560 cycles after ``rst_n`` rises, and
+1,040 cycles after it, so that the last ends about 25 cycles before the
+shortest initialization. Once ``STATUS`` shows initialization ended,
+``TIMING1`` must read 0x0407102C, and one read in every slice must show its
+two bursts 7 cycles apart. Where ``reg_ack`` rose in the ``clk`` cycle of the
+fall, ``TIMING1`` may read 0x0401102C instead, and every slice must then show
+1 cycle.
+
+The run ends with the middle offset of those that raised ``reg_ack`` after
+the fall. ``reg_rst_n`` is pulsed as the handshake ends, ``rst_n`` falls
+again for 9 cycles 100 cycles after the pulse, and the write must still take
+effect after the second initialization.
+
 Largest timings
 ---------------
 

@@ -1406,13 +1406,13 @@ module pmc_tile_tb;
     core_reset_now();
   endtask
 
-  // reg_rst_n low for exactly reg_reset_cycles rising edges of reg_clk; the
-  // host drops its request with it
-  task automatic reg_reset_pulse();
+  // reg_rst_n low for exactly that many rising edges of reg_clk; the host
+  // drops its request with it
+  task automatic reg_reset_pulse(int cycles = reg_reset_cycles);
     reg_rst_n = 1'b0;
     host_abort = 1'b1;
     reg_req = 1'b0;
-    repeat (reg_reset_cycles) @(posedge reg_clk);
+    repeat (cycles) @(posedge reg_clk);
     #1;
     reg_rst_n = 1'b1;
     host_abort = 1'b0;
@@ -2345,6 +2345,26 @@ module pmc_tile_tb;
     return t;
   endfunction
 
+  // One read in every slice, whose two bursts lie T_CCD apart. The arrays
+  // check what the top holds and the spacings what it should hold.
+  task automatic check_column_spacing(timing_t t, int row, string what);
+    string spacings;
+    timing_now = t;
+    set_bond_timing(timing_now);
+    clear_spacing();
+    open_ports();
+    for (int k = 0; k < 8; k++)
+      send(k % 4, make_address(k, k, row, 1), 1'b0, '0);
+    wait_quiet();
+    close_ports();
+    spacings = "";
+    for (int a = 0; a < 8; a++)
+      if (a >= array_names.size() || shortest[a][rule_ccd] != t.ccd)
+        spacings = {spacings, $sformatf(" %0d", a < array_names.size() ? shortest[a][rule_ccd] : -1)};
+    if (spacings != "")
+      fail($sformatf("%s: the bond arrays show column spacings of%s, not all %0d", what, spacings, t.ccd));
+  endtask
+
   function automatic string ack_words(ack_timing_t timing, longint after_fall);
     case (timing)
       ack_before: return "reg_ack before the fall";
@@ -2365,7 +2385,6 @@ module pmc_tile_tb;
     longint span;
     longint ignored;
     string what;
-    string spacings;
     spaced = longer_column_spacing();
     lost = timing_word(default_timing(), reg_timing1);
     kept = timing_word(spaced, reg_timing1);
@@ -2383,23 +2402,7 @@ module pmc_tile_tb;
         fail($sformatf("%s: TIMING1 reads %08h after %s", what, rdata, ack_words(timing, reg_ack_rise_cycle - reset_fall)));
       if (rdata !== kept)
         continue;
-
-      // One read in every slice, whose two bursts lie T_CCD apart. The arrays
-      // check what the top holds and the spacings what it should hold.
-      timing_now = spaced;
-      set_bond_timing(timing_now);
-      clear_spacing();
-      open_ports();
-      for (int k = 0; k < 8; k++)
-        send(k % 4, make_address(k, k, 40 + offset, 1), 1'b0, '0);
-      wait_quiet();
-      close_ports();
-      spacings = "";
-      for (int a = 0; a < 8; a++)
-        if (a >= array_names.size() || shortest[a][rule_ccd] != spaced.ccd)
-          spacings = {spacings, $sformatf(" %0d", a < array_names.size() ? shortest[a][rule_ccd] : -1)};
-      if (spacings != "")
-        fail($sformatf("%s: the bond arrays show column spacings of%s, not all %0d", what, spacings, spaced.ccd));
+      check_column_spacing(spaced, 40 + offset, what);
     end
   endtask
 
@@ -2467,6 +2470,118 @@ module pmc_tile_tb;
         fail($sformatf("%s: reads %08h after %s", what, rdata, ack_words(timing, reg_ack_rise_cycle - reset_fall)));
     end
     wait_init();
+  endtask
+
+  // where reg_rst_n is pulsed between the end of a handshake and the end of
+  // initialization
+  typedef enum int {
+    pulse_at_once,
+    pulse_halfway,
+    pulse_late
+  } pulse_position_t;
+
+  localparam int replay_reset_cycles = 6;
+
+  function automatic string position_words(pulse_position_t position);
+    case (position)
+      pulse_halfway: return "reg_rst_n halfway through initialization";
+      pulse_late: return "reg_rst_n just before initialization ends";
+      default: return "reg_rst_n as the handshake ends";
+    endcase
+  endfunction
+
+  // The late pulse starts 80 cycles before the shortest initialization ends,
+  // so it is over about 25 cycles before.
+  task automatic reg_reset_in_initialization(pulse_position_t position, string what);
+    longint start;
+    case (position)
+      pulse_halfway: wait_until(reset_release + init_cycles / 2);
+      pulse_late: wait_until(reset_release + init_cycles - 80);
+      default: ;
+    endcase
+    start = cycle;
+    reg_reset_pulse(replay_reset_cycles);
+    $display("%s: reg_rst_n low from %0d to %0d cycles after rst_n rose", what, start - reset_release, cycle - reset_release);
+    if (core_in_reset || cycle >= reset_release + init_cycles)
+      fail($sformatf("%s: the pulse ended %0d cycles after rst_n rose, outside initialization", what, cycle - reset_release));
+  endtask
+
+  // TIMING1 once initialization has ended, then one read in every slice with
+  // the T_CCD that the top holds
+  task automatic expect_replay(bit [31:0] kept, bit [31:0] lost, bit either, int row, string what);
+    bit [31:0] rdata;
+    wait_init();
+    reg_read(reg_timing1, rdata);
+    $display("%s: TIMING1 reads %08h", what, rdata);
+    if (rdata !== kept && !(either && rdata === lost))
+      fail($sformatf("%s: TIMING1 reads %08h, expected %08h", what, rdata, kept));
+    if (rdata !== lost)
+      rdata = kept;
+    check_column_spacing(timing_from_word(default_timing(), reg_timing1, rdata), row, what);
+  endtask
+
+  // TIMING1 written with rst_n falling at each clk edge for which reg_ack
+  // rises after the fall, and reg_rst_n pulsed after the handshake while the
+  // slices initialize. The write owed its second performance must still reach
+  // the top and every slice.
+  task automatic run_replay_reset();
+    timing_t spaced;
+    bit [31:0] rdata;
+    bit [31:0] lost;
+    bit [31:0] kept;
+    ack_timing_t timing;
+    longint span;
+    longint ignored;
+    pulse_position_t position;
+    int reached [$];
+    int offset;
+    string what;
+    watchdog_cycles = 60000;
+    start_up();
+
+    spaced = longer_column_spacing();
+    lost = timing_word(default_timing(), reg_timing1);
+    kept = timing_word(spaced, reg_timing1);
+    access_with_reset(1'b1, reg_timing1, lost, 0, 0, rdata, span, timing);
+    $display("register write: reg_ack at the reg_clk edge %0d clk edges after the one that samples reg_req", span);
+
+    // From the offset whose fall meets reg_ack downwards. The tile runs alike
+    // up to the fall, so once a write is held through initialization it is
+    // held at every earlier offset too.
+    position = pulse_at_once;
+    for (offset = int'(span) + 1; offset > 0; offset--) begin
+      what = $sformatf("TIMING1 write with rst_n at +%0d", offset);
+      access_with_reset(1'b1, reg_timing1, kept, offset, 9, rdata, ignored, timing);
+      $display("%s: %s", what, ack_words(timing, reg_ack_rise_cycle - reset_fall));
+      if (timing == ack_after)
+        break;
+      if (timing == ack_before)
+        continue;
+      if (timing == ack_in_reach)
+        reached.push_back(offset);
+      what = {what, ", ", position_words(position)};
+      reg_reset_in_initialization(position, what);
+      expect_replay(kept, lost, timing == ack_at_fall, 40 + offset, what);
+      position = pulse_position_t'((int'(position) + 1) % 3);
+    end
+    if (reached.size() == 0) begin
+      fail("no offset of rst_n raised reg_ack in the first three reg_clk edges after the fall");
+      return;
+    end
+
+    // a second core reset after the reg_rst_n pulse
+    offset = reached[reached.size() / 2];
+    what = $sformatf("TIMING1 write with rst_n at +%0d, reg_rst_n, then rst_n again", offset);
+    access_with_reset(1'b1, reg_timing1, kept, offset, 9, rdata, ignored, timing);
+    $display("%s: %s", what, ack_words(timing, reg_ack_rise_cycle - reset_fall));
+    if (timing != ack_in_reach)
+      fail($sformatf("%s: %s", what, ack_words(timing, reg_ack_rise_cycle - reset_fall)));
+    reg_reset_in_initialization(pulse_at_once, what);
+    repeat (100) @(negedge clk);
+    note_core_fall();
+    repeat (9) @(negedge clk);
+    note_core_release();
+    expect_replay(kept, lost, 1'b0, 80, what);
   endtask
 
   // reg_rst_n at a given clk cycle of a register access
@@ -2711,6 +2826,7 @@ module pmc_tile_tb;
       "aligned": run_aligned();
       "one_port": run_one_port();
       "uniform": run_uniform();
+      "replay_reset": run_replay_reset();
       "held_write", "held_read", "whole_words", "largest_timings": run_phase(test_name);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
