@@ -49,7 +49,8 @@
       "+test=order",
       "+test=aligned",
       "+test=one_port",
-      "+test=uniform"
+      "+test=uniform",
+      "+test=replay_reset"
     ]
   },
   "spec": "doc/plan.rst",

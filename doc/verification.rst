@@ -337,6 +337,13 @@ is long enough for the lowest slice to be a fair figure.
      - four ports without gaps, each request to a slice drawn uniformly, row
        hits within the port's banks of that slice
      - the uniform figure must reach 0.9 bursts per cycle
+   * - ``+test=replay_reset``
+     - a ``TIMING1`` write with ``rst_n`` low for 9 cycles at each ``clk``
+       edge for which ``reg_ack`` rises after the fall, then ``reg_rst_n``
+       low for 6 ``reg_clk`` cycles while the slices initialize; once more
+       with a second ``rst_n`` after ``reg_rst_n``
+     - the write performed again after initialization, in the top and every
+       slice (section Register port reset before a replay)
 
 Register accesses across a core reset
 -------------------------------------
