@@ -429,7 +429,7 @@ fall, ``TIMING1`` may read 0x0401102C instead, and every slice must then show
 1 cycle.
 
 The run ends with the middle offset of those that raised ``reg_ack`` after
-the fall. ``reg_rst_n`` is pulsed as the handshake ends, ``rst_n`` falls
+the fall (17 in the RTL). ``reg_rst_n`` is pulsed as the handshake ends, ``rst_n`` falls
 again for 9 cycles 100 cycles after the pulse, and the write must still take
 effect after the second initialization.
 
