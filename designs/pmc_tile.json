@@ -49,8 +49,7 @@
       "+test=order",
       "+test=aligned",
       "+test=one_port",
-      "+test=uniform",
-      "+test=replay_reset"
+      "+test=uniform"
     ]
   },
   "spec": "doc/plan.rst",

@@ -283,10 +283,16 @@ is long enough for the lowest slice to be a fair figure.
      - ``reg_rst_n`` alone for 4 ``reg_clk`` cycles at every third ``clk``
        cycle of a register read, and of a register write of ``TIMING0`` at
        every second cycle of its first 12 and every 20th after; a request
-       raised while ``reg_rst_n`` is low
+       raised while ``reg_rst_n`` is low; then a ``TIMING1`` write with
+       ``rst_n`` low for 9 cycles at each ``clk`` edge for which ``reg_ack``
+       rises after the fall, followed by ``reg_rst_n`` low for 6 ``reg_clk``
+       cycles while the slices initialize, once more with a second ``rst_n``
+       after ``reg_rst_n``
      - read data after restarting, no acknowledge in reset; the written
        register holds the old or the new value, and traffic after each write
-       shows the same copy in every slice (see below)
+       shows the same copy in every slice (see below); the write owed a
+       replay performed after initialization, in the top and every slice
+       (section Register port reset before a replay)
    * - ``+test=both_resets``
      - random timing registers and random traffic, then both resets together
        at every 18th ``clk`` cycle (every second ``reg_clk`` cycle) of a
@@ -337,13 +343,6 @@ is long enough for the lowest slice to be a fair figure.
      - four ports without gaps, each request to a slice drawn uniformly, row
        hits within the port's banks of that slice
      - the uniform figure must reach 0.9 bursts per cycle
-   * - ``+test=replay_reset``
-     - a ``TIMING1`` write with ``rst_n`` low for 9 cycles at each ``clk``
-       edge for which ``reg_ack`` rises after the fall, then ``reg_rst_n``
-       low for 6 ``reg_clk`` cycles while the slices initialize; once more
-       with a second ``rst_n`` after ``reg_rst_n``
-     - the write performed again after initialization, in the top and every
-       slice (section Register port reset before a replay)
 
 Register accesses across a core reset
 -------------------------------------
@@ -403,10 +402,10 @@ Register port reset before a replay
 A write whose ``reg_ack`` rises in the first three ``reg_clk`` edges after
 ``rst_n`` falls is owed a second performance, and only ``reg_rst_n`` low
 while ``rst_n`` rises may clear it (Interface manual, sections Register port
-and Resets). The replay reset run checks that a ``reg_rst_n`` pulse after the
+and Resets). The second part of the register reset run checks that a ``reg_rst_n`` pulse after the
 host has ended that handshake leaves the write in place.
 
-With the ports closed and the reset timings, the run writes ``TIMING1`` =
+With the ports closed and the reset timings, this part writes ``TIMING1`` =
 0x0407102C once without a reset, to find the ``clk`` edge of ``reg_ack``
 counted from the ``reg_clk`` edge that first samples ``reg_req``. It then
 repeats the write with ``rst_n`` low for 9 cycles, starting with the first
@@ -428,7 +427,7 @@ two bursts 7 cycles apart. Where ``reg_ack`` rose in the ``clk`` cycle of the
 fall, ``TIMING1`` may read 0x0401102C instead, and every slice must then show
 1 cycle.
 
-The run ends with the middle offset of those that raised ``reg_ack`` after
+It ends with the middle offset of those that raised ``reg_ack`` after
 the fall (17 in the RTL). ``reg_rst_n`` is pulsed as the handshake ends, ``rst_n`` falls
 again for 9 cycles 100 cycles after the pulse, and the write must still take
 effect after the second initialization.

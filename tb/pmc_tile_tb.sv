@@ -2524,7 +2524,7 @@ module pmc_tile_tb;
   // rises after the fall, and reg_rst_n pulsed after the handshake while the
   // slices initialize. The write owed its second performance must still reach
   // the top and every slice.
-  task automatic run_replay_reset();
+  task automatic run_replay_reset(bit fresh = 1'b1);
     timing_t spaced;
     bit [31:0] rdata;
     bit [31:0] lost;
@@ -2536,8 +2536,14 @@ module pmc_tile_tb;
     int reached [$];
     int offset;
     string what;
-    watchdog_cycles = 60000;
-    start_up();
+    watchdog_cycles = cycle + 60000;
+    if (fresh)
+      start_up();
+    else begin
+      close_ports();
+      core_reset_now();
+      wait_init();
+    end
 
     spaced = longer_column_spacing();
     lost = timing_word(default_timing(), reg_timing1);
@@ -2818,7 +2824,10 @@ module pmc_tile_tb;
       "random": run_random();
       "latency": run_latency();
       "core_reset": run_core_reset();
-      "register_reset": run_register_reset();
+      "register_reset": begin
+        run_register_reset();
+        run_replay_reset(1'b0);
+      end
       "both_resets": run_both_resets();
       "registers": run_registers();
       "back_pressure": run_back_pressure();
