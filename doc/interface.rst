@@ -254,7 +254,7 @@ edges after the fall, since it was already crossing into ``reg_clk``. A read
 acknowledged there returns the value from before the reset, and a write
 acknowledged there is performed again when initialization ends, even if
 ``reg_rst_n`` or ``rst_n`` is pulsed again before then, unless ``reg_rst_n`` is
-low while the core leaves reset (section Resets). Once initialization has ended, ``reg_ack`` rises at most four
+low when ``rst_n`` rises (section Resets gives the margins). Once initialization has ended, ``reg_ack`` rises at most four
 ``reg_clk`` edges after the edge that first samples ``reg_req``: the two
 stages of the acknowledge synchronizer and the acknowledge register take
 three, and one more is needed where a synchronizer resolves late. ``reg_clk``
@@ -454,11 +454,18 @@ own domains, so either clock must run while its reset is low. Either may be
 asserted alone, in any cycle, or both together in any order.
 
 At power-up both resets must be low together for at least 4 ``reg_clk``
-cycles, and ``reg_rst_n`` must not rise before ``rst_n``. The write owed a
-second performance after a core reset (section Register port) is cleared only
-when ``reg_rst_n`` is low while ``rst_n`` rises, and that is how the power-up
-reset clears it. ``reg_rst_n`` alone, or low only while ``rst_n`` is low, leaves
-it alone.
+cycles, and ``reg_rst_n`` must rise in the same instant as ``rst_n`` or later;
+one power-on source driving both pins meets this. The write owed a second
+performance after a core reset (section Register port) is cleared when
+``reg_rst_n`` falls at least 1 ``clk`` cycle before ``rst_n`` rises and rises in
+the same instant as ``rst_n`` or later, and that is how the power-up reset
+clears it. It is kept when ``reg_rst_n`` is high from 3 ``clk`` cycles before
+``rst_n`` rises until 2 ``clk`` cycles after, so ``reg_rst_n`` alone, or a
+``reg_rst_n`` pulse that ends at least 3 ``clk`` cycles before ``rst_n`` rises,
+leaves it alone. Outside these two cases (``reg_rst_n`` rising less than 3
+``clk`` cycles before ``rst_n``, or falling less than 1 ``clk`` cycle before or
+less than 2 after it) the write may be cleared or kept, since each of the two
+resets' synchronizers into ``clk`` can resolve one edge late.
 
 From the fourth ``clk`` edge after ``rst_n`` falls and until the ports are
 opened again, ``accN_req_ready`` and ``accN_rsp_valid`` are low. The three edges

@@ -278,8 +278,11 @@ has ended, before any new access is captured. The ``clk`` half itself is reset
 only by ``reg_rst_n`` synchronized into ``clk``. A pending replay and the access
 register that holds its write are kept through that reset, because the host
 may already have seen ``reg_ack`` and ended the handshake. The replay is
-cleared only by the synchronized ``reg_rst_n`` in the edge where the core
-leaves reset, as at power-up. Otherwise an access is abandoned only when the synchronized
+cleared only in the edge where the core leaves reset, and only if the
+synchronized ``reg_rst_n`` is low in that edge or in either of the two edges
+before (``handshake_reset_history``), as at power-up. The three edges let
+``reg_rst_n`` rise in the same instant as ``rst_n`` whichever of the two
+synchronizers resolves first. Otherwise an access is abandoned only when the synchronized
 request level falls, so a write is performed in one edge completely or not at
 all.
 
@@ -365,7 +368,9 @@ joined in series, and chain 3 of slice k drives tile ``scan_out[k]``. In the RTL
 ``scan_out[9:8]`` is 0 and ``scan_in[9:8]`` is unused, and the flow adds the
 top's own segments. Every module with a clock gate takes ``scan_en`` to the
 gate's test enable, and each gate's enable is the functional enable OR the
-reset.
+reset, but for ``u_capture_gate`` in ``pmc_reg_file``: its enable is the
+capture OR the synchronized ``reg_rst_n`` while no replay is owed, so that the
+access register keeps a write owed a replay through that reset.
 
 Synthesis
 ---------

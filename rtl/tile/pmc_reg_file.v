@@ -80,9 +80,20 @@ module pmc_reg_file (
 
     // The host may have seen reg_ack and ended the handshake, so reg_rst_n
     // alone leaves a replay owed. Only reg_rst_n low while the core leaves
-    // reset clears it, which is the power-up reset.
+    // reset clears it, which is the power-up reset. The synchronized reg_rst_n
+    // is looked at over the last three clk edges, so that a reg_rst_n rising
+    // in the same instant as rst_n clears it whichever synchronizer resolves
+    // first.
+    reg [1:0] handshake_reset_history;
+
     always @(posedge clk) begin
-        if (handshake_reset & reset_end) begin
+        handshake_reset_history <= {handshake_reset_history[0], handshake_reset};
+    end
+
+    wire handshake_reset_recent = handshake_reset | (|handshake_reset_history);
+
+    always @(posedge clk) begin
+        if (handshake_reset_recent & reset_end) begin
             replay <= 1'b0;
         end else if (reset_start & acknowledge & access_write & ~reg_ack_delayed) begin
             replay <= 1'b1;
