@@ -175,10 +175,23 @@ $(SLICE)/5_eco2_route.stamp: $(SLICE)/5_eco2_grt.odb FORCE
 $(SLICE)/5_eco2.odb: $(SLICE)/5_eco2_route.stamp
 	$(call eco_route,$(SLICE),$(SLICE_ENV),5_eco2)
 
-$(SLICE)/6_final.stamp: $(SLICE)/5_eco2.odb FORCE
+# The slice's closing round (flow/eco_close.tcl) mends what the two rounds
+# leave: unbuffered ports, a slew that only sign-off reads over the limit,
+# crowded router markers and lost setup. Its routing is that of the rounds.
+$(SLICE)/5_eco3.stamp: $(SLICE)/5_eco2.odb FORCE
+	$(call stamp,$< $(SLICE)/5_eco2.spef $(SLICE)/reports/5_eco2_drc.rpt flow/setup.tcl flow/scan_timing.tcl flow/eco_close.tcl $(CONSTRAINTS),$(SLICE_ENV))
+$(SLICE)/5_eco3_grt.odb: $(SLICE)/5_eco3.stamp
+	@rm -f $(SLICE)/5_eco3_retry $(SLICE)/5_eco3_retry_pins
+	$(call run,$(SLICE_ENV) CORNER="SS FF" $(OPENROAD) flow/eco_close.tcl,$(SLICE)/logs/5_eco3.log)
+$(SLICE)/5_eco3_route.stamp: $(SLICE)/5_eco3_grt.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/scan_timing.tcl flow/eco_route.tcl $(CONSTRAINTS),$(SLICE_ENV))
+$(SLICE)/5_eco3.odb: $(SLICE)/5_eco3_route.stamp
+	$(call eco_route,$(SLICE),$(SLICE_ENV),5_eco3)
+
+$(SLICE)/6_final.stamp: $(SLICE)/5_eco3.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/finish.tcl,$(SLICE_ENV))
 $(SLICE)/6_final.odb: $(SLICE)/6_final.stamp
-	$(call run,$(SLICE_ENV) CORNER=SS ROUTED=5_eco2 $(OPENROAD) flow/finish.tcl,$(SLICE)/logs/6_final.log)
+	$(call run,$(SLICE_ENV) CORNER=SS ROUTED=5_eco3 $(OPENROAD) flow/finish.tcl,$(SLICE)/logs/6_final.log)
 $(SLICE)/6_final.def $(SLICE)/6_final.v $(SLICE)/6_final.spef: $(SLICE)/6_final.odb
 
 $(SLICE)/6_final.gds: $(SLICE)/6_final.odb

@@ -158,6 +158,12 @@ load, setup by sizing and Vt swaps, and hold with buffers, timed from an
 extracted SPEF that is read before the SDC, and `flow/eco_route.tcl` routes
 the changed nets in a session of its own, starting a new one after DRT-1231.
 The second round repairs on the extracted wires that the router laid for the
-first round's changes. The own checks cover what the sign-off command does not
+first round's changes. The slice then has a closing round (`5_eco3`,
+`flow/eco_close.tcl`): it gives a site of room on either side to the cells
+around the squares where the second round's router markers crowd and routes
+the nets that those markers name again, buffers the ports that still meet
+logic directly, repairs slew with a margin of a tenth of the limit, since the
+sign-off timer reads some wires slower than the flow's extraction, and repairs
+setup and hold once more. The own checks cover what the sign-off command does not
 measure. They have run on both routed levels, and `signoff/pending` records
 their results.
