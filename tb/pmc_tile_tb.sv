@@ -2765,6 +2765,127 @@ module pmc_tile_tb;
     held_read_sweep();
   endtask
 
+  // both resets low together, released in one instant
+  task automatic power_up_reset(int low_cycles, realtime delay, string what);
+    @(negedge clk);
+    note_core_fall();
+    reg_rst_n = 1'b0;
+    host_abort = 1'b1;
+    reg_req = 1'b0;
+    repeat (low_cycles) @(negedge clk);
+    #(delay);
+    reg_rst_n = 1'b1;
+    note_core_release();
+    host_abort = 1'b0;
+    $display("%s: both resets low for %0d clk cycles, released %.3f ns after a rising clk edge and %.3f ns after a rising reg_clk edge",
+             what, low_cycles, $realtime - edge_times[cycle % 64], $realtime - reg_edge_time);
+  endtask
+
+  // the power-up abandons a STATUS read that waits for initialization
+  task automatic power_up_during_read(int low_cycles, realtime delay, string what);
+    bit [31:0] rdata;
+    bit done;
+    fork
+      reg_access(1'b0, reg_status, 32'h0, rdata, done);
+      begin
+        @(posedge reg_req);
+        repeat (20) @(negedge clk);
+        power_up_reset(low_cycles, delay, what);
+      end
+    join
+    if (done)
+      fail($sformatf("%s: the STATUS read completed through the power-up", what));
+  endtask
+
+  // A write owed its second performance after a core reset, then a power-up
+  // while the slices initialize. The power-up clears the write, so every
+  // register must read its reset value, the ports stay closed until PORT_EN
+  // is written, and every slice runs with the reset timings.
+  task automatic power_up_with_replay(bit [7:0] address, bit [31:0] data, int offset, int gap, int low_cycles,
+                                      realtime delay, bit host_busy, int row);
+    bit [31:0] rdata;
+    longint ignored;
+    ack_timing_t timing;
+    string what;
+    what = $sformatf("power-up with a write of %08h to %02h owed", data, address);
+
+    // an offset whose reg_ack rises after the fall
+    timing = ack_before;
+    for (; offset > 0; offset--) begin
+      access_with_reset(1'b1, address, data, offset, 9, rdata, ignored, timing);
+      if (timing == ack_in_reach || timing == ack_after)
+        break;
+    end
+    $display("%s: rst_n at +%0d, %s", what, offset, ack_words(timing, reg_ack_rise_cycle - reset_fall));
+    if (timing != ack_in_reach) begin
+      fail($sformatf("%s: no offset of rst_n raised reg_ack in the first three reg_clk edges after the fall", what));
+      return;
+    end
+
+    wait_until(reset_release + gap);
+    if (host_busy)
+      power_up_during_read(low_cycles, delay, what);
+    else begin
+      // idle host inputs that show the same write
+      reg_addr = address;
+      reg_write = 1'b1;
+      reg_wdata = data;
+      power_up_reset(low_cycles, delay, what);
+    end
+
+    wait_init();
+    reg_expect(reg_ctrl, 32'h0, what);
+    reg_expect(reg_status, 32'h0000_00FF, what);
+    check_timing_registers(default_timing(), what);
+    reg_expect(reg_id, id_value, what);
+    check_column_spacing(default_timing(), row, what);
+    if (address == reg_timing0)
+      check_slice_copies(default_timing(), timing_from_word(default_timing(), reg_timing0, data));
+  endtask
+
+  // power-ups at the limit of the release order, each over a write owed a
+  // replay, with the release swept over the clk cycle
+  typedef struct {
+    bit [7:0] address;
+    bit [31:0] data;
+    int offset;         // clk edges before the reg_ack of a write without a reset
+    int gap;            // clk cycles after rst_n rises
+    int low_cycles;
+    realtime delay;     // after a falling clk edge
+    bit host_busy;
+  } power_up_t;
+
+  task automatic run_power_up_replay();
+    timing_t slower;
+    timing_t refreshed;
+    bit [31:0] spaced;
+    bit [31:0] rdata;
+    longint span;
+    ack_timing_t timing;
+    power_up_t cases [$];
+    watchdog_cycles = cycle + 30000;
+    slower = default_timing();
+    slower.rcd = 22;
+    slower.rp = 22;
+    slower.ras = 44;
+    refreshed = default_timing();
+    refreshed.refi = 2000;
+    spaced = timing_word(longer_column_spacing(), reg_timing1);
+    cases.push_back('{reg_timing1, spaced, 1, 0, 40, 0.05, 1'b0});
+    cases.push_back('{reg_timing1, spaced, 8, 600, 44, clk_low - 0.01, 1'b1});
+    cases.push_back('{reg_timing0, timing_word(slower, reg_timing0), 11, 900, 42, clk_low + 0.01, 1'b0});
+    cases.push_back('{reg_refresh, timing_word(refreshed, reg_refresh), 14, 150, 46, clk_low + 0.3, 1'b0});
+    cases.push_back('{reg_timing1, spaced, 17, 450, 47, period_ns - 0.01, 1'b1});
+
+    // last, since ports that open on their own fail every cycle
+    cases.push_back('{reg_ctrl, 32'h1, 4, 300, 48, 0.3, 1'b1});
+
+    access_with_reset(1'b1, reg_timing1, timing_word(default_timing(), reg_timing1), 0, 0, rdata, span, timing);
+    foreach (cases[k])
+      power_up_with_replay(cases[k].address, cases[k].data, int'(span) - cases[k].offset, cases[k].gap,
+                           cases[k].low_cycles, cases[k].delay, cases[k].host_busy, 120 + k);
+  endtask
+
   // single phases of the runs above, which the bench list leaves out
   task automatic run_phase(string name);
     watchdog_cycles = 80000;
@@ -2828,7 +2949,10 @@ module pmc_tile_tb;
         run_register_reset();
         run_replay_reset(1'b0);
       end
-      "both_resets": run_both_resets();
+      "both_resets": begin
+        run_both_resets();
+        run_power_up_replay();
+      end
       "registers": run_registers();
       "back_pressure": run_back_pressure();
       "order": run_order();
