@@ -298,10 +298,14 @@ is long enough for the lowest slice to be a fair figure.
        at every 18th ``clk`` cycle (every second ``reg_clk`` cycle) of a
        register read or write, and staggered, ``rst_n`` 12 cycles ahead and
        ``reg_rst_n`` 30 cycles ahead; then ``rst_n`` alone at each ``clk``
-       edge of a ``TIMING1`` read
+       edge of a ``TIMING1`` read; then six power-ups released in one
+       instant, each over a write owed a replay
      - register defaults, ``STATUS`` read in the first ``reg_clk`` cycle after
        the resets and held through initialization, traffic afterwards; the
-       reads of section Register accesses across a core reset
+       reads of section Register accesses across a core reset; every
+       register at its reset value after each power-up, the ports closed
+       until ``PORT_EN`` is written, and the reset timings in every slice
+       (section Power-up over a replay)
    * - ``+test=registers``
      - a register write raised while ``rst_n`` is low; every register read
        and written with ones and zeros; unmapped addresses; random legal
@@ -431,6 +435,80 @@ It ends with the middle offset of those that raised ``reg_ack`` after
 the fall (17 in the RTL). ``reg_rst_n`` is pulsed as the handshake ends, ``rst_n`` falls
 again for 9 cycles 100 cycles after the pulse, and the write must still take
 effect after the second initialization.
+
+Power-up over a replay
+----------------------
+
+At power-up both resets may rise in the same instant, and that power-up must
+clear a write owed its second performance (Interface manual, section Resets).
+The both-resets run ends with six such power-ups. The bench cannot set the
+tile's flops, so each starts from a state that the ports reach: a write whose
+``reg_ack`` rises in the first three ``reg_clk`` edges after ``rst_n`` falls
+for 9 cycles, which is owed until initialization ends (section Register
+accesses across a core reset). The first ``clk`` edge to see ``rst_n`` low
+lies a given number of edges before the one that raises ``reg_ack`` in a write
+without a reset (27 edges after the sampling edge in the RTL), and moves one
+edge earlier while ``reg_ack`` still rises before the fall. After the host
+has ended that handshake and while the slices initialize, ``rst_n`` and
+``reg_rst_n`` fall together at a falling ``clk`` edge, stay low for 40 to 48
+``clk`` cycles and rise in one instant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - write owed
+     - fall before ``reg_ack``
+     - power-up after ``rst_n`` rises
+     - low
+     - release after a rising ``clk`` edge
+     - host
+   * - ``TIMING1`` = 0x0407102C (``T_CCD`` 7)
+     - 1 edge
+     - at once
+     - 40 cycles
+     - 0.606 ns
+     - idle, with the same write on its inputs
+   * - ``TIMING1`` = 0x0407102C
+     - 8 edges
+     - 600 cycles
+     - 44 cycles
+     - 1.101 ns, 10 ps before the next rising edge
+     - a ``STATUS`` read waiting for initialization
+   * - ``TIMING0`` = 0x042C1616 (``T_RCD`` 22, ``T_RP`` 22, ``T_RAS`` 44)
+     - 11 edges
+     - 900 cycles
+     - 42 cycles
+     - 0.010 ns
+     - idle, with the same write on its inputs
+   * - ``REFRESH`` = 0x07D00090 (``T_REFI`` 2,000)
+     - 14 edges
+     - 150 cycles
+     - 46 cycles
+     - 0.300 ns
+     - idle, with the same write on its inputs
+   * - ``TIMING1`` = 0x0407102C
+     - 17 edges
+     - 450 cycles
+     - 47 cycles
+     - 0.546 ns, 10 ps before the falling edge
+     - a ``STATUS`` read waiting for initialization
+   * - ``CTRL`` = 0x00000001 (``PORT_EN``)
+     - 4 edges
+     - 300 cycles
+     - 48 cycles
+     - 0.856 ns
+     - a ``STATUS`` read waiting for initialization
+
+The ``reg_clk`` phase of each release follows from the run and is printed
+with it. The abandoned ``STATUS`` read must not complete. Once a new ``STATUS``
+read shows initialization ended, every register of the Registers table must
+read its reset value, ``STATUS`` 0x000000FF included, and the closed-ports
+check holds until the host writes ``PORT_EN``. One read in every slice must
+then show its two bursts 1 cycle apart, and after the ``TIMING0`` case the
+traffic of section Slice copies of a register write must show, in every bond
+array, an activate to column spacing below 22 and a precharge to activate
+spacing below 22. The ``CTRL`` case comes last, because ports that open on
+their own fail in every cycle and would end the run at 40 failures.
 
 Largest timings
 ---------------
@@ -714,3 +792,7 @@ Not checked
   bank are checked.
 * Whether ``PORT_EN`` written again as 1 while it is already 1 restarts the
   512-cycle delay is not exercised.
+* The power-ups of the RTL bench start from states that the ports reach, not
+  from random flop values, since the bench cannot set the tile's flops. Only
+  the gate-level simulations of the sign-off start a run from random values,
+  with both resets released in one instant at the start of every run.
