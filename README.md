@@ -24,13 +24,14 @@ The design is not signed off. The outline is frozen from the measured slice
 (Specification, section Floorplan): the slice is 129.6 x 112.32 um (14,557
 um2) and the tile 321.2 x 485.28 um (155,872 um2).
 
-The RTL at the head of main carries four repairs that no signed-off layout holds yet:
+The RTL at the head of main carries five repairs that no signed-off layout holds yet:
 
 | repair | where | specification |
 |---|---|---|
 | no column command of another port's entry between the two bursts of an entry to the same word, so that reads and writes of different ports never tear a word | `pmc_scheduler` | Slice scheduling, section Ordering and the write done rule |
 | a register access in progress when `rst_n` falls is withdrawn and performed after initialization, and a write whose `reg_ack` was already crossing into `reg_clk` is performed again then | `pmc_reg_port`, `pmc_reg_file` | Interface manual, sections Register port and Resets; Top level, section Register port |
 | a write owed its second performance after a core reset keeps its replay and its access register through `reg_rst_n`, which clears the replay only when it is low while the core leaves reset, as at power-up | `pmc_reg_file` | Interface manual, sections Register port and Resets; Top level, section Register port |
+| the edge where the core leaves reset clears the owed replay if the synchronized `reg_rst_n` was low there or in either of the two edges before, so that a power-up whose resets rise in the same instant clears it whichever synchronizer resolves first | `pmc_reg_file` | Interface manual, section Resets; Top level, sections Register port and Pass-through station and scan |
 | the oldest window entry of a slice keeps its column commands in a bank held for refresh until a last burst has issued there, and the smallest supported `T_REFI` leaves every bank the time for a request in each round (288 at the reset values, 912 with every field at its largest) | `pmc_scheduler` | Interface manual, section Refresh; Slice scheduling, section Bounds |
 
 Both benches have a test for each that fails on the earlier RTL
@@ -104,7 +105,7 @@ warm-up. The bench's own `test=random` run reuses a recent write address for
 comes from the runs named in `runs/README.rst`, at SS, and rests on the
 register files' typical-only views, so it is an estimate. The slack, SLVT and
 flat figures are those of the layouts of record, built from the RTL before
-the four repairs. Open items stand in `signoff/pending`.
+the five repairs. Open items stand in `signoff/pending`.
 
 | target | bound | measured | source |
 |---|---|---|---|
