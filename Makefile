@@ -176,10 +176,10 @@ $(SLICE)/5_eco2.odb: $(SLICE)/5_eco2_route.stamp
 	$(call eco_route,$(SLICE),$(SLICE_ENV),5_eco2)
 
 # The slice's closing round (flow/eco_close.tcl) mends what the two rounds
-# leave: unbuffered ports, a slew that only sign-off reads over the limit,
-# crowded router markers and lost setup. Its routing is that of the rounds.
+# leave: unbuffered ports, a slew that only sign-off reads over the limit
+# and lost setup. Its routing is that of the rounds.
 $(SLICE)/5_eco3.stamp: $(SLICE)/5_eco2.odb FORCE
-	$(call stamp,$< $(SLICE)/5_eco2.spef $(SLICE)/reports/5_eco2_drc.rpt flow/setup.tcl flow/scan_timing.tcl flow/eco_close.tcl $(CONSTRAINTS),$(SLICE_ENV))
+	$(call stamp,$< $(SLICE)/5_eco2.spef flow/setup.tcl flow/scan_timing.tcl flow/eco_close.tcl $(CONSTRAINTS),$(SLICE_ENV))
 $(SLICE)/5_eco3_grt.odb: $(SLICE)/5_eco3.stamp
 	@rm -f $(SLICE)/5_eco3_retry $(SLICE)/5_eco3_retry_pins
 	$(call run,$(SLICE_ENV) CORNER="SS FF" $(OPENROAD) flow/eco_close.tcl,$(SLICE)/logs/5_eco3.log)

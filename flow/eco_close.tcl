@@ -2,9 +2,15 @@
 # database 5_eco2.odb and its extraction. It mends what the two rounds of
 # flow/eco.tcl leave (run slice 22): ports that meet logic with no buffer, a net
 # whose slew the sign-off timer reads over the limit where the flow's timer reads
-# it just under, the router's markers where they crowd into a few squares, and
-# the setup that the second round's routing lost. It writes 5_eco3_grt.odb for
-# flow/eco_route.tcl.
+# it just under, and the setup that the second round's routing lost. It writes
+# 5_eco3_grt.odb for flow/eco_route.tcl.
+#
+# Spreading the cells around the second round's crowded markers by a site on
+# either side and routing again every net that those markers named made the
+# routing far worse (run slice 23: 2,626 nets routed again, 3,630 markers after
+# the router's seventh round, where the second round had 597), since the
+# markers come from the wiring that crosses the scheduler's corner of the core
+# on every layer, not from its cells.
 source flow/setup.tcl
 set from 5_eco2
 set to 5_eco3
@@ -21,7 +27,6 @@ source flow/scan_timing.tcl
 set_propagated_clock [all_clocks]
 restrict_cells lvt
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2-M5 0.15
@@ -54,71 +59,6 @@ foreach inst [$block getInsts] {
 puts $report "fill: $fill_count cells taken out"
 global_route -start_incremental
 
-# crowded squares
-# The router's markers of the second round are counted in squares of 5 um.
-# Cells in a square with at least crowd_markers of them, or next to one, get
-# a site of room on either side, so that their pins can be reached on M2 (run
-# slice 22: 197 of 276 markers in one 10 um square of scheduler logic, most of
-# them M2 shorts and end-of-line spacing, at 46% cell area).
-set square_um 5.0
-set crowd_markers 8
-set file [open $out/reports/${from}_drc.rpt]
-set text [read $file]
-close $file
-set markers [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text]
-set marker_count [expr {[llength $markers] / 5}]
-if {$marker_count != [regexp -all {violation type:} $text]} {
-  error "unparsed markers in ${from}_drc.rpt"
-}
-set squares [dict create]
-foreach {match x0 y0 x1 y1} $markers {
-  dict incr squares "[expr {int(($x0 + $x1) / 2.0 / $square_um)}] [expr {int(($y0 + $y1) / 2.0 / $square_um)}]"
-}
-set crowded {}
-dict for {square count} $squares {
-  if {$count >= $crowd_markers} {
-    lappend crowded $square
-  }
-}
-puts $report "markers: $marker_count, [llength $crowded] squares of $square_um um with $crowd_markers or more"
-proc near_crowd {x y} {
-  set i [expr {int($x / $::dbu / $::square_um)}]
-  set j [expr {int($y / $::dbu / $::square_um)}]
-  foreach square $::crowded {
-    lassign $square ci cj
-    if {abs($i - $ci) <= 1 && abs($j - $cj) <= 1} {
-      return 1
-    }
-  }
-  return 0
-}
-set spread {}
-set locked {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[near_crowd [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
-    lappend spread $inst
-  } else {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-foreach inst $spread {
-  dpl::set_padding_inst $inst 1 1
-}
-detailed_placement
-foreach inst $spread {
-  dpl::set_padding_inst $inst 0 0
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-puts $report "spread: [llength $spread] cells in and around the crowded squares"
 set before [snapshot]
 
 # port buffers
@@ -173,11 +113,10 @@ foreach bterm [$block getBTerms] {
 global_connect
 
 # repair
-# Spread cells keep the extracted wires of their old places and port buffers
-# start unestimated. Once the repair has set the estimator up, every cell that
-# moved or is new gets its nets estimated from placement (doing it before the
-# first repair stopped the estimator with signal 11). The lock around
-# legalization keeps every cell that the spreading left in place.
+# Port buffers start unestimated. Once the repair has set the estimator up,
+# every cell that moved or is new gets its nets estimated from placement (doing
+# it before the first repair stopped the estimator with signal 11). The lock
+# around legalization keeps every cell that was there before.
 proc legalize {} {
   set locked {}
   foreach inst [$::block getInsts] {
@@ -220,7 +159,7 @@ proc estimate_moved {} {
   return [dict size $nets]
 }
 legalize
-figures "spread and port buffers"
+figures "port buffers"
 
 # The sign-off timer read net6420's 103 loads at up to 325.8 ps at FF, where
 # this timer reads 230.7 ps at FF and 316.8 at SS, so the slew repair keeps a
@@ -252,8 +191,7 @@ global_route -start_incremental
 est::set_parasitics_src placement
 repair "pass 2"
 
-# Nets whose pins changed or moved are routed again, and so are the nets that
-# the markers in the crowded squares name.
+# nets whose pins changed or moved are routed again
 set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
@@ -270,32 +208,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set named 0
-foreach {match sources x0 y0 x1 y1} [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
-  if {![near_crowd [expr {($x0 + $x1) / 2.0 * $dbu}] [expr {($y0 + $y1) / 2.0 * $dbu}]]} {
-    continue
-  }
-  foreach source $sources {
-    if {![string match net:* $source]} {
-      continue
-    }
-    set net [$block findNet [string map {\\ {}} [string range $source 4 end]]]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    if {![dict exists $touched [$net getName]]} {
-      incr named
-    }
-    dict set touched [$net getName] $net
-  }
-}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts $report "$changed cells added, resized or moved, [dict size $touched] nets routed again, $named of them named only by markers"
+puts $report "$changed cells added, resized or moved, [dict size $touched] nets routed again"
 global_route -end_incremental -allow_congestion
 
 # fill as in the routing stage
