@@ -82,7 +82,14 @@ Run slice 21 (``runs/slice_21.rst``) is taken from its global route stage's
 stage's global route; area and cells count the stage's standard cells
 without taps. Run tile 26 (``runs/tile_26.rst``), on early views of a trial
 slice, is taken from its hold stage's report, with the overflow of its global
-route stage and no area or cell count.
+route stage and no area or cell count. Runs slice 22 (``runs/slice_22.rst``)
+and 23 (``runs/slice_23.rst``) are taken from the report of their last repair
+round (``reports/5_eco2.txt`` and ``reports/5_eco3.txt``: extracted
+parasitics, SS and FF loaded) with the markers that its routing left; run
+slice 23's area is its ``signoff run``'s cell area. Runs tile 28
+(``runs/tile_28.rst``) and 29 (``runs/tile_29.rst``), on early views of run
+slice 21, are taken from their hold stage's report, with the overflow of
+their global route stage and no area or cell count.
 
 .. list-table::
    :header-rows: 1
@@ -554,6 +561,46 @@ route stage and no area or cell count.
      -
      - 5,699
      - 40,694
+   * - slice 22
+     - pmc_slice
+     - detailed route and two repair rounds
+     - -4.3
+     - -11.6
+     - +5.6
+     - 0
+     - 276
+     -
+     -
+   * - tile 28
+     - pmc_tile
+     - clock tree and hold stage; global route stopped in its setup repair
+     - -10.7
+     -
+     - +6.0
+     - 0
+     -
+     -
+     -
+   * - slice 23
+     - pmc_slice
+     - closing repair round on run slice 22
+     - +10.8
+     - 0
+     - +6.0
+     - 0
+     - 138
+     - 5,737
+     -
+   * - tile 29
+     - pmc_tile
+     - clock tree and hold stage; global route in its setup repair at the stop
+     - +2.7
+     -
+     - +6.0
+     - 4
+     -
+     -
+     -
 
 Records
 -------
@@ -734,3 +781,18 @@ Records
        34 um of macro on a vertical line, and the bond array's row spread the
        scheduler; the slice's clock nets lose their non-default rules before
        global route, which otherwise took them off net by net without end
+   * - The slice routed on the repaired RTL
+     - slice 22
+     - two repair rounds leave -4.3 ps of setup and 276 router markers, most
+       of them in the scheduler's corner; sign-off also finds a net over the
+       slew limit at FF and three ports without a buffer
+   * - The slice's closing repair round
+     - slice 23
+     - port buffers, slew with a tenth of margin and setup again: slack and
+       the electrical checks pass at sign-off, 138 markers are left; spreading
+       the cells around the markers made routing far worse and was dropped
+   * - The tile on the repaired RTL
+     - tile 28 and 29
+     - on early slice views the tile meets setup at its hold stage but loses
+       150 to 260 ps on global-route parasitics, and its setup repair there
+       does not finish a pass in an hour

@@ -8,7 +8,7 @@ under the top level `pmc_tile`, which holds the request and response
 crossbars, the register port, the refresh stagger timer and the station of a
 520-bit NoC link that crosses the tile in one cycle.
 
-![pmc_slice routed and repaired in two rounds on its frozen outline (run slice 19): queue macros to the west, write data and reorder-buffer macros toward the bond array at the east edge](runs/pmc_slice_19.png)
+![pmc_slice on the repaired RTL, routed and repaired in three rounds on its frozen outline (run slice 23): queue register files to the west, the four 128x64 register files along the south edge, the bond array at the east edge](runs/pmc_slice_23.png)
 
 ![pmc_tile routed and repaired in two rounds (run tile 25): the strip at the west edge, the eight slices in two columns with 12 um channels between them](runs/pmc_tile_25.png)
 
@@ -41,30 +41,34 @@ Both benches have a test for each that fails on the earlier RTL
 the responses transferred at the edges after `rst_n` falls, which it had
 passed over at every core reset.
 
-Neither level has been routed on this RTL yet. The first slice build on it,
-run slice 20 (`runs/slice_20.rst`), fills the core to 54%, and its global
-route no longer converged: with the register files at the north and south
-edges in turn, logic in the pockets between them reached the middle straight
-across a register file. The slice's chains are now stitched in north-south
-stripes (dec0849), the register files stand side by side along the south
-edge (2e1372a), and the slice's clock nets lose their non-default rules
-before global route (612b36a). Run slice 21 (`runs/slice_21.rst`), on that
-flow, routes globally with no overflow and ends its global route stage at
-+4.4 ps of setup and +6.2 ps of hold at SS on global-route parasitics; its
-detailed routing, repair, views and sign-off have not finished. The first
-tile build on the repaired RTL, run tile 26 (`runs/tile_26.rst`), on early
-views of a trial slice, was stopped in its global route stage. The layouts of
-record below are built from the RTL before these repairs, so their figures
-describe that RTL.
+The slice of record is run slice 23 (`runs/slice_23.rst`, flow of commit
+0c20089), the first slice routed on the repaired RTL. The slice's chains are
+stitched in north-south stripes (dec0849), the register files stand side by
+side along the south edge (2e1372a), and the slice's clock nets lose their
+non-default rules before global route (612b36a), after run slice 20's global
+route did not converge (`runs/slice_20.rst`). Run slice 22
+(`runs/slice_22.rst`) routed it and repaired it in two rounds, and run slice
+23 added the closing round (`5_eco3`). Its whole `signoff run` passes slack
+(+10.8 ps of setup at SS, hold +5.0 ps at FF), the electrical checks, the
+clocks, static drop, gatesim, bench and mutants. It fails routing with 138
+router markers, 121 of them in the scheduler's corner at x 30 to 40 um, y 80
+to 100 um, where the wiring across that corner runs at two to three times the
+core's mean on every layer while global route reports no overflow, and leaves
+open 26 LVS shorts at those markers and 12 markers of the deck rule M4.AUX.3
+at the grid's vias onto `u_queue3`'s supply pin. Its `record` check failed
+on the figures of run slice 19, and a second whole run with `--record` wrote
+its figures to `runs/signoff.csv`. Of the project's own checks, the scan
+shift and four-state reset simulations and port skew pass, and clock slew
+fails at 11 inputs of the tree's trunk buffers (worst 130.1 ps at SS against
+100 ps). The slice needs a placement or global-route change that sees the
+scheduler corner's wiring before its next build.
 
-The slice of record is run slice 19 (`runs/slice_17.rst`, flow of commit
-93bd27d). Its whole `signoff run` passes slack (+0.1 ps of setup at SS, hold
-+5.3 ps), the clocks, the electrical checks, static drop, gatesim and mutants,
-and leaves open 4 router markers (M4 shorts at the east edges of the register
-files `u_queue0` and `u_queue2`), 2 LVS shorts at them and 22 markers of the
-deck rule M4.AUX.3 along the south edge of `u_queue3`. The project's own
-checks on it pass: the scan shift and four-state reset simulations, clock slew
-(worst 95.6 ps) and port skew.
+The tile has not been built to the end on the repaired RTL. Runs tile 28 and
+29 (`runs/tile_28.rst`, `runs/tile_29.rst`), on early views of the slice,
+meet setup at the hold stage and lose 150 to 260 ps on global-route
+parasitics, and their setup repair at global route had not finished a pass
+when each was stopped. The tile of record and the flat figures below are built from the RTL
+before the repairs, so their figures describe that RTL.
 
 The tile of record is run tile 25 (`runs/tile_24.rst`, flow of commit
 9557f71), built on run slice 11's views and GDS, so `levels` stays open. Its
@@ -95,37 +99,37 @@ four-state reset simulation pass on run tile 25.
 
 The table gives the specification's targets against the latest measured
 figures. Bench, coverage and mutant figures come from `make ci` on commit
-dec0849 (`signoff run --only lock,design,bench,mutants,coverage` at each
+0c20089 (`signoff run --only lock,design,bench,mutants,coverage` at each
 level, runs named `test=NAME`); the random-row
 figure comes from the same bench's `test=random` run with `+reuse=0
 +window=160000` and seeds 1 to 3, which sends uniformly random addresses with
 40% writes from all four ports and measures over 160,000 cycles after 600 of
 warm-up. The bench's own `test=random` run reuses a recent write address for
-15% of its requests and measures over 6,000 cycles (0.468 at dec0849). Slack
+15% of its requests and measures over 6,000 cycles (0.468 at 0c20089). Slack
 comes from the runs named in `runs/README.rst`, at SS, and rests on the
-register files' typical-only views, so it is an estimate. The slack, SLVT and
-flat figures are those of the layouts of record, built from the RTL before
-the five repairs. Open items stand in `signoff/pending`.
+register files' typical-only views, so it is an estimate. The slice's slack
+comes from run slice 23 on the repaired RTL. The tile's slack and the SLVT
+and flat figures are those of run tile 25 with run slice 11, built from the
+RTL before the repairs. Open items stand in `signoff/pending`.
 
 | target | bound | measured | source |
 |---|---|---|---|
-| row-hit bursts per cycle, lowest slice | at least 0.9 | 0.952 | tile bench `test=workload`, `make ci` on dec0849 |
+| row-hit bursts per cycle, lowest slice | at least 0.9 | 0.952 | tile bench `test=workload`, `make ci` on 0c20089 |
 | random-row bursts per cycle, lowest slice, uniformly random addresses with 40% writes, 160,000 cycles | at least 0.45 | 0.450 to 0.455 (mean of the eight slices 0.456 to 0.458) | tile bench `test=random +reuse=0 +window=160000`, seeds 1 to 3, bff62a2 |
-| row hits with uniformly random slices | at least 0.9 | 0.931 | tile bench `test=uniform`, `make ci` on dec0849 |
-| request latency, cycles | at most 6 | 4 | tile bench `test=latency`, `make ci` on dec0849 |
-| response latency, cycles | at most 6 | 3 | tile bench `test=latency`, `make ci` on dec0849 |
-| pass-through latency, cycles | exactly 1 | 1 | tile bench `test=latency`, `make ci` on dec0849 |
-| refresh of every bank once per `T_REFI`, down to the supported minimum | met | met with every timing field at its largest at the smallest supported `T_REFI` (912 with `T_RFC` 511, 704 with 300), every request answered, and with random timings at 512; the slice bench runs the reset timings at their minimum of 288 | tile bench `test=registers`, slice bench `test=shared_word` and `test=refresh_bound`, `make ci` on dec0849 |
-| WNS at SS, `pmc_slice` | 0 or better at sign-off | +0.0001 ns setup at SS and +0.005 ns hold in a whole `signoff run` on the routed slice, repaired in two rounds | run slice 19, 93bd27d, RTL before the repairs |
+| row hits with uniformly random slices | at least 0.9 | 0.931 | tile bench `test=uniform`, `make ci` on 0c20089 |
+| request latency, cycles | at most 6 | 4 | tile bench `test=latency`, `make ci` on 0c20089 |
+| response latency, cycles | at most 6 | 3 | tile bench `test=latency`, `make ci` on 0c20089 |
+| pass-through latency, cycles | exactly 1 | 1 | tile bench `test=latency`, `make ci` on 0c20089 |
+| refresh of every bank once per `T_REFI`, down to the supported minimum | met | met with every timing field at its largest at the smallest supported `T_REFI` (912 with `T_RFC` 511, 704 with 300), every request answered, and with random timings at 512; the slice bench runs the reset timings at their minimum of 288 | tile bench `test=registers`, slice bench `test=shared_word` and `test=refresh_bound`, `make ci` on 0c20089 |
+| WNS at SS, `pmc_slice` | 0 or better at sign-off | +0.0108 ns setup at SS and +0.005 ns hold at FF in a whole `signoff run` on the routed slice, repaired in three rounds, with 138 router markers left | run slice 23, 0c20089 |
 | WNS at SS, `pmc_tile` | 0 or better at sign-off | -0.023 ns setup at SS in a whole `signoff run` on the routed and repaired tile, whose hold at FF (+0.005 ns) rests on the slice's FF view; flat with the slices, -0.050 ns setup and +0.010 ns hold at SS, and -0.0003 ns hold at FF | run tile 25, 9557f71, RTL before the repairs |
-| line and branch coverage | at least 90% | slice 100% and 100%, tile 100% and 100% | `make ci` on dec0849 |
-| mutants caught, general and control | 26 of 30 and 14 of 20 | slice 29 and 19, tile 28 and 14 | `make ci` on dec0849 |
+| line and branch coverage | at least 90% | slice 100% and 100%, tile 100% and 100% | `make ci` on 0c20089 |
+| mutants caught, general and control | 26 of 30 and 14 of 20 | slice 29 and 19, tile 28 and 14 | `make ci` on 0c20089 |
 | SLVT share of cells | at most 25% | slice 1.8%, tile 2.6%, flat 2.0% on the final layouts | run tile 25 with run slice 11 |
 
-`WINDOW_DEPTH` is 6 (Specification, section Sizing parameter). The
-routed slice of record holds 37,509 standard cells, 51.7% of its core area
-with taps and macros, and its static drop is 0.80% against its 1% share (run
-slice 11). The top synthesizes to about 46,000 cells with the slices as black
+`WINDOW_DEPTH` is 6 (Specification, section Sizing parameter). Run
+slice 11's routed slice held 37,509 standard cells, 51.7% of its core area
+with taps and macros, and its static drop was 0.80% against its 1% share. The top synthesizes to about 46,000 cells with the slices as black
 boxes.
 
 ## Tools
