@@ -41,6 +41,34 @@ From +2.7 ps at the hold stage to -261.6 ps on global-route parasitics, the
 tile loses far more than the slice does at the same step. The slew repair
 alone had to buffer over a thousand nets that placement had estimated within
 the limit, so many global routes run far longer than their placement
-estimates. Which nets, and why, was not looked into. The setup repair ran over an hour without
-finishing its first pass, as in run tile 28. Detailed routing, repair, sign-off and flat timing of the tile on the
+estimates. The setup repair ran over an hour without finishing its first
+pass, as in run tile 28.
+
+Most of the loss is the change of wire figures between the stages. The
+placement, clock tree and hold stages estimate wires with the platform's
+layer values, and the global route stage with the tile's extracted ones
+(27% more capacitance). Estimated from the hold stage's database on
+placement at SS alone, the same layout reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer values
+     - setup at SS (placement estimate)
+     - pins over the slew limit
+   * - the platform's
+     - +2.7 ps (TNS 0)
+     - not counted
+   * - the tile's extracted, signal wires on M3
+     - -126.5 ps (TNS -6,069 ps)
+     - 488
+
+The worst path there ends at ``u_req_xbar.g_slice[7].fields[7]_reg`` behind
+a pair of ``BUFx12`` repeaters whose last wire takes 314.1 ps, with 282.1 ps
+of slew at the flop. The rest of the loss, to -261.6 ps, comes with the
+global routes. The tile's earlier stages should therefore estimate with the
+extracted figures too, so that placement and the clock tree stage repair
+what global route will see.
+
+Detailed routing, repair, sign-off and flat timing of the tile on the
 repaired RTL are still to come, on the final views of the slice.
