@@ -92,3 +92,13 @@ every corner and mode, all inputs of leaf buffers on the tree's trunk (worst
 ``clkbuf_leaf_6_clk_tree/A``, 130.1 ps at SS, 134.7 ps at FF). Run slice 19
 had 95.6 ps; its clock nets kept their non-default rules, which the slice's
 flow takes off before global route since commit 612b36a.
+
+A trial global route of run slice 22's hold-stage database (clock rules off,
+as in the flow), with layer reserves of 0.5 on M2, 0.35 on M3 and 0.2 on M4
+and M5 in place of the flow's 0.15, kept 614 overflow after 30 extra
+iterations (339 on M2, 260 on M4). Of them, 597 lie in 591 cells of the
+congestion report, most at the west side of the write data register files
+(x 60 to 70 um, y 0 to 50 um: 300) and beside the queue register files, and only
+17 in the scheduler's corner. A uniform reserve therefore does not single out
+the corner where the router's markers gather. The trial was run by hand and is not
+part of the flow.
