@@ -102,3 +102,7 @@ congestion report, most at the west side of the write data register files
 17 in the scheduler's corner. A uniform reserve therefore does not single out
 the corner where the router's markers gather. The trial was run by hand and is not
 part of the flow.
+
+With the slice's routing rows of ``signoff/pending`` keyed to every rule and
+layer, a ``signoff run --only routing`` of the same layout shows routing open
+instead of failed.

@@ -50,8 +50,8 @@ route did not converge (`runs/slice_20.rst`). Run slice 22
 (`runs/slice_22.rst`) routed it and repaired it in two rounds, and run slice
 23 added the closing round (`5_eco3`). Its whole `signoff run` passes slack
 (+10.8 ps of setup at SS, hold +5.0 ps at FF), the electrical checks, the
-clocks, static drop, gatesim, bench and mutants. It fails routing with 138
-router markers, 121 of them in the scheduler's corner at x 30 to 40 um, y 80
+clocks, static drop, gatesim, bench and mutants. It leaves routing open
+(`signoff/pending`) with 138 router markers, 121 of them in the scheduler's corner at x 30 to 40 um, y 80
 to 100 um, where the wiring across that corner runs at two to three times the
 core's mean on every layer while global route reports no overflow, and leaves
 open 26 LVS shorts at those markers and 12 markers of the deck rule M4.AUX.3
