@@ -68,7 +68,7 @@ define eco_route
 	@rm -f $(1)/$(3)_retry
 	@for attempt in 1 2 3 4 5 6; do \
 	  echo "$(1)/logs/$(3)_route_$$attempt.log"; \
-	  if $(2) CORNER="SS FF" ECO_TO=$(3) ATTEMPT=$$attempt $(OPENROAD) flow/eco_route.tcl > $(1)/logs/$(3)_route_$$attempt.log 2>&1; then exit 0; fi; \
+	  if $(2) CORNER="SS FF" ECO_TO=$(3) ATTEMPT=$$attempt $(if $(4),ROUTE_ROUNDS=$(4)) $(OPENROAD) flow/eco_route.tcl > $(1)/logs/$(3)_route_$$attempt.log 2>&1; then exit 0; fi; \
 	  if [ ! -f $(1)/$(3)_retry ]; then tail -40 $(1)/logs/$(3)_route_$$attempt.log; exit 1; fi; \
 	  rm -f $(1)/$(3)_retry; \
 	done; \
@@ -177,16 +177,17 @@ $(SLICE)/5_eco2.odb: $(SLICE)/5_eco2_route.stamp
 
 # The slice's closing round (flow/eco_close.tcl) mends what the two rounds
 # leave: unbuffered ports, a slew that only sign-off reads over the limit
-# and lost setup. Its routing is that of the rounds.
+# and lost setup. Its routing is that of the rounds, in up to 16 router rounds
+# where theirs stop after ten.
 $(SLICE)/5_eco3.stamp: $(SLICE)/5_eco2.odb FORCE
 	$(call stamp,$< $(SLICE)/5_eco2.spef flow/setup.tcl flow/scan_timing.tcl flow/eco_close.tcl $(CONSTRAINTS),$(SLICE_ENV))
 $(SLICE)/5_eco3_grt.odb: $(SLICE)/5_eco3.stamp
 	@rm -f $(SLICE)/5_eco3_retry $(SLICE)/5_eco3_retry_pins
 	$(call run,$(SLICE_ENV) CORNER="SS FF" $(OPENROAD) flow/eco_close.tcl,$(SLICE)/logs/5_eco3.log)
 $(SLICE)/5_eco3_route.stamp: $(SLICE)/5_eco3_grt.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/scan_timing.tcl flow/eco_route.tcl $(CONSTRAINTS),$(SLICE_ENV))
+	$(call stamp,$< flow/setup.tcl flow/scan_timing.tcl flow/eco_route.tcl $(CONSTRAINTS),$(SLICE_ENV) ROUTE_ROUNDS=16)
 $(SLICE)/5_eco3.odb: $(SLICE)/5_eco3_route.stamp
-	$(call eco_route,$(SLICE),$(SLICE_ENV),5_eco3)
+	$(call eco_route,$(SLICE),$(SLICE_ENV),5_eco3,16)
 
 $(SLICE)/6_final.stamp: $(SLICE)/5_eco3.odb FORCE
 	$(call stamp,$< flow/setup.tcl flow/finish.tcl,$(SLICE_ENV))

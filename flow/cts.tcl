@@ -1,11 +1,9 @@
 source flow/setup.tcl
 
 read_db $out/3_place.odb
-source $platform/setRC.tcl
-
 # Clock wires are routed on the upper layers, which have a third of the
-# platform's clock resistance.
-set_wire_rc -clock -layer M5
+# platform's clock resistance (set_flow_rc).
+set_flow_rc
 
 read_sdc $::env(PLACE_SDC)
 source flow/scan_timing.tcl
@@ -239,6 +237,97 @@ set ::clock_tree_built 1
 read_sdc $::env(PLACE_SDC)
 source flow/scan_timing.tcl
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# trunk nets split in two
+# The tree's buffers drive 6 to 16 buffers each on the trunk, and routed
+# without a non-default rule those nets reached 130.1 ps of slew at SS at the
+# leaf buffers' inputs, against the clock limit of 100 ps, where the placement
+# estimate read about 98 ps with M4's extracted figure (run slice 23). Each
+# trunk net whose worst input slew that estimate puts over 60 ps gets a second
+# driver of the same size, fed from the same net, which takes the half of the
+# loads on one side of the net's median along its longer side.
+set_wire_rc -clock -resistance 2.03083E-02 -capacitance 2.40581E-01
+estimate_parasitics -placement
+set trunk_splits 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set split_nets {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match BUFx12f* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    set buffers 0
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lappend loads $iterm
+      if {[regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        incr buffers
+      }
+      set slew [get_property [get_pins [$iterm getName /]] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$buffers > 0 && [llength $loads] >= 4 && $worst > 60.0} {
+      lappend split_nets [list $net $driver $loads]
+    }
+  }
+  if {[llength $split_nets] == 0} {
+    break
+  }
+  foreach item $split_nets {
+    lassign $item net driver loads
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set ordered {}
+    foreach iterm $loads x $xs y $ys {
+      lappend ordered [list $iterm [expr {$axis == 0 ? $x : $y}] $x $y]
+    }
+    set ordered [lsort -integer -index 1 $ordered]
+    set moved [lrange $ordered [expr {[llength $ordered] / 2}] end]
+    set leaf_driver [$driver getInst]
+    set name [$leaf_driver getName]_split
+    while {[$block findInst $name] ne "NULL"} {
+      append name _1
+    }
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+    set split_net [odb::dbNet_create $block ${name}_net]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $split_net
+    set sum_x 0
+    set sum_y 0
+    foreach entry $moved {
+      lassign $entry iterm position x y
+      $iterm disconnect
+      $iterm connect $split_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $buffer setPlacementStatus PLACED
+    incr trunk_splits
+  }
+  # the timer takes the new buffers into the clock network only with the SDC read again
+  read_sdc $::env(PLACE_SDC)
+  source flow/scan_timing.tcl
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+puts "trunk nets split: $trunk_splits"
+global_connect
+set_flow_rc
 estimate_parasitics -placement
 
 repair_clock_nets

@@ -420,8 +420,7 @@ proc tree_report {corner file} {
 # a session of its own, since a session with two corners mixes their latencies.
 if {$corner ne "SS"} {
   read_db $out/4_cts.odb
-  source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_flow_rc
   set ::clock_tree_built 1
   read_sdc $::env(PLACE_SDC)
   source flow/scan_timing.tcl
@@ -432,11 +431,9 @@ if {$corner ne "SS"} {
 }
 
 read_db $out/3_place.odb
-source $platform/setRC.tcl
-
 # Clock wires are routed on the upper layers, which have a third of the
-# platform's clock resistance.
-set_wire_rc -clock -layer M5
+# platform's clock resistance (set_flow_rc).
+set_flow_rc
 
 read_sdc $::env(PLACE_SDC)
 source flow/scan_timing.tcl

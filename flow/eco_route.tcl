@@ -66,11 +66,15 @@ if {[file exists $out/${to}_retry_pins]} {
   global_route -end_incremental -allow_congestion
 }
 
+# The closing round routes in more rounds (ROUTE_ROUNDS), since its routing is the
+# layout that is signed off: run slice 23's stood at 138 markers after the tenth.
+set route_rounds [expr {[info exists ::env(ROUTE_ROUNDS)] ? $::env(ROUTE_ROUNDS) : 10}]
+
 proc route_eco {} {
   set command [list detailed_route \
     -output_drc $::out/reports/${::to}_drc.rpt \
     -drc_report_iter_step 1 \
-    -droute_end_iter 10 \
+    -droute_end_iter $::route_rounds \
     -verbose 1]
   set failed [catch {tee -variable ::route_log $command} message]
   if {!$failed} {

@@ -1,22 +1,7 @@
 source flow/setup.tcl
 
 read_db $out/4_hold.odb
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-
-# The tile's long buses extract with about 27% more capacitance than the
-# platform's layer values, most of it coupling, and sign-off read 104 ps less
-# slack than this stage's estimate on the 40 worst paths (run tile 20). The
-# tile's signal wires are therefore estimated with the extracted figure; its
-# clock wires keep the estimate above, which matched within 9 ps.
-if {$level eq "pmc_tile"} {
-  set_layer_rc -layer M2 -resistance 4.62311E-02 -capacitance 2.34368E-01
-  set_layer_rc -layer M3 -resistance 3.63251E-02 -capacitance 1.95523E-01
-  set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 2.40581E-01
-  set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 2.17923E-01
-  set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 2.23705E-01
-  set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.86728E-01
-}
+set_flow_rc
 
 set ::clock_tree_built 1
 read_sdc $::env(PLACE_SDC)

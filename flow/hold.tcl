@@ -1,8 +1,7 @@
 source flow/setup.tcl
 
 read_db $out/4_cts.odb
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+set_flow_rc
 
 set ::clock_tree_built 1
 read_sdc $::env(PLACE_SDC)

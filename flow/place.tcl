@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/scan.tcl
 
 read_db $out/2_pdn.odb
-source $platform/setRC.tcl
+set_flow_rc
 
 restrict_cells lvt
 set block [ord::get_db_block]

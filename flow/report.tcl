@@ -2,7 +2,7 @@ source flow/setup.tcl
 
 set stage $::env(STAGE)
 read_db $out/$stage.odb
-source $platform/setRC.tcl
+set_flow_rc
 read_sdc $::env(REPORT_SDC)
 estimate_parasitics -placement
 

@@ -49,3 +49,28 @@ proc restrict_cells {slvt} {
   }
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQN* DFFHQx4* DFFL* DFFASR* SDFL* DHL* DLL* *_ASAP7_75t_R}]
 }
+
+# Wire estimates of every stage before routing. Signal wires take the layer
+# values extracted from the routed tile, about 27% more capacitance than the
+# platform's layer values, most of it coupling; placement estimates use M3's.
+# With the platform's values at placement, the clock tree and hold stages, the
+# tile's hold-stage layout read +2.7 ps there and -126.5 ps with the extracted
+# values (run tile 29), and the slice lost 61.5 ps between its global route and
+# its routed database (run slice 22), so those stages repaired less than
+# routing takes. Clock wires keep the platform's M5 figure, which matched the
+# tile's extracted clock within 9 ps (run tile 20).
+proc set_flow_rc {} {
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  foreach {layer resistance capacitance} {
+    M2 4.62311E-02 2.34368E-01
+    M3 3.63251E-02 1.95523E-01
+    M4 2.03083E-02 2.40581E-01
+    M5 1.93005E-02 2.17923E-01
+    M6 1.18619E-02 2.23705E-01
+    M7 1.25311E-02 1.86728E-01
+  } {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  set_wire_rc -signal -layer M3
+}

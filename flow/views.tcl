@@ -29,8 +29,7 @@ set_propagated_clock [all_clocks]
 if {$stage eq "6_final"} {
   read_spef $out/6_final.spef
 } else {
-  source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_flow_rc
   estimate_parasitics -placement
 }
 set name ${level}_[string tolower $corner]
