@@ -80,56 +80,159 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-# The register files' supply pins are M4 bars 0.096 um tall, and the macro
-# grid's vias onto them get an M4 enclosure of the same height: an even multiple
-# of M4's minimum width of 0.024 um, which the deck's M4.W.3 forbids. Neither
-# macro has a layout, so those enclosures are the only M4 there in the GDS (the
-# tile's deck found 264 of them on run tile 22's windows over run slice 11).
-# Each via whose M4 height is an even multiple of 0.024 um is replaced by a copy
-# whose M4 is one minimum width taller, centred as before, which still encloses
-# its cuts and covers the pin.
-set odd_block [ord::get_db_block]
-set odd_vias [dict create]
-set odd_swapped 0
-foreach net [$odd_block getNets] {
-  if {![$net isSpecial]} continue
-  foreach sw [$net getSWires] {
-    foreach box [$sw getWires] {
-      if {![$box isVia]} continue
-      set via [$box getBlockVia]
-      if {$via eq "NULL"} continue
-      if {![dict exists $odd_vias [$via getName]]} {
-        set copy NULL
-        foreach b [$via getBoxes] {
-          if {[[$b getTechLayer] getName] ne "M4"} continue
-          set height [expr {[$b yMax] - [$b yMin]}]
-          if {$height % 24 == 0 && ($height / 24) % 2 == 0} {
-            set copy [odb::dbVia_create $odd_block [$via getName]_m4odd]
-            foreach c [$via getBoxes] {
-              set y0 [$c yMin]
-              set y1 [$c yMax]
-              if {[[$c getTechLayer] getName] eq "M4"} {
-                set y0 [expr {$y0 - 12}]
-                set y1 [expr {$y1 + 12}]
-              }
-              odb::dbBox_create $copy [$c getTechLayer] [$c xMin] $y0 [$c xMax] $y1
-            }
-          }
-        }
-        dict set odd_vias [$via getName] $copy
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set grid [expr {round(0.024 * $dbu)}]
+set enclosure [expr {round(0.011 * $dbu)}]
+
+proc place_box {inst box} {
+  set bbox [$inst getBBox]
+  switch [$inst getOrient] {
+    R0 {
+      set x0 [expr {[$bbox xMin] + [$box xMin]}]
+      set x1 [expr {[$bbox xMin] + [$box xMax]}]
+      set y0 [expr {[$bbox yMin] + [$box yMin]}]
+      set y1 [expr {[$bbox yMin] + [$box yMax]}]
+    }
+    MY {
+      set x0 [expr {[$bbox xMax] - [$box xMax]}]
+      set x1 [expr {[$bbox xMax] - [$box xMin]}]
+      set y0 [expr {[$bbox yMin] + [$box yMin]}]
+      set y1 [expr {[$bbox yMin] + [$box yMax]}]
+    }
+    MX {
+      set x0 [expr {[$bbox xMin] + [$box xMin]}]
+      set x1 [expr {[$bbox xMin] + [$box xMax]}]
+      set y0 [expr {[$bbox yMax] - [$box yMax]}]
+      set y1 [expr {[$bbox yMax] - [$box yMin]}]
+    }
+    R180 {
+      set x0 [expr {[$bbox xMax] - [$box xMax]}]
+      set x1 [expr {[$bbox xMax] - [$box xMin]}]
+      set y0 [expr {[$bbox yMax] - [$box yMax]}]
+      set y1 [expr {[$bbox yMax] - [$box yMin]}]
+    }
+    default {
+      error "[$inst getName]: orientation [$inst getOrient] not handled"
+    }
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
+# macro supply pins on M4, by net
+set pins [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M4"} continue
+        dict lappend pins [$net getName] [place_box $inst $box]
       }
-      set copy [dict get $odd_vias [$via getName]]
-      if {$copy eq "NULL"} continue
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set shape [$box getWireShapeType]
-      odb::dbSBox_destroy $box
-      odb::dbSBox_create $sw $copy $x $y $shape
-      incr odd_swapped
     }
   }
 }
-puts "vias with an odd M4 height: $odd_swapped"
+
+# The register files' supply pins are M4 bars 0.096 um tall. A grid via onto
+# one keeps its M4 inside the bar, since the deck reads a black box's pins as
+# metal and an overhang makes a bend (M4.AUX.3: 10,032 corners at the 0.120 um
+# enclosures of run slice 23's grid, 12 of them in the windows that sign-off
+# drew). Its M4 must also be an odd multiple of M4's minimum width of 0.024 um
+# (M4.W.3), because the tile's copy of the slice has empty register files and
+# the enclosure is the only M4 there (264 markers at the tile on run slice 11's
+# 0.096 um enclosures). The only such height inside the bar that encloses a
+# cut row by 0.011 um is 0.072 um, so each of these vias keeps one row of cuts.
+set replacements [dict create]
+set replaced 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] || ![dict exists $pins [$net getName]]} continue
+  set net_pins [dict get $pins [$net getName]]
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} continue
+      lassign [$box getViaXY] x y
+
+      set m4 {}
+      set cuts {}
+      set m5 {}
+      foreach shape [$via getBoxes] {
+        set layer [$shape getTechLayer]
+        set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        switch -- [$layer getName] {
+          M4 {set m4 $rect}
+          M5 {set m5 $rect}
+          V4 {lappend cuts $rect}
+        }
+      }
+      if {$m4 eq {} || $m5 eq {} || $cuts eq {}} continue
+      lassign $m4 m4_x0 m4_y0 m4_x1 m4_y1
+
+      set pin {}
+      foreach candidate $net_pins {
+        lassign $candidate px0 py0 px1 py1
+        if {$x + $m4_x0 >= $px0 && $x + $m4_x1 <= $px1 && $y + $m4_y1 > $py0 && $y + $m4_y0 < $py1} {
+          set pin $candidate
+          break
+        }
+      }
+      if {$pin eq {}} continue
+      lassign $pin px0 py0 px1 py1
+      set m4_height [expr {$m4_y1 - $m4_y0}]
+      set inside [expr {$y + $m4_y0 >= $py0 && $y + $m4_y1 <= $py1}]
+      if {$inside && ($m4_height / $grid) % 2 == 1 && $m4_height % $grid == 0} continue
+
+      # one row of cuts, one per column of the old via
+      set columns [dict create]
+      set cut_height 0
+      foreach cut $cuts {
+        lassign $cut cx0 cy0 cx1 cy1
+        dict set columns "$cx0 $cx1" 1
+        set cut_height [expr {max($cut_height, $cy1 - $cy0)}]
+      }
+      set cut_y0 [lindex [lsort -integer [lmap cut $cuts {lindex $cut 1}]] 0]
+      set m5_margin [expr {max(0, $cut_y0 - [lindex $m5 1])}]
+      set half_cut [expr {$cut_height / 2}]
+      set layers 3
+      while {$layers * $grid < $cut_height + 2 * $enclosure} {
+        incr layers 2
+      }
+      set new_height [expr {$layers * $grid}]
+      if {$new_height > $py1 - $py0} {
+        puts "via [$via getName] at $x $y: no odd M4 height fits the pin, left as it is"
+        continue
+      }
+
+      set key "[$via getName] $new_height"
+      if {![dict exists $replacements $key]} {
+        set name [regsub {_m4odd$} [$via getName] {}]_pin[expr {round(1000.0 * $new_height / $dbu)}]
+        set copy [odb::dbVia_create $block $name]
+        set tech [$block getTech]
+        odb::dbBox_create $copy [$tech findLayer M4] $m4_x0 [expr {-$new_height / 2}] $m4_x1 [expr {$new_height / 2}]
+        foreach column [dict keys $columns] {
+          lassign $column cx0 cx1
+          odb::dbBox_create $copy [$tech findLayer V4] $cx0 [expr {-$half_cut}] $cx1 $half_cut
+        }
+        odb::dbBox_create $copy [$tech findLayer M5] [lindex $m5 0] [expr {-$half_cut - $m5_margin}] [lindex $m5 2] [expr {$half_cut + $m5_margin}]
+        dict set replacements $key $copy
+      }
+
+      set shape [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $wire [dict get $replacements $key] $x [expr {($py0 + $py1) / 2}] $shape
+      incr replaced
+    }
+  }
+}
+foreach key [dict keys $replacements] {
+  puts "[lindex $key 0] -> [[dict get $replacements $key] getName]"
+}
+puts "grid vias moved inside the macro supply pins: $replaced"
+
 
 source flow/supply_check.tcl
 
