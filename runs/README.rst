@@ -89,7 +89,11 @@ parasitics, SS and FF loaded) with the markers that its routing left; run
 slice 23's area is its ``signoff run``'s cell area. Runs tile 28
 (``runs/tile_28.rst``) and 29 (``runs/tile_29.rst``), on early views of run
 slice 21, are taken from their hold stage's report, with the overflow of
-their global route stage and no area or cell count.
+their global route stage and no area or cell count. Run slice 24
+(``runs/slice_24.rst``) is taken from ``reports/5_grt.txt`` with the markers
+left by the last round of its detailed routing, and run tile 30
+(``runs/tile_30.rst``), on early views of run slice 24, from its hold stage's
+report, with the overflow of its global route stage.
 
 .. list-table::
    :header-rows: 1
@@ -601,6 +605,26 @@ their global route stage and no area or cell count.
      -
      -
      -
+   * - slice 24
+     - pmc_slice
+     - detailed routing
+     - -7.2
+     - -11.7
+     - +6.0
+     - 0
+     - 302
+     - 5,718
+     - 40,768
+   * - tile 30
+     - pmc_tile
+     - clock tree and hold stage; global route in its repair at the stop
+     - -51.0
+     -
+     - +6.0
+     - 0
+     -
+     - 9,985
+     - 59,321
 
 Records
 -------
@@ -796,3 +820,9 @@ Records
      - on early slice views the tile meets setup at its hold stage but loses
        150 to 260 ps on global-route parasitics, and its setup repair there
        does not finish a pass in an hour
+   * - Wire figures before routing
+     - slice 24, tile 30
+     - every stage before routing estimates with the tile's extracted layer
+       values; the slice's global route stage ends at -7.2 ps on them, and
+       the tile's hold stage at -51.0 ps where run tile 29's layout read
+       -126.5 ps; the slice's trunk nets over 60 ps get a second driver

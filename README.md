@@ -63,11 +63,30 @@ fails at 11 inputs of the tree's trunk buffers (worst 130.1 ps at SS against
 100 ps). The slice needs a placement or global-route change that sees the
 scheduler corner's wiring before its next build.
 
+The flow at the head of main adds three changes that no finished layout holds
+yet. Every stage before routing estimates signal wires with the layer values
+extracted from the routed tile (e3e23bd), the slice's clock tree gives a second
+driver to each trunk net whose leaf-buffer inputs it estimates over 60 ps
+(e3e23bd), and the slice grid's vias onto the register files' supply bars keep
+a 0.072 um M4 inside the bar (312fb27), so that they make no M4 bend
+(M4.AUX.3) and no even-height M4 (M4.W.3). Run slice 24 (`runs/slice_24.rst`)
+built the slice with the first two from synthesis to detailed routing. Its
+global route stage ends at -7.2 ps of setup at SS on the extracted figures,
+where run slice 22's ended at +4.4 ps on the platform's and then lost 61.5 ps
+in routing. Its detailed routing left 302 markers after ten rounds, 296 of
+them in the scheduler's corner (x 20 to 60 um, y 80 to 110 um), so the
+extracted figures and the split trunk do not touch that cause. Its repair
+rounds, final stage and sign-off have not been run.
+
 The tile has not been built to the end on the repaired RTL. Runs tile 28 and
 29 (`runs/tile_28.rst`, `runs/tile_29.rst`), on early views of the slice,
 meet setup at the hold stage and lose 150 to 260 ps on global-route
 parasitics, and their setup repair at global route had not finished a pass
-when each was stopped. The tile of record and the flat figures below are built from the RTL
+when each was stopped. Run tile 30 (`runs/tile_30.rst`), on early views of
+run slice 24 with the extracted figures in every stage, reads -51.0 ps of
+setup at its hold stage, and its global route converged with no overflow
+(run tile 29 kept 4); its repair on global-route parasitics was under way at
+the end of the session. The tile of record and the flat figures below are built from the RTL
 before the repairs, so their figures describe that RTL.
 
 The tile of record is run tile 25 (`runs/tile_24.rst`, flow of commit
